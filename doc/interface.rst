@@ -1,0 +1,356 @@
+Ocana-CMP interface
+===================
+
+Ocana-CMP takes 4 KiB pages on a 128-bit AXI4-Stream, compresses each page on
+its own, and returns one packet for every page on a second 128-bit
+AXI4-Stream. An AHB-Lite slave gives you control, status, counters and an
+interrupt. This document states everything that you can see at the ports and
+registers, so that you can build a model or a testbench from it.
+
+Ports
+-----
+
+=================== ===== ===== ======================================================
+Port                Dir   Width Function
+=================== ===== ===== ======================================================
+``clk``             in    1     Core clock, 1.176 ns
+``rst_n``           in    1     Core reset, active low, asynchronous
+``s_axis_tdata``    in    128   Input page data
+``s_axis_tvalid``   in    1     Input beat valid
+``s_axis_tready``   out   1     Input beat accepted when high with ``s_axis_tvalid``
+``s_axis_tlast``    in    1     Last beat of a host packet
+``m_axis_tdata``    out   128   Output packet data
+``m_axis_tvalid``   out   1     Output beat valid
+``m_axis_tready``   in    1     Output beat taken when high with ``m_axis_tvalid``
+``m_axis_tlast``    out   1     Last beat of an output packet
+``m_axis_tuser``    out   1     High on an abort beat only
+``hclk``            in    1     Fabric clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``         in    1     Fabric reset, active low, synchronous to ``hclk``
+``hsel``            in    1     AHB-Lite slave select
+``haddr``           in    12    Byte address
+``htrans``          in    2     Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+``hwrite``          in    1     Write when high
+``hsize``           in    3     Transfer size
+``hwdata``          in    32    Write data
+``hready``          in    1     Previous transfer complete
+``hrdata``          out   32    Read data
+``hreadyout``       out   1     Slave ready
+``hresp``           out   1     ERROR response when high
+``irq``             out   1     Interrupt, active high, level
+``scan_en``         in    1     Scan shift enable
+``test_mode``       in    1     Test mode
+``scan_in``         in    8     Scan chain inputs
+``scan_out``        out   8     Scan chain outputs
+=================== ===== ===== ======================================================
+
+All stream ports are sampled and driven on the rising edge of ``clk``, and
+all AHB-Lite ports and ``irq`` on the rising edge of ``hclk``. Hold
+``scan_en`` and ``test_mode`` low in functional operation.
+
+Input stream
+------------
+
+Each beat carries 16 bytes. Byte k of a beat is ``s_axis_tdata[8k+7:8k]``, and
+the first byte of a page is byte 0 of its first beat. A page is 256 beats
+(4,096 bytes), and tuple k of a beat (k = 0 to 3) is bits [32k+31:32k].
+
+The block frames pages itself and uses ``s_axis_tlast`` to stay aligned with
+your packets:
+
+* A page ends at its beat 255 or at a beat with ``s_axis_tlast``, whichever
+  comes first.
+* A page that ends early on ``s_axis_tlast`` (a short page) is padded with
+  zero beats to 256 beats, and its framing flag is set.
+* If beat 255 of a page does not carry ``s_axis_tlast`` (a long or missing
+  ``s_axis_tlast``), the page ends there and its framing flag is set. All
+  further beats up to and including the next beat with ``s_axis_tlast`` are
+  accepted and dropped. The next page starts with the beat after it.
+* A page of exactly 256 beats with ``s_axis_tlast`` on beat 255 is a normal
+  page.
+
+The padding and the CRC-32 apply to the page as padded, so a short page is
+coded and checked as 4,096 bytes of which the tail is zero.
+
+``s_axis_tready`` is low while the core is in reset, after a core reset until
+the control word has reached the core (see `Control crossing`_), while both
+input buffers of the lane whose turn it is are busy, while a short page is
+being padded, and at a page boundary while ``CTRL.PAUSE`` is set. It may go
+low and high at any beat; you must hold a beat until it is taken.
+
+Output stream
+-------------
+
+Every page leaves as one packet: a header beat followed by its payload beats,
+with ``m_axis_tlast`` on the last beat. Pages leave in the order in which they
+arrived.
+
+Header beat
+~~~~~~~~~~~
+
+============= ========== ========================================================
+Bits          Field      Meaning
+============= ========== ========================================================
+[12:0]        LENGTH     Payload length in bytes: 1 to 4,096, or 0 in an abort beat
+[15:13]       (zero)
+[16]          RAW        The payload is the page itself
+[17]          FRAMING    The page was short, or its beat 255 lacked ``s_axis_tlast``
+[18]          ABORT      Abort beat, see `Core reset`_
+[31:19]       (zero)
+[47:32]       SEQUENCE   Page number since the last core reset, from 0, modulo 65,536
+[63:48]       (zero)
+[95:64]       CRC        CRC-32 of the 4,096 bytes of the page as padded
+[127:96]      (zero)
+============= ========== ========================================================
+
+The CRC-32 is the IEEE 802.3 one, as zlib's ``crc32`` computes it (reflected
+polynomial 0xEDB88320, start value 0xFFFFFFFF, result inverted), taken over
+the bytes of the page from byte 0 to byte 4,095.
+
+Payload
+~~~~~~~
+
+A raw payload is the 256 beats of the page unchanged, and its LENGTH is 4,096.
+
+A coded payload is the bit string of the page's codes (see `Code`_), zero
+padded to a whole number of beats. Bit n of the string is bit ``n mod 128`` of
+payload beat ``n / 128``, so the string fills each beat from bit 0 upward.
+LENGTH is the number of bytes that the string occupies, rounded up. A coded
+page has ``ceil(LENGTH / 16)`` payload beats.
+
+A page is sent raw when its code would take more than 32,768 bits (4,096
+bytes), or when ``CTRL.FORCE_RAW`` applied to it. A code of exactly 32,768
+bits is sent coded with LENGTH 4,096.
+
+Flow control
+~~~~~~~~~~~~
+
+``m_axis_tvalid`` is low while the core is in reset. Once raised, a beat stays
+on the port unchanged until it is taken. ``m_axis_tready`` may be low for any
+number of cycles; while it is low, the lanes go on coding until their output
+buffers are full, and then the input stream stops.
+
+Code
+----
+
+The coder reads a page as 1,024 tuples of 4 bytes, in order, and searches each
+tuple against a dictionary of ``DICT_DEPTH`` entries of 4 bytes (64 in this
+release; locations are always 6 bits).
+
+Dictionary
+~~~~~~~~~~
+
+At the start of every page the dictionary holds its preset: entry i holds the
+byte value i in all four bytes (entry 0 is 0x00000000, entry 1 is 0x01010101,
+up to entry 63, 0x3F3F3F3F). Entry 0 is the front.
+
+For each tuple, byte k of the tuple matches byte k of an entry when the two
+are equal. The best match is the entry with the most matching bytes, and of
+those the lowest location. A tuple with a best match of two or more bytes is
+a hit, otherwise it is a miss. After the tuple is coded, the dictionary is
+updated:
+
+* On a full hit (four bytes) at location j, entries 0 to j-1 move down one
+  place and the tuple is written to entry 0. Entries below j are unchanged.
+* On any other hit, and on a miss, every entry moves down one place, the last
+  entry is lost, and the tuple is written to entry 0.
+
+The dictionary therefore never holds two equal entries.
+
+Code words
+~~~~~~~~~~
+
+Each tuple gives one code word. A code word is a string of bits, listed here
+in the order in which they enter the payload.
+
+Miss (33 bits): a ``1``, then the 32 bits of the tuple from bit 0 to bit 31.
+
+Hit: a ``0``, then the 6-bit location from bit 0 to bit 5, then the match
+type from the table below (first bit first), then every byte that did not
+match, in order of its byte number, each from bit 0 to bit 7.
+
+============================ ============ =============
+Bytes that match (mask 3..0) Match type   Code length
+============================ ============ =============
+1111                         ``0``        8
+0111                         ``100``      18
+1110                         ``1010``     19
+1011                         ``1011``     19
+1101                         ``1100``     19
+0011                         ``11010``    28
+0110                         ``11011``    28
+1100                         ``11100``    28
+0101                         ``11101``    28
+1010                         ``11110``    28
+1001                         ``11111``    28
+============================ ============ =============
+
+Mask bit k is set when byte k matches, so mask 0111 means bytes 0 to 2 match
+and byte 3 does not. A page's code is therefore between 8,192 and 33,792
+bits long.
+
+Decoding
+~~~~~~~~
+
+To decode a coded payload, start from the preset, read 1,024 code words, and
+after each one apply the same dictionary update with the tuple that it gives.
+The bits after the last code word are zero and carry nothing.
+
+Registers
+---------
+
+The slave decodes all 12 address bits. Only word accesses (``hsize`` = 2)
+to a word-aligned address in the table are accepted. Any other access gets a
+two-cycle ERROR response and has no effect. Reads of the write-only fields
+and of unused bits return 0. Writes to read-only registers are ignored, with
+an OKAY response.
+
+======= =============== ====== ============= =====================================================
+Offset  Name            Access Reset         Function
+======= =============== ====== ============= =====================================================
+0x000   ID              RO     0x4F434D50    Block identifier
+0x004   CTRL            RW     0x00000000    Control word, see below
+0x008   STATUS          RO     see below     Core state
+0x00C   IRQ_STATUS      W1C    0x00000000    Interrupt causes
+0x010   IRQ_ENABLE      RW     0x00000000    Interrupt enables, same bits as IRQ_STATUS
+0x014   PAGES_IN        RO     0x00000000    Pages framed at the input
+0x018   PAGES_OUT       RO     0x00000000    Page packets sent, abort beats aside
+0x01C   RAW_PAGES       RO     0x00000000    Page packets sent raw
+0x020   FRAMING_ERRORS  RO     0x00000000    Pages framed with the framing flag
+0x024   BYTES_OUT       RO     0x00000000    Sum of LENGTH over the page packets sent, modulo 2^32
+======= =============== ====== ============= =====================================================
+
+CTRL
+
+===== =========== ================================================================
+Bit   Name        Function
+===== =========== ================================================================
+0     PAUSE       The input stream takes no new page while set
+1     FORCE_RAW   Pages are sent raw while set
+===== =========== ================================================================
+
+STATUS
+
+===== ============ ================================================================
+Bit   Name         Function
+===== ============ ================================================================
+0     CORE_RESET   The core is in reset (synchronized to ``hclk``)
+1     CTRL_PENDING A CTRL value has not yet reached the core
+2     BUSY         A page is in the core, or beats are being dropped (snapshot)
+===== ============ ================================================================
+
+IRQ_STATUS and IRQ_ENABLE
+
+===== ============ ================================================================
+Bit   Name         Sets when
+===== ============ ================================================================
+0     PAGE_DONE    A snapshot brings a PAGES_OUT value that differs from the last
+                   one and is not zero
+1     FRAMING      A snapshot brings a FRAMING_ERRORS value that differs from the
+                   last one and is not zero
+2     CORE_RESET   STATUS.CORE_RESET rises
+===== ============ ================================================================
+
+``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+Writing 1 to an IRQ_STATUS bit clears it. The first snapshot after
+``hresetn`` sets no cause.
+
+Transfers
+~~~~~~~~~
+
+A transfer is taken in its address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high. A write takes effect at the end of its data phase.
+``hreadyout`` is high in every cycle except the first cycle of an ERROR
+response. Read data is driven in the data phase. A read in the data phase of
+a write to the same register returns the value before that write.
+
+Control crossing
+~~~~~~~~~~~~~~~~
+
+The core uses a copy of CTRL that crosses from ``hclk`` to ``clk`` as one
+word, so the core never sees a mix of an old and a new CTRL value. A write to
+CTRL sets STATUS.CTRL_PENDING until the new value has reached the core; a
+later write during a transfer is sent after it, and only the last value
+counts. The core samples its copy when it takes the first beat of a page,
+and the page keeps that value: FORCE_RAW applies to the whole of each page
+whose first beat comes after the value arrived, and PAUSE stops the input at
+the next page boundary.
+
+Counter crossing
+~~~~~~~~~~~~~~~~
+
+The counters and STATUS.BUSY live in the core and reach the registers as a
+snapshot word under a handshake, so a read always returns values that the
+core held together in one cycle. A snapshot is sent whenever a value has
+changed and the previous transfer has ended, which takes at most 8 ``clk``
+cycles plus 8 ``hclk`` cycles. The counters wrap at 2^32 and are cleared only
+by a core reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==================================================== =========================================================
+Case                                                 Outcome
+==================================================== =========================================================
+A write of 1 to an IRQ_STATUS bit and a new cause    The bit stays set: the cause wins
+for the same bit in one cycle
+A write to CTRL while an earlier value is in transit The later value is sent when the transfer ends;
+                                                     CTRL_PENDING stays set until then
+A CTRL change in the middle of a page                Applies from the next page that starts after the value
+                                                     arrives; the current page keeps its value
+A counter update while a snapshot is in transit      Sent in the next snapshot
+Two lanes finishing pages in one cycle               Packets still leave in page order
+==================================================== =========================================================
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronized to ``clk``. The core is in reset from the second
+``clk`` edge after ``rst_n`` falls until the second edge after it rises. While
+it is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and every page
+in the core is lost. The counters and the sequence number return to 0, and
+the core's copy of CTRL returns to 0 until the current value arrives again.
+
+After a core reset:
+
+* The first beat on the output stream is an abort beat: a header with ABORT
+  set, LENGTH, SEQUENCE and CRC 0, ``m_axis_tlast`` high and
+  ``m_axis_tuser`` high. It is sent after every core reset, whether or not a
+  packet was cut. If you are inside a packet when it comes, drop that packet.
+  ``m_axis_tuser`` is low on every other beat, so the abort beat can never be
+  taken as payload.
+* ``s_axis_tready`` stays low until the core holds the current CTRL value.
+* An input packet that the reset cut continues as a new page from the first
+  beat taken after the reset, and so ends on its ``s_axis_tlast`` as a short,
+  flagged page.
+
+The register slave keeps working through a core reset. STATUS.CORE_RESET shows
+it, and IRQ_STATUS.CORE_RESET sets.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is sampled on ``hclk``. While it is low, the slave takes no
+transfer and drives ``hreadyout`` high and ``hresp`` low. It returns the
+registers to their reset values, including the counter copies, which read 0
+until the next snapshot arrives (at most 8 ``clk`` plus 8 ``hclk`` cycles
+after ``hresetn`` rises). Pages in the core are untouched, and the core
+receives the reset CTRL value (0) as an ordinary update and applies it at its
+next page boundary. A transfer in the first ``hclk`` cycle after ``hresetn``
+rises is taken normally.
+
+A handshake that a reset of one side interrupts is completed as follows: a
+side that leaves reset starts a new transfer only once the other side shows
+it idle, and a word in transit is not changed until its transfer ends. A reset
+of one side therefore never delivers a mixed word or a stale one.
+
+Test
+----
+
+In test, ``test_mode`` high lets ``rst_n`` reach the core flops without its
+synchronizer, and ``scan_en`` high shifts the eight scan chains from
+``scan_in`` to ``scan_out``, one bit a clock. Both clocks are driven at 100 MHz
+in shift. The chains are built during layout; their order and lengths are
+given in the integration notes.
