@@ -90,7 +90,7 @@ Header beat
 ============= ========== ========================================================
 Bits          Field      Meaning
 ============= ========== ========================================================
-[12:0]        LENGTH     Payload length in bytes: 1 to 4,096, or 0 in an abort beat
+[12:0]        LENGTH     Payload length in bytes: 1,024 to 4,096, or 0 in an abort beat
 [15:13]       (zero)
 [16]          RAW        The payload is the page itself
 [17]          FRAMING    The page was short, or its beat 255 lacked ``s_axis_tlast``
@@ -125,7 +125,7 @@ Flow control
 ~~~~~~~~~~~~
 
 ``m_axis_tvalid`` is low while the core is in reset. Once raised, a beat stays
-on the port unchanged until it is taken. ``m_axis_tready`` may be low for any
+on the port unchanged until it is taken or a core reset drops it. ``m_axis_tready`` may be low for any
 number of cycles; while it is low, the lanes go on coding until their output
 buffers are full, and then the input stream stops.
 
@@ -133,8 +133,8 @@ Code
 ----
 
 The coder reads a page as 1,024 tuples of 4 bytes, in order, and searches each
-tuple against a dictionary of ``DICT_DEPTH`` entries of 4 bytes (64 in this
-release; locations are always 6 bits).
+tuple against a dictionary of 64 entries of 4 bytes (``DICT_DEPTH``; locations
+are 6 bits).
 
 Dictionary
 ~~~~~~~~~~
@@ -150,7 +150,7 @@ a hit, otherwise it is a miss. After the tuple is coded, the dictionary is
 updated:
 
 * On a full hit (four bytes) at location j, entries 0 to j-1 move down one
-  place and the tuple is written to entry 0. Entries below j are unchanged.
+  place and the tuple is written to entry 0. Entries j+1 and up are unchanged.
 * On any other hit, and on a miss, every entry moves down one place, the last
   entry is lost, and the tuple is written to entry 0.
 
@@ -200,8 +200,7 @@ Registers
 
 The slave decodes all 12 address bits. Only word accesses (``hsize`` = 2)
 to a word-aligned address in the table are accepted. Any other access gets a
-two-cycle ERROR response and has no effect. Reads of the write-only fields
-and of unused bits return 0. Writes to read-only registers are ignored, with
+two-cycle ERROR response and has no effect. Reads of unused bits return 0. Writes to read-only registers are ignored, with
 an OKAY response.
 
 ======= =============== ====== ============= =====================================================
@@ -252,7 +251,10 @@ Bit   Name         Sets when
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 Writing 1 to an IRQ_STATUS bit clears it. The first snapshot after
-``hresetn`` sets no cause.
+``hresetn`` sets no cause, and neither does a core reset that is already under
+way when ``hresetn`` rises. A core reset shows in STATUS.CORE_RESET and sets
+IRQ_STATUS.CORE_RESET only if ``rst_n`` is held low for at least three
+``hclk`` cycles.
 
 Transfers
 ~~~~~~~~~
@@ -304,6 +306,9 @@ Two lanes finishing pages in one cycle               Packets still leave in page
 Resets
 ------
 
+At power-up, hold ``rst_n`` and ``hresetn`` low together for at least 32
+``hclk`` cycles, so that both word crossings start from a defined state.
+
 Core reset
 ~~~~~~~~~~
 
@@ -323,8 +328,8 @@ After a core reset:
   taken as payload.
 * ``s_axis_tready`` stays low until the core holds the current CTRL value.
 * An input packet that the reset cut continues as a new page from the first
-  beat taken after the reset, and so ends on its ``s_axis_tlast`` as a short,
-  flagged page.
+  beat taken after the reset. Where fewer than 256 of its beats remain, that
+  page ends on its ``s_axis_tlast`` as a short, flagged page.
 
 The register slave keeps working through a core reset. STATUS.CORE_RESET shows
 it, and IRQ_STATUS.CORE_RESET sets.
