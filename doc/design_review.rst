@@ -1,0 +1,204 @@
+Ocana-CMP design review
+=======================
+
+The plan of Ocana-CMP, now written up in *Ocana-CMP specification*, was
+reviewed before design work by reviewers who had no part in it and had only
+the requirements and the plan. They worked concrete cases through it and
+reported only the faults that they could show. Rows R1 to R14 are those
+faults. Rows S1 to S3 came from a second review of the plan. Every fix below
+is part of the specification.
+
+The last column names the bench run or flow run that must show each fix. It
+does not say that the run has passed, and the status of each run is kept in
+the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - The dictionary load enable had no valid, reset or preset term. In an
+       idle gap T still holds the last tuple, nothing hits it in full, and
+       all entries shift, so the next page is coded against a dictionary
+       that the decoder does not have. A page ending in a repeated tuple
+       opens only entry 0's gate at the preset load, and a synchronous reset
+       cannot reach entries whose gates stay closed.
+     - Entry i loads on reset, on the preset load, or when T is valid and no
+       entry 0 to i-1 hit in full. T carries a valid bit from R2, and reset
+       and preset load select the preset constants.
+     - test=gaps, test=boundary and test=core_reset, checked against the
+       reference model's decoder. Gate simulation from random and all-ones
+       starts in the first whole sign-off run.
+   * - R2
+     - high
+     - Pages were cut every 256 beats whatever ``s_axis_tlast`` said. A host
+       packet ending at beat 199 made every later page straddle two packets,
+       each with a valid CRC over mixed data, until reset. A core reset in
+       mid-page did the same.
+     - A page ends at beat 255 or at ``s_axis_tlast``, whichever comes first.
+       A short page is padded with zero beats, extra beats up to
+       ``s_axis_tlast`` are dropped, and both cases set the framing flag.
+     - test=framing (early, late and missing ``s_axis_tlast``) and
+       test=core_reset (reset in mid-page), each followed by clean pages
+       that must come out aligned
+   * - R3
+     - medium
+     - A finished page's length, CRC and raw flag had nowhere to wait. With
+       back-to-back incompressible pages the lane starts its next page before
+       the gather sends the header, which would then carry the next page's
+       CRC.
+     - The results are stored with each output buffer, two sets per lane,
+       and freed with it.
+     - test=boundary (back-to-back incompressible pages) and
+       test=backpressure (a lane finishes a second page before the first is
+       sent)
+   * - R4
+     - medium
+     - A core reset in mid-packet dropped ``m_axis_tvalid`` without
+       ``m_axis_tlast``, and the receiver, not in reset, merged the cut
+       packet with the next page.
+     - The first beat after every core reset is an abort header (ABORT,
+       LENGTH 0, ``m_axis_tlast``). S1 adds ``m_axis_tuser``.
+     - test=core_reset, with the reset while ``m_axis_tready`` is low in
+       mid-packet
+   * - R5
+     - medium
+     - A fabric reset alone during a control or counter handshake could
+       leave the core with a mix of old and default bits, or complete the
+       next transfer on a stale acknowledge.
+     - After its own reset a side starts a transfer only when the other
+       side's synchronized toggle shows it idle. A source reset leaves the
+       held word and its toggle alone while a transfer may be open, and
+       cleared values cross as an ordinary update. The control bits now
+       cross as one word (S2).
+     - test=fabric_reset (``hresetn`` in each phase of the counter
+       handshake, and an AHB access in the first ``hclk`` cycle after it)
+       and test=core_reset (the same for ``rst_n``, with a stream transfer
+       in the first cycle after it)
+   * - R6
+     - medium
+     - In ``shift`` the two clocks form one group, and the functional paths
+       from ``hclk`` to ``clk`` flops were timed for hold between a small and
+       a large tree, missing by about 150 to 200 ps.
+     - The functional crossings keep their exceptions in ``shift``, because
+       their D inputs are not selected while ``scan_en`` is 1. Only scan
+       paths are timed across the domains, through ``DLLx1`` lockup latches.
+     - First clock tree (fast-corner hold in ``shift``), and the scan shift
+       simulation through every chain
+   * - R7
+     - high
+     - Lane 1 did not fit the south-east leg with its four buffers. Macros of
+       5,618 um\ :sup:`2`, channels of 1,606 um\ :sup:`2` and about
+       2,300 um\ :sup:`2` of logic in a leg of about 9,450 um\ :sup:`2` made
+       84% there against 48% overall.
+     - The leg holds only lane 1's four buffers, upright and flush with its
+       south edge. Lane 1's dictionary, coder and packer sit in the east part
+       of the elbow, and the gather moves west.
+     - Placement stage (layout picture, region utilization, congestion map)
+   * - R8
+     - medium
+     - Macros rotated in pairs put the 267 M4 pins of two macros into one
+       84 um channel, which needed 73% of its horizontal tracks before
+       registers, clock and power.
+     - The macros stand upright, each pin edge facing the logic that uses it.
+     - Placement stage (congestion map and global-route overflow around the
+       macros)
+   * - R9
+     - medium
+     - The SRAMs' early clock was given as 60 ps at the slow corner. The tree
+       shrinks to about 0.58 of that at the fast corner, and 35 ps there
+       misses the macros' 50 ps hold on all 1,104 inputs.
+     - The offset is at least 50 ps at the fast corner (about 85 ps at the
+       slow one), and hold into the macros is checked at the fast corner
+       right after the tree is built.
+     - First clock tree (fast-corner hold on the macro inputs, and the
+       hold-buffer count)
+   * - R10
+     - medium
+     - The locked limit of 100,000 cells lets synthesis reach 150,000 cells
+       against a plan of 50,000.
+     - No change to the limit, which is a ceiling against runaway synthesis
+       at twice the planned size. The planned 50,000 is tracked by the
+       project's count of routed standard cells (taps, fill and decap
+       aside), and ``DICT_DEPTH`` is set from the first synthesis.
+     - First synthesis (cell count and depth decision), and the routed
+       instance count of the first whole sign-off run
+   * - R11
+     - medium
+     - Reserved tracks counted from the block's own first track meet the
+       chip's NAND buses only if the block's origin has the right phase, and
+       nothing handed to integration stated it.
+     - Die width and height are multiples of 0.32 um (five tracks), the
+       integration notes give the origin rule, and the LEF abstract
+       obstructs M6 and M7 everywhere but the reserved tracks.
+     - Routed rule check, and a check of the abstract's M6 and M7
+       obstructions against the reserved tracks
+   * - R12
+     - low
+     - The kit's SRAM model ORs a write into the old word and starts
+       unknown. A reused buffer reads back the OR of two pages, and
+       four-state runs go unknown.
+     - ``cmp_sram_256x128`` has a write-through model, used by the project's
+       simulations and as sign-off's macro model.
+     - test=workload, test=random +seed=1 and test=random +seed=2 (each
+       buffer reused for many pages), and the four-state simulation
+   * - R13
+     - low
+     - The dictionary loop budget understated its gates. The compares and
+       full-hit AND take about 140 ps and the 64-entry prefix OR about
+       180 ps at SS in LVT, not 70 and 120.
+     - Budget corrected to 585 ps. The loop keeps about 550 ps of margin.
+     - Placement stage (placed timing of the loop at the slow corner, with
+       scan flops, clock gates, OCV and uncertainty)
+   * - R14
+     - high
+     - Rails every 0.27 um against reserved M6 tracks every 0.32 um (offset
+       0.016 um, pitch 0.064 um, every fifth) put the M6 landing of a stack
+       on 12 of every 32 rails within spacing of a reserved track, for
+       example rail 6 at y = 1.620 um against the track at 1.616 um. With
+       only rails, stacks and straps those rails float and fail the grid, IR
+       and unconnected-supply checks.
+     - Stacks rise only from clear rails, with their M7 landings between the
+       reserved M7 tracks. Blocked rails are joined by M3 jumpers to the
+       nearest clear rail of the same net, 0.54 um away. The positions are
+       derived in the specification (section "Power grid").
+     - Floorplan stage (check_power_grid on every supply net), routed rule
+       check, and the IR drop of the first whole sign-off run
+   * - S1
+     - high
+     - The abort beat after a core reset could complete a cut packet as a
+       valid one. A page of LENGTH 2,048 is cut after its header and 127
+       payload beats. The abort beat, with ``m_axis_tlast``, lands as payload
+       beat 128, where both the length and the last-beat position are right,
+       and a page with a wrong last beat is stored.
+     - The output stream carries ``m_axis_tuser``, high only on the abort
+       beat, and the receiver drops any open packet when it sees it.
+     - test=core_reset
+   * - S2
+     - high
+     - Control bits crossing on separate synchronizers could give a page a
+       setting that software never wrote (00 to 11 seen as 01 for a page).
+       After a core reset alone, the first page could start before the
+       control bits had passed the synchronizers.
+     - The control word crosses whole under a toggle handshake, and after a
+       core reset ``s_axis_tready`` stays low until the current word has
+       arrived.
+     - test=registers (two bits changed at once), test=core_reset (first
+       page after the reset), and the crossing check of the first whole
+       sign-off run
+   * - S3
+     - medium
+     - Timing is signed off with the reserved tracks empty, but in the chip
+       they carry switching buses asynchronous to ``clk``. A hold path with
+       1 ps of slack whose capture clock trunk runs on M6 beside a reserved
+       track can fail.
+     - Clock trunks keep off the M6 tracks beside reserved ones, and the
+       routed design is also timed with parasitics extracted from a copy
+       whose reserved tracks are filled with wires.
+     - Planned for the routed design. This check is not built yet.

@@ -1,0 +1,725 @@
+Ocana-CMP specification
+=======================
+
+Ocana-CMP is the page compressor of an enterprise SSD controller, and the
+controller carries two of them between host DMA and the flash buffer manager.
+Pages of 4 KiB arrive on a 128-bit AXI4-Stream and are coded one page at a time
+by two identical lanes with the partial-match, move-to-front dictionary scheme
+of "The X-MatchPRO 100 Mbytes/second FPGA-Based Lossless Data Compressor"
+(Section 2). Each page leaves on a second 128-bit AXI4-Stream as one packet,
+in the order in which it arrived, with a header that holds its length, CRC-32
+and raw flag. A page whose code would exceed 4 KiB is sent raw. A 32-bit
+AHB-Lite slave gives you control, status, counters and an interrupt.
+
+The block is one flat level, ``ocana_cmp``, closed in ASAP7 at 850 MHz with
+eight SRAM macros under the yield team's manufacturability rules. The ports,
+the page and code formats, the registers and what each reset does at the
+ports are specified in *Ocana-CMP interface*. This document describes how the
+block is built, clocked, tested and laid out. The faults found in the plan,
+with their fixes, are listed in *Ocana-CMP design review*.
+
+Data flow
+---------
+
+Pages are dealt to the lanes in turn, page 2k to lane 0 and page 2k+1 to
+lane 1, and the gather takes them back in the same turn, so packets leave in
+arrival order. Within a lane, pages are coded in the order in which they were
+filled. Both turn counters return to lane 0 on a core reset.
+
+The distributor frames each page by the rules of *Ocana-CMP interface*
+(section "Input stream") and writes its beats, one per cycle, straight into a
+free input buffer of the lane whose turn it is. It samples the core's copy of
+CTRL when it takes the first beat of a page, and the page carries that sample
+and its framing flag to the lane. The lane codes the page into an output
+buffer. The gather sends a header beat built from the page's stored results,
+then the payload from the output buffer, or from the input buffer for a raw
+page.
+
+The distributor and the gather each move one 16-byte beat per cycle, which is
+twice what the two lanes consume together. The lanes therefore set the
+throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_core_reset``
+     - ``cmp_reset_sync``
+     - clk
+     - Synchronizes ``rst_n`` into the core reset
+   * - ``u_distributor``
+     - ``cmp_distributor``
+     - clk
+     - Input register slice, page framing, lane turn, buffer writes
+   * - ``u_lane0``, ``u_lane1``
+     - ``cmp_lane``
+     - clk
+     - Page reader, dictionary search and update, match coder, packer,
+       CRC-32 and four page buffers
+   * - ``u_gather``
+     - ``cmp_gather``
+     - clk
+     - Page order, header beat, payload reads, output register slice
+   * - ``u_stats``
+     - ``cmp_stats``
+     - clk
+     - Page and byte counters, busy flag
+   * - ``u_ctrl_cdc``
+     - ``cmp_word_cdc``
+     - both
+     - CTRL word from ``hclk`` to ``clk``
+   * - ``u_stat_cdc``
+     - ``cmp_word_cdc``
+     - both
+     - Counter snapshot from ``clk`` to ``hclk``
+   * - ``u_regs``
+     - ``cmp_regs``
+     - hclk
+     - AHB-Lite slave, register map, interrupt
+
+Each lane holds four page buffers, ``u_ibuf0`` and ``u_ibuf1`` for input and
+``u_obuf0`` and ``u_obuf1`` for output. Each is a ``cmp_sram_256x128`` wrapper
+around one ``fakeram_256x128`` macro named ``u_macro``. SRAM, clock gate and
+synchronizer cells appear only inside the wrappers ``cmp_sram_256x128``,
+``cmp_clock_gate`` and ``cmp_sync``. The floorplan and power grid scripts find
+units, macros and dictionary entries by querying these names, and a change to
+them must be made in the scripts too.
+
+Lane pipeline
+-------------
+
+A lane takes one 4-byte tuple per cycle through the stages below.
+
+======= ===========================================================================
+Stage   Work
+======= ===========================================================================
+R0      Reads one 128-bit word of the input buffer every fourth cycle
+R1      Registers the word beside the macro
+R2      Selects the tuple into the tuple register T, updates the CRC-32
+S       Compares T with every entry, updates the dictionary, registers the match masks
+C1      Picks the best match and registers its location, match type and literal bytes
+C2      Forms the code word (at most 33 bits) and its length
+P1      Shifts the code word into a 128-bit accumulator
+P2      Writes each full accumulator word to the output buffer
+======= ===========================================================================
+
+R1 exists because the macro's read data is valid only in the cycle after the
+read. Tuple k of a word is bits [32k+31:32k], and R2 feeds the same four bytes
+into the CRC, which thus covers the page as padded, byte 0 first. The best
+match in C1 is the entry with the most matching bytes, and of those the lowest
+location. The code words are those of *Ocana-CMP interface* (section "Code
+words").
+
+The packer counts the bits of the page. Once the count passes 32,768 bits it
+marks the page raw and writes nothing more to the output buffer. A page that
+carries FORCE_RAW is marked raw from its first tuple. The lane still reads
+the whole of a raw page, because the header's CRC comes from R2.
+
+The packer has its own clock gate, open in reset and while a code word, a
+buffer write or the final flush of a page is pending.
+
+Dictionary search and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dictionary holds ``DICT_DEPTH`` entries of 32 bits in scan flops. Entry 0
+is the front, and locations are 6 bits at any depth. In stage S each entry
+is compared with T byte by byte. The four byte-equal bits of an entry are
+registered as its match mask for C1, and their AND is the entry's full hit. Because
+a tuple enters the dictionary only when no entry matches it in full, no two
+entries are ever equal and at most one entry hits in full.
+
+Entry i loads in a cycle in which its load enable is high:
+
+.. code-block:: text
+
+    load[i] = rst | preset_load | (t_valid & ~(full_hit[0] | ... | full_hit[i-1]))
+
+For entry 0 the OR term is empty and ``load[0] = rst | preset_load | t_valid``.
+In reset and at a preset load, every entry loads its preset constant.
+Otherwise entry 0 loads T and entry i loads entry i-1. After a full hit at
+location j, entries 0 to j load and entries j+1 and up keep their values,
+which moves the hit entry to the front. After any other tuple every entry
+loads. The dictionary then shifts by one and the last entry is lost.
+
+Each entry has its own ``cmp_clock_gate``, whose enable is ``load[i]``. An
+entry that holds is not clocked. Its flops need no hold multiplexer, only the
+choice between the preset constant and the entry in front of it. Because
+``rst`` is part of the enable, the synchronous reset reaches every entry
+whatever state its flops power up in. The clock gate is a latch-based ICG.
+``load[i]`` must settle before the rising edge of ``clk``, and the gate's setup
+time is part of the loop budget.
+
+T carries a valid bit from R2, which is high only for a tuple of a page. An
+idle lane therefore never shifts its dictionary, even though T still holds
+the last tuple of the previous page.
+
+The path from T and the entries through the byte compares, the full-hit AND
+and the prefix OR of the full hits to ``load[i]`` at the clock gates is the
+only single-cycle loop in the design. Its budget is given under `Timing
+budgets`_. T is copied once for each group of 16 entries (four copies at
+depth 64) and synthesis keeps the copies. Each copy drives 16 entries rather
+than all of them.
+
+The preset load is asserted in the cycle in which the last tuple of a page is
+in S. That tuple's own update is replaced by the preset, which no later tuple
+of its page needs, and the first tuple of the next page, one cycle behind,
+searches the preset. If no page follows, the dictionary holds the preset
+until one arrives.
+
+Throughput
+~~~~~~~~~~
+
+Each lane codes one tuple (4 bytes) per cycle, and the two lanes take 8 bytes
+per cycle while both are coding. A page is 1,024 tuples. The preset load
+costs no cycle, and the coder and packer flush the last word of a page while
+the next page enters S. The lane may leave S idle for at most 8 cycles
+between the last tuple of one page and the first tuple of the next, which
+covers the buffer hand-over and the refill of R0 to R2. A lane thus codes a
+page in at most 1,032 cycles, and the block sustains at least
+
+.. code-block:: text
+
+    8 x 1,024 / 1,032 = 7.94 bytes per cycle
+
+This is about 6.75 GB/s at 850 MHz. The dictionary depth does not change it.
+
+The feed keeps up. The distributor fills a page in 256 cycles, a quarter of
+the time a lane takes to code one. With two input buffers per lane the next
+page is therefore full before the lane needs it. The gather sends at most 257
+beats per page, two pages per 1,032 cycles, which is half the output
+port's rate, so with two output buffers per lane a free one is always
+waiting.
+
+The workload run (test=workload) measures the rate at the input over at least
+16 pages in steady state, with the input always valid and the output always
+ready, and prints it as the line ``FIGURE throughput_bytes_per_cycle N``. The
+specification's limit is 7.9 bytes per cycle.
+
+Page buffers
+------------
+
+Each buffer is 256 words of 128 bits with a single port. An input buffer holds
+one page as 256 beats. An output buffer holds the code of one page, at most
+256 words, because a page whose code passes 32,768 bits goes raw. The states
+below give each buffer one user at a time, and no buffer is ever asked for
+two accesses in one cycle. A lane starts a page only when the page is full in an
+input buffer and one of its output buffers is free.
+
+.. list-table:: Input buffer states
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - State
+     - User
+     - Next state
+   * - free
+     - none
+     - filling, when the distributor starts a page in it
+   * - filling
+     - distributor, one beat per cycle
+     - full, when beat 255 is written
+   * - full
+     - none
+     - coding, when the lane starts the page
+   * - coding
+     - lane reader, one word every fourth cycle
+     - free when the page's results are stored, or held for a raw page
+   * - held
+     - gather, reading the raw payload
+     - free, when the gather has sent the page
+
+A short page is padded with zero beats that the distributor writes into the
+buffer while ``s_axis_tready`` is low. A held raw page is therefore the page
+as padded.
+
+.. list-table:: Output buffer states
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - State
+     - User
+     - Next state
+   * - free
+     - none
+     - written, when the lane starts a page with it
+   * - written
+     - packer, then none while the page waits for the gather
+     - sending, when the page is at the head of its lane and the gather
+       takes it
+   * - sending
+     - gather, reading the coded payload
+     - free, when the gather has sent the last beat
+
+A raw page also takes an output buffer, because its results are stored with
+that buffer, but the gather reads its payload from the held input buffer.
+
+When a page ends, its results are stored with its output buffer, two sets
+per lane, and freed with it. They cannot stay in the lane's working
+registers, because the lane is already coding the next page when the gather
+sends the header.
+
+=========== ===== ===================================================================
+Result      Bits  Source
+=========== ===== ===================================================================
+length      13    Packer's byte count of the code, or 4,096 for a raw page
+CRC         32    CRC-32 from R2 after the last tuple
+raw         1     Packer overflow, or the page's FORCE_RAW sample
+framing     1     Framing flag from the distributor
+=========== ===== ===================================================================
+
+The gather adds the 16-bit sequence number when it builds the header. Data
+from a lane's buffer reaches the gather two cycles after the read request,
+one cycle in the macro and one in the register beside it. A small skid FIFO
+in the gather absorbs that latency. No data is lost when ``m_axis_tready``
+goes low, and the port runs at one beat per cycle while it is high.
+
+Clocks and resets
+-----------------
+
+========== =================== ==================================================================
+Clock      Period              Drives
+========== =================== ==================================================================
+``clk``    1.176 ns (850 MHz)  Every flop and macro but those of ``hclk``
+``hclk``   2.5 ns (400 MHz)    ``u_regs`` and the fabric side of ``u_ctrl_cdc`` and ``u_stat_cdc``
+========== =================== ==================================================================
+
+The two clocks are asynchronous in functional mode (``func``). In scan shift
+(``shift``) the tester drives both at 10 ns as one clock group. Flops and
+clock buffers are LVT.
+
+The block has one clock gate for each dictionary entry, ``2 x DICT_DEPTH`` in
+all, and one for each lane's packer. Clock nets from the root to the last
+buffer level are trunks and route on M5 and M6 only. The page buffers are
+clocked earlier than the registers around them, by at least 50 ps at the fast
+corner (about 85 ps at the slow one). The macro's hold time is 50 ps at all
+corners, and without the offset each of its 138 inputs would need several hold
+buffers. The tree shrinks to about 0.58 of its slow-corner delay at the fast
+corner, which is why the offset is specified at the fast corner. Hold into
+the macros is checked at the fast corner right after the tree is built.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is asynchronous and active low. ``u_core_reset`` passes it through
+two ``clk`` flops to the active-high core reset ``rst``, which all core flops
+use synchronously, because ASAP7 scan flops have no asynchronous reset. The
+core is in reset from the second ``clk`` edge after ``rst_n`` falls until the
+second edge after it rises. ``clk`` must therefore run while you reset the
+core. In test mode ``rst`` follows ``rst_n`` directly, without the
+synchronizer.
+
+In reset the distributor drops its framing state and holds ``s_axis_tready``
+low, all buffers become free, T's valid bit is cleared and the dictionaries
+load their presets. The buffers' contents are not cleared, and nothing reads
+them before they are written again. The gather clears its sequence number,
+holds ``m_axis_tvalid`` low and queues the abort beat (with ``m_axis_tuser``
+high), which it sends first when the reset ends. The counters in ``u_stats``
+return to 0. On the core side of ``u_ctrl_cdc`` the CTRL copy returns to 0 and
+is marked not valid, and the distributor holds ``s_axis_tready`` low until a
+current CTRL value has arrived. The register slave keeps working.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is synchronous to ``hclk`` and is used as it arrives, as on
+AHB-Lite. It returns ``u_regs`` to its reset values, clears the counter copies
+and resets the fabric side of both crossings. While it is low the slave takes
+no transfer. Pages in the core are untouched, and the core receives the reset
+value of CTRL as an ordinary update and applies it from its next page.
+
+The outcome of each reset at the ports, and of an access in the first cycle
+after it, is given in *Ocana-CMP interface* (section "Resets").
+
+Word crossings
+~~~~~~~~~~~~~~
+
+Two words cross between the clock domains, each whole, under a toggle
+handshake in its own ``cmp_word_cdc``.
+
+=============== ======= ============== =====================================================
+Instance        Width   Direction      Word
+=============== ======= ============== =====================================================
+``u_ctrl_cdc``  2       hclk to clk    CTRL (PAUSE, FORCE_RAW)
+``u_stat_cdc``  161     clk to hclk    BUSY and the five counters of ``u_stats``
+=============== ======= ============== =====================================================
+
+The CTRL bits cross as one word because bits on separate synchronizers can
+arrive in different cycles. A write that changes both bits (00 to 11) could
+then reach a page as 01, a setting that software never wrote.
+
+The source side keeps a held copy of the word, a request toggle and a flag
+that forces one transfer. The destination side keeps the delivered word, an
+acknowledge toggle, a valid flag and a flop that records whether it is in
+reset. The request, the acknowledge, the valid flag and the reset state each
+cross on a ``cmp_sync``. The held word crosses unsynchronized.
+
+The source is idle when its request equals the synchronized acknowledge.
+When it is idle and the word differs from the held copy, or the destination
+shows no valid word, or the force flag is set, the source loads the held copy
+and flips the request on the same edge. When the destination sees the
+synchronized request differ from its acknowledge, it copies the held word,
+sets its valid flag and flips the acknowledge. The held copy changes only
+while the source is idle, so it is stable whenever the destination captures
+it. The source reports a pending transfer until the destination holds its
+current word, and this is STATUS.CTRL_PENDING for the CTRL word. The
+synchronized reset state of the CTRL crossing's destination is
+STATUS.CORE_RESET.
+
+The constraints treat the toggles, the valid flag and the reset state as
+synchronizer crossings, and the held word as data qualified by the
+synchronized request. The held word's paths are bounded by a maximum delay of
+one destination clock period, with clock latency ignored and no hold check.
+The request takes at least two destination edges to pass its synchronizer,
+so the word is settled before it is captured.
+
+Three rules make a reset of either side alone safe:
+
+* A reset of the source clears neither the held copy nor the request while
+  the destination is running, because a transfer may be open and the
+  destination may be capturing the word. The reset only sets the force flag.
+  Only when both sides are in reset does the source return its request to
+  the idle value, with the held copy still untouched.
+* A side leaving reset starts a transfer only once the other side's
+  synchronized toggle shows it idle, so no transfer completes on a stale
+  acknowledge. A source reset's cleared values, the reset CTRL value or
+  counters of 0, then cross as an ordinary update.
+* While the destination is in reset it follows the request with its
+  acknowledge, which absorbs any transfer, and clears its word and valid
+  flag. The source sees the valid flag low and sends its current word again
+  once the destination is running.
+
+After a core reset the core therefore holds CTRL 0, not valid, until the
+current value arrives, and ``s_axis_tready`` stays low until then. After a
+fabric reset the counter copies read 0 until the next snapshot, which takes
+at most 8 ``clk`` plus 8 ``hclk`` cycles. No side ever captures a mixed word.
+
+Test
+----
+
+The block has full scan in eight chains of equal length, within one flop.
+Plain flops are swapped for ``SDFH`` scan flops after the floorplan, and the
+chains are stitched by location after a first global placement, from
+``scan_in[7:0]`` to ``scan_out[7:0]``. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow connects them. The resulting chain order
+and lengths are given in the integration notes.
+
+``SDFH`` has only a QN output. Each flop inverts the data that it shifts, and
+the functional output is the complement of the stored bit. The stitching
+and the scan shift simulation account for the inversion.
+
+In ``shift`` both clocks come from the tester as one group. Wherever a chain
+passes between a ``clk`` flop and an ``hclk`` flop, a ``DLLx1`` lockup latch
+is placed after the launching flop and clocked by its clock. The two clock
+trees may then be skewed by up to half a shift cycle. Only the scan paths are
+timed across the two domains. The functional crossings keep their exceptions
+in ``shift``, because their D inputs are not selected while ``scan_en`` is 1.
+
+Every ``cmp_clock_gate`` has its test enable tied to ``scan_en``, and shift
+clocks all flops, the dictionary entries included. With ``test_mode`` high,
+``rst`` follows ``rst_n`` without the synchronizer, and the tester controls
+the core reset in the cycle it chooses. No chain ends on the first stage of a
+synchronizer, because ``scan_out`` would then be a second load on that stage,
+and sign-off's crossing check rejects a first stage that drives anything but
+the second. The SRAMs are not scanned.
+
+Manufacturability rules
+-----------------------
+
+The yield team's rules are applied by the project's scripts to the installed
+kit, without changing the kit, and checked on the routed layout. Tracks are
+counted from the block's first track of each layer. The M6 tracks (horizontal)
+lie at y = 0.016 + 0.064k um and the M7 tracks (vertical) at
+x = 0.016 + 0.064k um. A reserved track is one with k mod 5 = 0, that is at
+0.016 + 0.32m um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Rule
+     - How the flow applies it
+     - How it is checked
+   * - Clock nets from the root to the last buffer level route on M5 and M6
+       only, pin access aside
+     - Once the tree is built, the trunk nets get a routing layer range of M5
+       to M6. The leaf nets, from the last buffer to the flops and clock
+       gates, are free. Trunks also keep off the M6 tracks beside reserved
+       ones (k mod 5 = 1 or 4).
+     - Routed rule check: no trunk wire off M5 and M6 beyond the stacks and
+       short segments that reach a cell pin
+   * - One site of padding on each side of scan flops and of cells with five
+       or more signal pins
+     - Placement padding on the masters that a Liberty query of signal pins
+       finds, and on all scan flops, set before global placement and kept
+       through detailed placement and any later legalization
+     - Routed rule check: every padded instance has one site on each side
+       that holds nothing but fill
+   * - Every fifth M6 and M7 track is reserved for the NAND channel buses
+     - Routing obstructions on all reserved tracks from the floorplan on.
+       The power grid keeps its stacks and landings off them (see `Power
+       grid`_), and pins use M4 and M5.
+     - Routed rule check: no signal, clock or power metal on a reserved track
+   * - The chip's buses must line up with the reserved tracks
+     - Die width and height are multiples of 0.32 um (five tracks). The
+       integration notes give the rule for the block's origin, and the LEF
+       abstract obstructs M6 and M7 everywhere but the reserved tracks.
+     - Outline check in CI, and a check of the abstract's M6 and M7
+       obstructions against the reserved tracks
+
+The routed rule check must report zero in each of its three counts, and no
+exception is allowed.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is an L. Its bounding box is W wide and H tall with W = 1.6 H, and
+the north-east notch, 0.4 W by 0.45 H, is left to the NAND ECC decoder. The L
+therefore covers 0.82 W H = 1.312 H\ :sup:`2`. Utilization is 48%, counted as
+standard cells, taps and macros over the area of the L, so
+
+.. code-block:: text
+
+    H = sqrt((cell area + macro area) / (0.48 x 1.312))
+
+rounded up to a multiple of 0.32 um, with W and the notch rounded to the same
+grid. The first estimate of 5,500 um\ :sup:`2` of cells gives the outline
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - First estimate
+     - Fixed at RTL freeze
+   * - Standard cells and taps
+     - 5,500 um\ :sup:`2`
+     - **measured at first synthesis: see the run record**
+   * - Macros (eight, 16.72 x 84 um)
+     - 11,236 um\ :sup:`2`
+     - 11,236 um\ :sup:`2`
+   * - Area of the L at 48%
+     - 34,867 um\ :sup:`2`
+     - from the measured cell area
+   * - Bounding box
+     - 261.12 x 163.20 um
+     - from the measured cell area
+   * - Notch
+     - 104.32 x 73.60 um
+     - from the measured cell area
+   * - South-east leg
+     - 104.32 x 89.60 um
+     - from the measured cell area
+   * - Area of the L as rounded
+     - 34,937 um\ :sup:`2` (47.9%)
+     - from the measured cell area
+
+The outline is re-derived from the cell area measured at the first synthesis,
+by the formula above, and fixed at RTL freeze. The macros take about a third
+of the L.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+A macro is 84 um tall, more than half the die height, so an upright macro
+fits only once in any column, and the leg (about 90 um tall) takes upright
+macros only flush with its south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West arm, north part
+     - Lane 0's four buffers, upright and flush with the north edge, with
+       their pin edges toward lane 0's logic beside and below them.
+       ``u_regs`` at the west edge.
+   * - Elbow (south part of the west arm)
+     - ``u_distributor`` at the west edge, ``u_gather`` at the south edge
+       west of centre, and lane 1's dictionary, coder and packer in the east
+       part next to the leg
+   * - South-east leg
+     - Lane 1's four buffers, upright and flush with the south edge, pins
+       facing west toward lane 1's logic
+
+The macros stand upright because each has its 267 signal pins on one 84 um
+edge on M4, and those pins need the full length of that edge's tracks. Each
+pin edge faces the logic that uses it, across a channel for pin access.
+Macros rotated in facing pairs would put the pins of two macros into one
+channel and leave too few tracks there for the registers, clock and power.
+
+The leg holds lane 1's buffers and nothing more. With lane 1's logic in the
+leg too, the leg would be filled to about 84% against 48% overall, so that
+logic sits in the east part of the elbow and the gather moves west of
+centre. Each lane's dictionary is one compact placement region with T at its
+centre, and the coder and packer on the side toward the lane's output
+buffers.
+
+Pins
+~~~~
+
+No pin is placed on the notch edges. West pins use M4 and south pins M5, and
+no pin lies on a reserved track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 66 12
+
+   * - Edge
+     - Layer
+     - Ports, from south to north on the west edge
+     - Pins
+   * - West
+     - M4
+     - Input stream, in the south half next to the distributor
+     - 131
+   * - West
+     - M4
+     - AHB-Lite (``hsel`` to ``hresp``) and ``irq``
+     - 87
+   * - West
+     - M4
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 22
+   * - South
+     - M5
+     - Output stream, under the gather
+     - 132
+
+Signals route on M1 to M7, and power on M8 and M9.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails along the cell rows, M8 and M9 straps, and via
+stacks between them. The SRAMs join it by a macro grid from their M4 power
+pins. Rails lie every 0.27 um and alternate between VDD and VSS, so the
+rails of one net are 0.54 um apart.
+
+A stack that rises from a rail lands on M6 at the rail's y. The landing is one
+wire wide in y (0.032 um) and needs the M6 spacing of 0.032 um to the
+reserved track's wire, so its centre must lie at least one M6 pitch
+(0.064 um) from the reserved track's centre. The reserved M6 tracks repeat
+every 0.32 um starting at 0.016 um, and the rails repeat every 0.27 um. Since
+32 x 0.27 = 27 x 0.32 = 8.64 um, the pattern repeats every 32 rails. Rail n
+lies at 0.27n um, which is 0.01 x (27n mod 32) um above a multiple of
+0.32 um, and because 27 and 32 have no common factor the 32 rails of a repeat
+take each offset from 0.00 to 0.31 um once. A rail is blocked when its offset
+lies less than 0.064 um from 0.016 um, which holds for the offsets 0.00 to
+0.07 um (eight rails) and 0.28 to 0.31 um (four rails). About 12 of every 32
+rails therefore cannot raise a stack. With the first rail at the die's south
+edge these are rails 0, 5, 6, 7, 12, 13, 18, 19, 20, 25, 26 and 31 of each
+repeat. Rail 6, for example, lies at y = 1.620 um and the reserved track at
+1.616 um.
+
+Two rails of the same net are two rows (0.54 um) apart, which moves the
+offset by 0.22 um, or by 0.10 um the other way round the 0.32 um repeat. The
+same-net neighbours above and below a rail therefore have offsets 0.10 um on
+either side of its own. The blocked window is only 0.128 um wide and cannot
+hold two offsets 0.20 um apart, so at most one of a blocked rail's two
+same-net neighbours is blocked as well, and the other is a clear rail
+0.54 um away. The grid follows these rules:
+
+* Stacks rise only from clear rails, that is rails whose centre is at least
+  0.064 um from the nearest reserved M6 track.
+* Each blocked rail is joined by short M3 jumpers, at intervals along the
+  rail, to the nearest clear rail of the same net, 0.54 um away. Without
+  them a blocked rail would float.
+* A stack's M7 landing lies on an M7 track with k mod 5 = 2 or 3, two
+  pitches or more from each reserved M7 track.
+* The macro grid's stacks obey the same M6 and M7 rules, measured from the
+  centre of each M4 power pin of the macro.
+
+The grid script computes the blocked rails from the actual row and track
+coordinates rather than from the list above, and the rules hold for any
+outline. The specification's limit for static IR drop is 3% on each rail,
+with 4 mW for each SRAM. That share is the block's own, and the chip's grid
+above the block adds its drop separately.
+
+Reserved tracks in timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is signed off with the reserved tracks empty, but in the chip they
+carry switching NAND buses that are asynchronous to ``clk``. A hold path with
+a few picoseconds of slack whose capture clock trunk runs on M6 beside a
+reserved track can fail once a bus switches beside it. Two rules follow.
+Clock trunks are kept off the M6 tracks next to a reserved track
+(k mod 5 = 1 or 4). Setup and hold of the routed design are also checked at
+both corners with parasitics extracted from a copy of the layout whose
+reserved M6 and M7 tracks are filled with wires, against the same limits.
+This second check is planned for the routed design and is not built yet.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at the fast corner
+for hold, with 5% OCV, 35 ps of setup uncertainty and 8 ps of hold
+uncertainty. The SRAM has a typical view only. It takes a 10% derate, and
+any figure that rests on it is an estimate. All figures below are estimates
+at the slow corner against the 1,176 ps period unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - Dictionary loop
+     - Clock-to-Q 55, T broadcast 60, byte compares and full-hit AND 140,
+       prefix OR of the full hits 180, valid and reset terms 30, enable wire
+       50, clock gate setup 40, skew 30. The sum is 585 ps. After the 35 ps
+       of setup uncertainty about 556 ps remain, and the 5% OCV on the path
+       (about 29 ps) still leaves more than 500 ps.
+   * - SRAM read to the R1 register
+     - Clock-to-Q 240 with the derate, wire 60, setup 30, so 330 ps. The
+       macro's early clock (about 85 ps) adds to this path's margin.
+   * - Registers to the SRAM inputs
+     - The early macro clock takes about 85 ps from these paths (address,
+       write data and enables)
+   * - Input stream
+     - 470 ps outside, so 670 ps inside to a register at the pin
+   * - Output stream
+     - 590 ps outside, so 550 ps inside from a register at the pin
+   * - AHB-Lite (2,500 ps period)
+     - 1,250 ps outside, so about 1,215 ps inside. The address phase is
+       registered and ``hrdata`` is formed from the registered address phase.
+   * - Hold into the SRAMs (fast corner)
+     - The macro clock leads by at least 50 ps, which covers the macro's
+       50 ps hold time without hold buffers on its inputs
+
+The loop's figures for the compares and the prefix OR are those for LVT
+gates at SS. The placed timing of the loop, with scan flops, clock gates, OCV
+and uncertainty in, is recorded in the run records.
+
+Size
+----
+
+``DICT_DEPTH`` sets the size and may be 48 to 64. It is planned at 64, and
+the throughput does not depend on it. At depth 64 synthesis is estimated at
+22,000 to 26,000 cells, of which about 4,100 are dictionary flops, 2,900
+other flops and 15,000 to 19,000 gates. The routed design adds buffers, hold
+cells and the clock tree.
+
+The plan is about 50,000 instances, counted as the standard cells of the
+routed design without taps, fill and decap. The count is taken at the first
+synthesis, and ``DICT_DEPTH`` is set within 48 to 64 to come nearest to it. If
+depth 64 still falls short, the depth stays at 64 and this specification
+records the measured count against the planned 50,000 with the reason. The
+design is neither padded nor cut to reach a size. The locked limit of 100,000
+cells is a ceiling against runaway synthesis, twice the planned size, and
+not the plan.
+
+SLVT cells are at most 28% of all cells, and LVT is unrestricted.
+
+Measured figures, among them the cell count and area, the outline at RTL
+freeze, utilization, slack, the hold-buffer count, IR drop and the measured
+throughput, are kept in the run records and not in this document.
