@@ -381,8 +381,15 @@ Three rules make a reset of either side alone safe:
 * A reset of the source clears neither the held copy nor the request while
   the destination is running, because a transfer may be open and the
   destination may be capturing the word. The reset only sets the force flag.
-  Only when both sides are in reset does the source return its request to
-  the idle value, with the held copy still untouched.
+  Only when both sides have been in reset for 15 source cycles does the
+  source return its request to the idle value, with the held copy still
+  untouched. The wait lets a toggle that was in flight settle on both sides
+  first; without it, resets that start and end close together let the source
+  see itself idle while the destination is still capturing. Fifteen cycles
+  cover the synchronizers both ways for clock ratios up to about 4:1, which
+  holds for ``clk`` and ``hclk``. This clearing gives a four-state simulation
+  a defined start, so both resets must overlap by at least 32 ``hclk`` cycles
+  at power-up.
 * A side leaving reset starts a transfer only once the other side's
   synchronized toggle shows it idle, so no transfer completes on a stale
   acknowledge. A source reset's cleared values, the reset CTRL value or
