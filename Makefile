@@ -1,0 +1,132 @@
+# Ocana-CMP build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.ONESHELL:
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS := build/ocana_cmp
+export LOGS := $(RESULTS)/logs
+export REPORTS := $(RESULTS)/reports
+
+include tools/tools.mk
+export THREADS
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl
+STAMPS := $(RESULTS)/stamps
+
+.PHONY: all synth floorplan pdn place bench equivalence early clean FORCE
+
+all: place
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+place: $(RESULTS)/4_place.odb
+
+$(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# Stage stamps
+# A stamp holds the hashes of a stage's inputs and command, and is rewritten only when they change,
+# so a stage runs again on new content and never on a new date alone.
+# $(1) input files, $(2) command
+define stamp_inputs
+$(shell mkdir -p $(@D))$(file >$@.command,$(2))
+sha256sum $(1) $@.command > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# $(1) stage script, $(2) log, $(3) output
+define run_stage
+$(PNR) $(1) 2>&1 | tee $(LOGS)/$(2).log
+test -s $(3)
+endef
+
+# Synthesis
+SYNTH_COMMAND = $(SYNTH_RUN) $(RTL)
+
+$(STAMPS)/synth.sha: FORCE
+	@$(call stamp_inputs,$(RTL) constraints/func.sdc tools/synth.tcl,$(SYNTH_COMMAND))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS) $(REPORTS)
+	$(SYNTH_COMMAND) 2>&1 | tee $(LOGS)/1_synth.log
+	test -s $@
+
+# Floorplan, power grid and placement
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
+	@$(call stamp_inputs,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC),$(PNR) flow/floorplan.tcl)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/floorplan.tcl,2_floorplan,$@)
+
+$(STAMPS)/pdn.sha: $(RESULTS)/2_floorplan.odb FORCE
+	@$(call stamp_inputs,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR) flow/pdn.tcl)
+
+$(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/pdn.tcl,3_pdn,$@)
+
+$(STAMPS)/place.sha: $(RESULTS)/3_pdn.odb FORCE
+	@$(call stamp_inputs,$< flow/place.tcl $(FLOW_COMMON) $(SDC),$(PNR) flow/place.tcl)
+
+$(RESULTS)/4_place.odb: $(STAMPS)/place.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/place.tcl,4_place,$@)
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb ;
+$(RESULTS)/3_pdn.def: $(RESULTS)/3_pdn.odb ;
+$(RESULTS)/4_place.def: $(RESULTS)/4_place.odb ;
+
+# Testbench, every run that the design file lists
+# The models of the clock gate cell and the page buffer stand in for the kit's, as in sign-off.
+DESIGN_JSON := design.json
+BENCH_DIR := build/bench
+SIM_MODELS := model/ICGx1_ASAP7_75t_L.sv model/fakeram_256x128.sv
+json_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; from functools import reduce; value = reduce(lambda node, key: (node or {}).get(key), sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else ("" if value is None else value))' $(DESIGN_JSON) $(1)))
+
+bench:
+	@test -f $(DESIGN_JSON)
+	mkdir -p $(BENCH_DIR)
+	failed=0
+	period="$$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')"
+	while read -r plusargs; do
+	  name="$$(echo "$$plusargs" | tr -d + | tr ' ' ,)"
+	  echo "bench: $$name"
+	  if $(call sim_run,$(call json_field,bench top),$(SIM_MODELS) $(call json_field,files) $(call json_field,bench files),$(call json_field,inc) $(call json_field,bench inc),$(call json_field,defines) $(call json_field,bench defines),$(call json_field,bench timescale),$$plusargs +period_ns=$$period) > $(BENCH_DIR)/$$name.log 2>&1 \
+	     && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log \
+	     && [ "$$(tail -n 1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then
+	    echo "bench: $$name passed"
+	  else
+	    echo "bench: $$name FAILED, see $(BENCH_DIR)/$$name.log"
+	    failed=1
+	  fi
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+	exit $$failed
+
+# Equivalence of a netlist with the RTL
+# The synthesized netlist is checked by default, and NETLIST=build/ocana_cmp/4_place.v checks the
+# netlist written from the placed database.
+NETLIST ?= $(RESULTS)/1_synth.v
+EQ_STAGE := $(if $(filter $(RESULTS)/1_synth.v,$(NETLIST)),synthesis,layout)
+EQ_CHECK := equivalence/$(basename $(notdir $(NETLIST)))
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb
+	$(call layout_netlist,$<,$@)
+
+equivalence: $(NETLIST) $(RESULTS)/1_synth.v
+	rm -rf $(RESULTS)/$(EQ_CHECK)
+	mkdir -p $(RESULTS)/$(EQ_CHECK)
+	$(call eq_reference,$(EQ_STAGE)) -o $(RESULTS)/$(EQ_CHECK)/ref.v $(RTL)
+	$(call eq_job,$(EQ_STAGE),$(NETLIST),$(RESULTS),$(EQ_CHECK))
+	cd "$$(realpath $(RESULTS))" && $(EQUIV_RUN) $(EQ_CHECK)/job.yaml
+
+# Early sign-off of the placed design
+early: $(RESULTS)/4_place.def
+	$(SIGNOFF) run signoff/ocana_cmp.toml --early $<
+
+clean:
+	rm -rf $(RESULTS) build/synth $(BENCH_DIR)
