@@ -1,0 +1,29 @@
+# Layout picture
+
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+
+set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/ocana_cmp"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$results/reports"}]
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_pdn"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$reports/floorplan.png"}]
+file mkdir [file dirname $picture]
+
+# Read the abstracts and the stage's layout
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef} {
+  read_lef $platform_dir/lef/$lef
+}
+read_def $results/$stage.def
+
+# Show the cells, macros, pins and supply wires, without the routing grid
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Layers/*" visible true
+
+save_image -width 1200 $picture
+puts "Picture: $picture from $results/$stage.def"
