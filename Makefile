@@ -20,7 +20,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl
 STAMPS := $(RESULTS)/stamps
 
-.PHONY: all synth floorplan pdn place bench equivalence early clean FORCE
+.PHONY: all synth floorplan pdn place bench equivalence early checks ci clean FORCE
 
 all: place
 
@@ -130,3 +130,29 @@ early: $(RESULTS)/4_place.def
 
 clean:
 	rm -rf $(RESULTS) build/synth $(BENCH_DIR)
+
+# Layout checks of the placed design
+checks: $(RESULTS)/4_place.def
+	python3 scripts/rule_check.py $<
+	python3 scripts/floorplan_check.py $<
+
+# Continuous integration
+# The function checks run beside the flow. The flow stops on an illegal macro, an unconnected supply
+# or a failed placement check, and the early sign-off on an unconstrained endpoint or a constraint that
+# matches nothing.
+CI_DIR := build/ci
+
+ci:
+	mkdir -p $(CI_DIR)
+	sh scripts/test_checks.sh
+	$(SIGNOFF) run signoff/ocana_cmp.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1 &
+	function_job=$$!
+	$(MAKE) place
+	$(MAKE) checks
+	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
+	$(SIGNOFF) run signoff/ocana_cmp.toml --early $(RESULTS)/4_place.def -j 8 --out $(CI_DIR)/early | tee $(CI_DIR)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/early.log
+	status=0
+	wait $$function_job || status=$$?
+	cat $(CI_DIR)/function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/function.log && [ $$status -eq 0 ]
