@@ -505,31 +505,32 @@ below.
 
    * - Quantity
      - First estimate
-     - Fixed at RTL freeze
-   * - Standard cells and taps
+     - First synthesis (synth-1)
+   * - Standard cells
      - 5,500 um\ :sup:`2`
-     - **measured at first synthesis: see the run record**
+     - 5,598 um\ :sup:`2`, each flop counted as its scan flop
    * - Macros (eight, 16.72 x 84 um)
      - 11,236 um\ :sup:`2`
      - 11,236 um\ :sup:`2`
    * - Area of the L at 48%
      - 34,867 um\ :sup:`2`
-     - from the measured cell area
+     - 35,615 um\ :sup:`2`, taps included
    * - Bounding box
      - 261.12 x 163.20 um
-     - from the measured cell area
+     - 263.68 x 164.80 um
    * - Notch
      - 104.32 x 73.60 um
-     - from the measured cell area
+     - 105.60 x 74.24 um
    * - South-east leg
      - 104.32 x 89.60 um
-     - from the measured cell area
-   * - Area of the L as rounded
-     - 34,937 um\ :sup:`2` (47.9%)
-     - from the measured cell area
+     - 105.60 x 90.56 um
+   * - Utilization over the L
+     - 47.9%
+     - 48.3% after placement
 
-The outline is re-derived from the cell area measured at the first synthesis,
-by the formula above, and fixed at RTL freeze. The macros take about a third
+The floorplan stage computes the outline from the synthesized netlist by the
+formula above, allowing for the taps, so the outline follows the cell area
+until RTL freeze, when it is fixed. The macros take about a third
 of the L.
 
 Regions and macros
@@ -724,6 +725,14 @@ records the measured count against the planned 50,000 with the reason. The
 design is neither padded nor cut to reach a size. The locked limit of 100,000
 cells is a ceiling against runaway synthesis, twice the planned size, and
 not the plan.
+
+At depth 64 the first synthesis gave 32,207 cells, and placement 34,129
+standard cells without taps. The dictionaries take about 8,500 cells each,
+far more than the estimate, because every entry flop carries its compare
+and shift logic. With the clock tree, hold buffers and repair still to come,
+the routed count is expected near 40,000, so the design falls short of the
+planned 50,000 even at the largest depth. ``DICT_DEPTH`` therefore stays at
+64. The run record of the first synthesis gives the figures.
 
 SLVT cells are at most 28% of all cells, and LVT is unrestricted.
 

@@ -25,5 +25,5 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Layers/*" visible true
 
-save_image -width 1200 $picture
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] $picture
 puts "Picture: $picture from $results/$stage.def"
