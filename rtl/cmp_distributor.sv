@@ -110,6 +110,8 @@ module cmp_distributor (
   end
 
   // Take FORCE_RAW from the cycle in which the first beat was allowed
+  // The ready decision reads CTRL one cycle before the beat is taken, so the page keeps PAUSE and
+  // FORCE_RAW from the same CTRL word.
   always_ff @(posedge clk) begin
     if (rst) begin
       force_raw_seen <= 1'b0;
