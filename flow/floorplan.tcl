@@ -71,25 +71,21 @@ puts [format "Outline: box %.3f x %.3f um, notch from (%.3f, %.3f), L %.1f um2" 
 
 # Make the L-shaped die and its rows
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-initialize_floorplan -die_area $outline -core_area $outline -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
 
-# Keep every layer out of the notch, which belongs to the NAND ECC decoder
-set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch_box
-  }
-}
-odb::dbBlockage_create $block {*}$notch_box
+# Start the rows one row above the south edge, because the rails and the
+# cells' supply pins reach half a rail width beyond their row. Every rail then
+# stays on a multiple of the row height from the die's origin.
+set core_outline [lreplace $outline 1 1 $row_height]
+set core_outline [lreplace $core_outline 3 3 $row_height]
+initialize_floorplan -die_area $outline -core_area $core_outline -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
 
 # Derive the macro channel from the pin count: one M5 track for every two
 # signal pins of the macro's pin edge, plus a row halo on each side.
 set ram_master [[lindex $macros 0] getMaster]
 set signal_pins 0
 foreach mterm [$ram_master getMTerms] {
-  if {[$mterm getSigType] eq "SIGNAL"} {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
     incr signal_pins
   }
 }
@@ -114,13 +110,28 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
+# Move a macro's y down to where its M4 pins sit on M4 tracks, which the
+# router needs to reach them. Off the grid, none of its pins has an access
+# point (DRT-0073).
+set pin_tracks [$block findTrackGrid [[$db getTech] findLayer M4]]
+set track_first [lindex [$pin_tracks getGridY] 0]
+set track_step [expr {[lindex [$pin_tracks getGridY] 1] - $track_first}]
+foreach mterm [$ram_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} break
+}
+set pin_offset [expr {([[$mterm getBBox] yMin] + [[$mterm getBBox] yMax]) / 2}]
+proc on_pin_track {y} {
+  set track [expr {($y + $::pin_offset - $::track_first) / $::track_step}]
+  expr {$::track_first + $track * $::track_step - $::pin_offset}
+}
+
 # Place lane 0's buffers upright along the north edge, the east one flush with
 # the notch, pin edges to the west, input buffers nearest the distributor.
 set x [expr {$notch_x - $ram_width}]
 foreach name {obuf1 obuf0 ibuf1 ibuf0} {
   set inst [find_macro "u_lane0*${name}*"]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($die_height - $ram_height) * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [on_pin_track [expr {round(($die_height - $ram_height) * $dbu)}]]
   $inst setPlacementStatus FIRM
   set x [expr {$x - $channel - $ram_width}]
 }
@@ -131,7 +142,7 @@ set x [expr {$die_width - $ram_width}]
 foreach name {obuf1 obuf0 ibuf1 ibuf0} {
   set inst [find_macro "u_lane1*${name}*"]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setLocation [expr {round($x * $dbu)}] [on_pin_track 0]
   $inst setPlacementStatus FIRM
   set x [expr {$x - $channel - $ram_width}]
 }
@@ -145,18 +156,58 @@ foreach inst $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place pins along one edge, evenly between two points, on the layer's tracks
+# Measure the farthest a row site lies from a tap in its own row
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend tap_rows [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set worst_tap_distance 0
+set rows_without_tap 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set taps {}
+  if {[dict exists $tap_rows [$box yMin]]} {
+    foreach x [dict get $tap_rows [$box yMin]] {
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        lappend taps $x
+      }
+    }
+  }
+  if {[llength $taps] == 0} {
+    incr rows_without_tap
+    continue
+  }
+  set taps [lsort -integer $taps]
+  set distance [expr {max([lindex $taps 0] - [$box xMin], [$box xMax] - [lindex $taps end])}]
+  foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
+    set distance [expr {max($distance, ($right - $left) / 2)}]
+  }
+  set worst_tap_distance [expr {max($worst_tap_distance, $distance)}]
+}
+puts [format "Taps: %d rows, %d without a tap, farthest site %.2f um from a tap" \
+  [llength [$block getRows]] $rows_without_tap [um $worst_tap_distance]]
+
+# Place pins along one edge, evenly between two points, each on the nearest
+# track of its layer
 proc place_edge_pins {names layer edge from to} {
-  set count [llength $names]
-  set pitch [expr {($to - $from) / $count}]
-  set track [um [[[$::db getTech] findLayer $layer] getPitch]]
+  set tech_layer [[$::db getTech] findLayer $layer]
+  set grid [$::block findTrackGrid $tech_layer]
+  if {$edge eq "west"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set pitch [expr {($to - $from) / [llength $names]}]
   set position [expr {$from + $pitch / 2}]
   foreach name $names {
-    set on_track [expr {[snap_down $position $track] + $track / 4}]
+    set track [um [expr {$origin + round(($position * $::dbu - $origin) / double($step)) * $step}]]
     if {$edge eq "west"} {
-      place_pin -pin_name $name -layer $layer -location [list 0 $on_track] -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list 0 $track] -force_to_die_boundary
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $on_track 0] -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list $track 0] -force_to_die_boundary
     }
     set position [expr {$position + $pitch}]
   }
@@ -201,6 +252,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Pins: [llength [$block getBTerms]] ports, $unplaced not placed"
+if {$unplaced > 0} {
+  error "ports left without a place on an edge"
+}
 
 # Reserve every fifth M6 and M7 track, then swap in the scan flops
 if {[file exists flow/rules.tcl]} {
@@ -211,6 +265,21 @@ if {[file exists flow/scan.tcl]} {
   source flow/scan.tcl
   scan_swap
 }
+
+# Keep the signal layers and the placer out of the notch, which belongs to the
+# NAND ECC decoder. This comes after the reserved tracks, whose proc clears
+# every M6 and M7 obstruction of the block before it lays its own. M8 and M9
+# carry only the grid, which stops at the notch: an obstruction there would
+# hold the straps under the notch a wide-metal spacing (1 um) away.
+set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set top_signal_level [[[$db getTech] findLayer M7] getRoutingLevel]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_signal_level} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+  }
+}
+odb::dbBlockage_create $block {*}$notch_box
 
 # Report the utilization over the L
 set placed_area 0.0
@@ -226,6 +295,8 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100 * $placed_area / $l_area}]]
 puts $report [format "rows %d" [llength [$block getRows]]]
+puts $report [format "rows_without_tap %d" $rows_without_tap]
+puts $report [format "farthest_site_from_tap_um %.2f" [um $worst_tap_distance]]
 close $report
 puts [format "Utilization: %.2f%% of the L" [expr {100 * $placed_area / $l_area}]]
 

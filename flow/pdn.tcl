@@ -25,14 +25,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M8 straps follow the rails at 0.27 um, so that every rail can reach its
 # own strap through a stack, whose M6 and M7 landings the reserved tracks allow
 # only in some places.
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set bottom_row [lindex [$block getRows] 0]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [[$bottom_row getBBox] yMin]} {
+    set bottom_row $row
+  }
+}
+set row_height [um [[$bottom_row getSite] getHeight]]
+
+# Start the M8 straps over the bottom rail, with the net that the bottom row's
+# orientation puts there (VSS under an unflipped row)
+set bottom_rail_net [expr {[$bottom_row getOrient] eq "R0" ? "GROUND" : "POWER"}]
 set m8_width 0.144
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $row_height}] \
-  -spacing [expr {$row_height - $m8_width}] -offset $row_height -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.0 -starts_with POWER
+  -spacing [expr {$row_height - $m8_width}] -offset 0 -starts_with $bottom_rail_net
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.0 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -41,7 +51,43 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -pitch 4.16 -offset 1.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Find the notch corner: the one vertex of the die inside its bounding box
+set die_box [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die_box xMin] && $x < [$die_box xMax] && $y > [$die_box yMin] && $y < [$die_box yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+
+# Hold the M8 straps under the notch a wide-metal spacing away from it, by an
+# obstruction that lives only while pdngen runs. The router's checker takes
+# the notch for a wide shape, while pdngen spaces a strap by its own width.
+set m8 [$tech findLayer M8]
+set long_run [expr {[$die_box xMax] - $notch_x}]
+set notch_margin [expr {[$m8 getSpacing $long_run $long_run] - [$m8 getSpacing [dbu $m8_width] $long_run]}]
+set notch_guard [odb::dbObstruction_create $block $m8 $notch_x [expr {$notch_y - $notch_margin}] \
+  [$die_box xMax] [$die_box yMax]]
+
+# Build the grid. The straps are kept whole, because a stack may land anywhere
+# along them. pdngen reports the rails as cut off, since only the stacks
+# below join them to the straps.
 pdngen -skip_trim
+odb::dbObstruction_destroy $notch_guard
+
+# Keep the supply pins on M9 alone, where the chip feeds the block
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
 
 # Find the reserved M6 and M7 tracks: every fifth from the block's first one
 proc reserved_tracks {layer_name} {
@@ -69,7 +115,7 @@ lassign [reserved_tracks M6] m6_reserved m6_free
 lassign [reserved_tracks M7] m7_reserved m7_free
 puts "Reserved: M6 [llength $m6_reserved] tracks from [um [lindex $m6_reserved 0]], M7 [llength $m7_reserved] tracks from [um [lindex $m7_reserved 0]]"
 
-# Distance from a position to the nearest reserved track
+# Measure the distance from a position to the nearest reserved track
 proc reserved_distance {reserved position} {
   set index [lsearch -sorted -integer -bisect $reserved $position]
   set distance 1e9
@@ -151,11 +197,12 @@ proc net_shapes {net layer_name} {
   return $shapes
 }
 
-# Stack columns lie on the middle free track of every sixteenth group of five
-# M7 tracks (5.12 um), which is narrower than the rows between two macros.
+# Stack columns lie on the middle free track of every eighth group of five M7
+# tracks (2.56 um), the first half a step in from the west edge and its pins.
+# At 5.12 um the estimated drop was 3.1%, at 2.56 um 1.5%.
 set m7_tracks [lsort -integer [concat $m7_reserved $m7_free]]
-set column_step 80
-set column_phase 42
+set column_step 40
+set column_phase [expr {$column_step / 2 + 2}]
 set columns {}
 set column_candidates {}
 for {set index 2} {$index < [llength $m7_tracks]} {incr index 5} {
@@ -165,8 +212,8 @@ for {set index 2} {$index < [llength $m7_tracks]} {incr index 5} {
   }
 }
 
-# Positions for stacks or jumpers along a rail piece: the columns inside it,
-# or else the candidate track nearest its middle
+# Choose the places for stacks or jumpers along a rail piece: the columns
+# inside it, or else the candidate track nearest its middle
 set end_margin [dbu 0.2]
 proc rail_positions {from to} {
   set inside {}
@@ -333,8 +380,9 @@ foreach net_name {VDD VSS} {
 }
 puts "Grid: $macro_stacks stacks over the SRAMs"
 
-# Count supply metal and vias on or beside the reserved tracks: shapes that
-# overlap a reserved track, and shapes within spacing of its wire
+# Count supply metal on or beside the reserved tracks: shapes that overlap a
+# reserved track, and shapes within spacing of its wire. The cuts lie inside
+# their landings, so the metal of both layers covers them.
 proc reserved_hits {reserved low high half_width spacing} {
   set overlap 0
   set near 0
@@ -351,6 +399,7 @@ proc reserved_hits {reserved low high half_width spacing} {
   }
   return [list $overlap $near]
 }
+set m7 [$tech findLayer M7]
 set on_reserved 0
 set beside_reserved 0
 foreach net_name {VDD VSS} {
@@ -364,11 +413,10 @@ foreach net_name {VDD VSS} {
       foreach shape $shapes {
         set layer [$shape getTechLayer]
         switch [$layer getName] {
-          M6 - V5 - V6 {
+          M6 {
             lassign [reserved_hits $m6_reserved [$shape yMin] [$shape yMax] [expr {[$m6 getWidth] / 2}] [$m6 getSpacing]] overlap near
           }
           M7 {
-            set m7 [$tech findLayer M7]
             lassign [reserved_hits $m7_reserved [$shape xMin] [$shape xMax] [expr {[$m7 getWidth] / 2}] [$m7 getSpacing]] overlap near
           }
           default {
@@ -386,7 +434,7 @@ puts "Reserved: $on_reserved supply shapes on reserved M6 or M7 tracks, $beside_
 # Check that both nets are in one piece
 set grid_errors 0
 foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name -floorplanning -error_file $reports/3_pdn_$net_name.rpt} message]} {
+  if {[catch {check_power_grid -net $net_name -error_file $reports/3_pdn_$net_name.rpt} message]} {
     puts "Grid: check_power_grid $net_name failed: $message"
     incr grid_errors
   } else {
