@@ -9,6 +9,11 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Place and route, one stage script at a time
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# GDS merge and layout pictures, by open tools
+KLAYOUT = klayout
+gds_merge = $(KLAYOUT) -zz -rd def=$(1) -rd gds=$(2) -rd platform_dir=$(PLATFORM_DIR) -r scripts/def2gds.py
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
 # Simulator
 # $(1) top, $(2) sources, $(3) include folders, $(4) defines, $(5) timescale, $(6) plusargs
 SIM = poppy sim --threads $(THREADS)
