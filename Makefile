@@ -20,7 +20,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl
 STAMPS := $(RESULTS)/stamps
 
-.PHONY: all synth floorplan pdn place bench equivalence early checks ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route final bench equivalence early checks ci clean FORCE
 
 all: place
 
@@ -28,6 +28,9 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/4_place.odb
+cts: $(RESULTS)/5_cts.odb
+route: $(RESULTS)/6_route.odb
+final: $(RESULTS)/final.odb
 
 $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -80,6 +83,32 @@ $(RESULTS)/4_place.odb: $(STAMPS)/place.sha | $(LOGS) $(REPORTS)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb ;
 $(RESULTS)/3_pdn.def: $(RESULTS)/3_pdn.odb ;
 $(RESULTS)/4_place.def: $(RESULTS)/4_place.odb ;
+
+# Clock tree, routing and the final layout
+$(STAMPS)/cts.sha: $(RESULTS)/4_place.odb FORCE
+	@$(call stamp_inputs,$< flow/cts.tcl $(FLOW_COMMON) $(SDC),$(PNR) flow/cts.tcl)
+
+$(RESULTS)/5_cts.odb: $(STAMPS)/cts.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/cts.tcl,5_cts,$@)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_cts.odb FORCE
+	@$(call stamp_inputs,$< flow/route.tcl $(FLOW_COMMON) $(SDC),$(PNR) flow/route.tcl)
+
+$(RESULTS)/6_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/route.tcl,6_route,$@)
+
+$(STAMPS)/final.sha: $(RESULTS)/6_route.odb FORCE
+	@$(call stamp_inputs,$< flow/finish.tcl flow/picture.tcl scripts/def2gds.py $(FLOW_COMMON),$(PNR) flow/finish.tcl $(call gds_merge,$(RESULTS)/final.def,$(RESULTS)/final.gds) $(PICTURE_RUN))
+
+$(RESULTS)/final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/finish.tcl,7_final,$@)
+	$(call gds_merge,$(RESULTS)/final.def,$(RESULTS)/final.gds) 2>&1 | tee $(LOGS)/7_gds.log
+	test -s $(RESULTS)/final.gds
+	PICTURE_STAGE=final PICTURE=$(REPORTS)/final.png PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/7_picture.log
+
+$(RESULTS)/5_cts.def: $(RESULTS)/5_cts.odb ;
+$(RESULTS)/6_route.def: $(RESULTS)/6_route.odb ;
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.gds: $(RESULTS)/final.odb ;
 
 # Testbench, every run that the design file lists
 # The models of the clock gate cell and the page buffer stand in for the kit's, as in sign-off.
@@ -156,3 +185,57 @@ ci:
 	wait $$function_job || status=$$?
 	cat $(CI_DIR)/function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/function.log && [ $$status -eq 0 ]
+
+# Own checks of the routed design
+# Run these after 'make final'. They read the layout as it stands and never rebuild it.
+OWN := build/own
+CELL_FUNCTIONS = $(sort $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+SCAN_NETLIST ?= $(RESULTS)/final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_SHIFT_OPTIONS ?=
+FOURSTATE_OPTIONS ?=
+PORT_SKEW_LAYOUT ?= $(RESULTS)/final.odb
+PORT_SKEW_CORNERS ?= slow fast
+PORT_SKEW_CASE ?=
+VT_MIX_INPUT ?= $(RESULTS)/final.v
+CELL_COUNT_INPUT ?= $(RESULTS)/final.def
+CELL_COUNT_OPTIONS ?=
+OWN_CHECKS := scan-shift fourstate port-skew vt-mix cell-count
+
+.PHONY: own-checks $(OWN_CHECKS) test-own-checks
+
+own-checks:
+	failed=""
+	for check in $(OWN_CHECKS); do
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"
+	done
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi
+	echo "own-checks: PASS $(OWN_CHECKS)"
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --liberty $(CELL_FUNCTIONS) --model model/fakeram_256x128.sv --work $(OWN)/scan \
+	  --simulator '$(call sim_run,{top},{sources},,,1ns/1ps,)' $(SCAN_SHIFT_OPTIONS)
+
+fourstate:
+	python3 scripts/fourstate_sim.py --sources $(SIM_MODELS) model/cmp_model_pkg.sv $(call json_field,files) \
+	  --work $(OWN)/fourstate --simulator '$(call sim_run,{top},{sources},,,1ns/1ps,)' $(FOURSTATE_OPTIONS)
+
+port-skew:
+	mkdir -p $(OWN)
+	failed=0
+	for corner in $(PORT_SKEW_CORNERS); do
+	  CORNER=$$corner LAYOUT=$(PORT_SKEW_LAYOUT) PORT_SKEW_CASE='$(PORT_SKEW_CASE)' $(PNR) scripts/port_skew.tcl \
+	    2>&1 | tee $(OWN)/port_skew_$$corner.log || failed=1
+	done
+	exit $$failed
+
+vt-mix:
+	python3 scripts/vt_mix.py $(VT_MIX_INPUT)
+
+cell-count:
+	python3 scripts/cell_count.py $(CELL_COUNT_INPUT) $(CELL_COUNT_OPTIONS)
+
+# Each own check failing once on a bad input
+test-own-checks:
+	sh scripts/test_own_checks.sh $(OWN)/test
