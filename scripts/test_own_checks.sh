@@ -1,0 +1,68 @@
+#!/bin/sh
+# Own check tests
+
+cd "$(dirname "$0")/.." || exit 2
+work=${1:-build/own/test}
+cases=tests/cases
+failures=0
+mkdir -p "$work" || exit 2
+
+# Run one case through make: name, line that the log must hold, make arguments
+# Every case must fail, and on the check itself rather than on a missing input
+# unless the case is about the missing input.
+expect_fail() {
+  name=$1
+  pattern=$2
+  shift 2
+  started=$(date +%s)
+  make --no-print-directory "$@" OWN="$work/$name" > "$work/$name.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - started ))
+  if [ "$status" -eq 0 ]; then
+    result="FAIL (passed)"
+  elif ! grep -qE "$pattern" "$work/$name.log"; then
+    result="FAIL (no line matches '$pattern')"
+  elif [ "$name" = "${name#missing_}" ] && grep -q "cannot check" "$work/$name.log"; then
+    result="FAIL (could not run, see $work/$name.log)"
+  else
+    result=ok
+  fi
+  printf '  %-28s %-8s %4d s\n' "$name" "$result" "$seconds"
+  [ "$result" = ok ] || failures=$((failures + 1))
+}
+
+echo "scan shift simulation"
+expect_fail scan_swapped 'scan_shift_sim: FAIL chains 3 do not shift' scan-shift \
+  SCAN_SHIFT_OPTIONS="--break-chain swap --chain 3"
+expect_fail scan_open 'scan_shift_sim: FAIL chains 5 do not shift' scan-shift \
+  SCAN_SHIFT_OPTIONS="--break-chain open --chain 5"
+expect_fail missing_scan_report 'scan_shift_sim: FAIL \(the simulation could not run\)' scan-shift \
+  SCAN_CHAINS="$work/none.txt"
+
+echo "four-state simulation"
+expect_fail fourstate_unknown_irq 'fourstate_sim: FAIL [1-9][0-9]* unknown control outputs' fourstate \
+  FOURSTATE_OPTIONS="--design fourstate_unknown_irq --case $cases/fourstate_unknown_irq.sv"
+expect_fail missing_fourstate_source 'fourstate_sim: FAIL \(the simulation could not run\)' fourstate \
+  FOURSTATE_OPTIONS="--case $work/none.sv"
+
+echo "port register and page buffer skew"
+expect_fail port_skew_late_macro 'port_skew: FAIL fast corner: 1 of 8 page buffers' port-skew \
+  PORT_SKEW_CORNERS=fast PORT_SKEW_CASE="$cases/port_skew_late_macro.tcl"
+expect_fail missing_layout 'port_skew: FAIL \(the timing could not run\)' port-skew \
+  PORT_SKEW_CORNERS=fast PORT_SKEW_LAYOUT="$work/none.odb"
+
+echo "threshold voltage mix"
+expect_fail vt_mix_slvt_heavy 'vt_mix: FAIL SLVT 3 of 7 standard cells' vt-mix \
+  VT_MIX_INPUT="$cases/vt_mix_slvt_heavy.v"
+expect_fail missing_netlist 'vt_mix: FAIL \(could not count\)' vt-mix VT_MIX_INPUT="$work/none.v"
+
+echo "routed cell count"
+expect_fail cell_count_over 'cell_count: FAIL 11 routed standard cells' cell-count \
+  CELL_COUNT_INPUT="$cases/cell_count_over.def" CELL_COUNT_OPTIONS="--planned 10"
+expect_fail missing_def 'cell_count: FAIL \(could not count\)' cell-count CELL_COUNT_INPUT="$work/none.def"
+
+if [ "$failures" -ne 0 ]; then
+  echo "test_own_checks: $failures case(s) failed, logs in $work"
+  exit 1
+fi
+echo "test_own_checks: every case failed as it should"
