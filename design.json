@@ -43,6 +43,7 @@
       "+test=framing",
       "+test=backpressure",
       "+test=core_reset",
+      "+test=short_reset",
       "+test=fabric_reset",
       "+test=registers"
     ]

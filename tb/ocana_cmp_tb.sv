@@ -40,6 +40,9 @@ module ocana_cmp_tb;
 
   localparam real HCLK_PERIOD = 2.5;
 
+  // Cycles before a header that the short-reset sweep covers
+  localparam int SHORT_RESET_OFFSETS = 20;
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -280,6 +283,7 @@ module ocana_cmp_tb;
   bit frame_dropping;
   bit [3:0] frame_possible;
   bit [15:0] frame_sequence;
+  longint page_first_cycle;
   longint page_end_cycle [$];
 
   cmp_page expected_page [$];
@@ -328,6 +332,7 @@ module ocana_cmp_tb;
       return;
     end
     if (frame_beats == 0) begin
+      page_first_cycle = cycle;
       frame_page = new();
       frame_possible = ctrl_possible;
       model_pages_started++;
@@ -355,6 +360,7 @@ module ocana_cmp_tb;
   int aborts_seen;
   int packets_done;
   bit header_shown;
+  longint header_cycle;
 
   function automatic void check_abort_beat(logic [127:0] data, logic last);
     beat_t expected;
@@ -542,6 +548,15 @@ module ocana_cmp_tb;
     $display("%0.1f ns core in reset", $realtime);
   endfunction
 
+  function automatic void leave_core_reset();
+    core_in_reset = 1'b0;
+    $display("%0.1f ns core out of reset", $realtime);
+    if (host_release_at_reset_exit) begin
+      host_hold = 1'b0;
+      host_release_at_reset_exit = 1'b0;
+    end
+  endfunction
+
   always @(posedge clk) begin : clock_process
     logic in_valid;
     logic in_ready;
@@ -571,7 +586,16 @@ module ocana_cmp_tb;
     // Count edges of the core reset synchronizer
     entering = 1'b0;
     leaving = 1'b0;
-    if (rst_n === 1'b0) begin
+    if (test_mode === 1'b1) begin
+      // Follow rst_n at this very edge, as the bypass leaves out the synchronizer
+      rst_low_edges = 0;
+      rst_high_edges = 0;
+      if (rst_n === 1'b0 && !core_in_reset) begin
+        enter_core_reset();
+      end else if (rst_n !== 1'b0 && core_in_reset) begin
+        leave_core_reset();
+      end
+    end else if (rst_n === 1'b0) begin
       rst_high_edges = 0;
       rst_low_edges++;
       entering = (rst_low_edges == 2);
@@ -611,6 +635,7 @@ module ocana_cmp_tb;
       end
       if (out_valid === 1'b1 && rx_beat == 0 && out_user === 1'b0 && !header_shown && !rx_expect_abort) begin
         header_shown = 1'b1;
+        header_cycle = cycle;
         shown_pages_out++;
         shown_bytes_out += out_data[12:0];
         shown_raw_pages += out_data[16];
@@ -628,12 +653,7 @@ module ocana_cmp_tb;
       enter_core_reset();
     end
     if (leaving) begin
-      core_in_reset = 1'b0;
-      $display("%0.1f ns core out of reset", $realtime);
-      if (host_release_at_reset_exit) begin
-        host_hold = 1'b0;
-        host_release_at_reset_exit = 1'b0;
-      end
+      leave_core_reset();
     end
 
     // Host: hold a beat until it is taken
@@ -1637,8 +1657,86 @@ module ocana_cmp_tb;
     check_counters("core_reset");
   endtask
 
+  task automatic test_short_reset();
+    cmp_page page;
+    longint latency;
+    longint target;
+    start_up();
+    ready_mode = READY_ALWAYS;
+
+    // Measure the header latency of a page that enters an empty core
+    $display("%0.1f ns short_reset: header latency of a page after a reset", $realtime);
+    page = make_page(KIND_TEXT);
+    host_hold = 1'b1;
+    send_page(page);
+    host_release_at_reset_exit = 1'b1;
+    core_reset(3);
+    wait_traffic_done(10000, "latency page");
+    latency = header_cycle - page_first_cycle;
+    $display("%0.1f ns short_reset: header %0d cycles after the first beat", $realtime, latency);
+
+    // Cut the same page with a two-cycle reset at each cycle before its header
+    $display("%0.1f ns short_reset: two-cycle resets in the %0d cycles before the header", $realtime,
+             SHORT_RESET_OFFSETS);
+    host_hold = 1'b1;
+    send_page(page);
+    host_release_at_reset_exit = 1'b1;
+    core_reset(3);
+    for (int offset = 1; offset <= SHORT_RESET_OFFSETS; offset++) begin
+      wait_frame_beats(1, "page before a short reset");
+      target = page_first_cycle + latency - offset;
+      while (cycle < target) begin
+        @(posedge clk);
+      end
+      if (offset < SHORT_RESET_OFFSETS) begin
+        host_hold = 1'b1;
+        send_page(page);
+        host_release_at_reset_exit = 1'b1;
+      end
+      core_reset(2);
+      wait_abort($sformatf("reset %0d cycles before the header", offset));
+    end
+
+    // Only pages that arrive after the last reset may leave
+    wait_clk(300);
+    send_page(make_page(KIND_WORDS));
+    send_page(make_page(KIND_TEXT));
+    send_page(make_page(KIND_MIXED));
+    wait_traffic_done(10000, "pages after short resets");
+    check_counters("short resets");
+
+    // Test mode: the core follows rst_n at once
+    $display("%0.1f ns short_reset: resets through the test-mode bypass", $realtime);
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset(1);
+    wait_abort("test-mode reset of a quiet core");
+    for (int low = 1; low <= 3; low++) begin
+      send_page(make_page(KIND_TEXT));
+      send_page(make_page(KIND_WORDS));
+      send_page(make_page(KIND_SMALL));
+      while (model_pages_in < 1) begin
+        @(posedge clk);
+      end
+      wait_clk(300 * low);
+      $display("%0.1f ns short_reset: %0d-cycle test-mode reset while lane 0 codes", $realtime, low);
+      core_reset(low);
+      wait_abort("test-mode reset while coding");
+      send_page(make_page(KIND_MIXED));
+      send_page(make_page(KIND_TEXT));
+      send_page(make_page(KIND_WORDS));
+      wait_traffic_done(10000, "pages after a test-mode reset");
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    bus_write(ADDR_IRQ_STATUS, 32'h7);
+    check_counters("short_reset");
+  endtask
+
   task automatic test_fabric_reset();
     bus_op_t result;
+    bit [31:0] status;
+    cmp_page page;
     start_up();
     ready_mode = READY_ALWAYS;
 
@@ -1728,7 +1826,51 @@ module ocana_cmp_tb;
       ctrl_possible = 4'b0001;
       wait_traffic_done(10000, "CTRL transfer cut by a fabric reset");
     end
-    check_counters("fabric_reset");
+    check_counters("CTRL transfers cut by fabric resets");
+
+    // Check that a fabric reset inside a long core reset brings no counter value from before it
+    // Round 2 adds a fabric reset of a quiet core, which sends one more snapshot than round 1, so
+    // the counter handshake enters the core reset in each of its two states.
+    $display("%0.1f ns fabric_reset: fabric reset inside a long core reset", $realtime);
+    write_ctrl(2'b00);
+    page = make_page(KIND_TEXT);
+    for (int round = 0; round < 3; round++) begin
+      send_page(page);
+      wait_traffic_done(5000, "page before a long core reset");
+      wait_hclk(60);
+      if (round == 2) begin
+        fabric_reset_start();
+        fabric_reset_end();
+        wait_hclk(20);
+        bus_expect(ADDR_PAGES_OUT, model_pages_out, "quiet fabric reset, PAGES_OUT");
+      end
+      fork
+        core_reset(200);
+        begin
+          while (!core_in_reset) begin
+            @(posedge clk);
+          end
+          wait_hclk(3);
+          fabric_reset_start();
+          fabric_reset_end();
+          wait_hclk(20);
+          bus_expect(ADDR_PAGES_IN, 32'h0, "fabric reset inside a core reset, PAGES_IN");
+          bus_expect(ADDR_PAGES_OUT, 32'h0, "fabric reset inside a core reset, PAGES_OUT");
+          bus_expect(ADDR_BYTES_OUT, 32'h0, "fabric reset inside a core reset, BYTES_OUT");
+          bus_read(ADDR_STATUS, status);
+          if (status[0] !== 1'b1) begin
+            fail($sformatf("STATUS reads 0x%08x with a fabric reset inside a core reset", status));
+          end
+          if (!core_in_reset) begin
+            fail("core left reset before the counter reads ended");
+          end
+        end
+      join
+      wait_abort("long core reset");
+      wait_hclk(40);
+      bus_expect(ADDR_IRQ_STATUS, 32'h0, "after a fabric reset inside a core reset, IRQ_STATUS");
+      check_counters($sformatf("fabric reset inside a core reset, round %0d", round));
+    end
   endtask
 
   task automatic test_registers();
@@ -1834,7 +1976,17 @@ module ocana_cmp_tb;
     bus_expect(ADDR_IRQ_STATUS, 32'h4, "CORE_RESET cause");
     check_irq("CORE_RESET enabled");
     check_counters("after core reset");
-    bus_write(ADDR_IRQ_STATUS, 32'h4);
+
+    // Clear the cause, reading IRQ_STATUS in the data phase of the clearing write
+    bus_ops.delete();
+    bus_ops.push_back(make_op(1'b1, ADDR_IRQ_STATUS, 32'h4));
+    bus_ops.push_back(make_op(1'b0, ADDR_IRQ_STATUS));
+    bus_ops.push_back(make_op(1'b0, ADDR_IRQ_STATUS));
+    bus_run();
+    if (bus_ops[1].rdata !== 32'h4 || bus_ops[2].rdata !== 32'h0) begin
+      fail($sformatf("IRQ_STATUS reads 0x%0x then 0x%0x around a clearing write of 0x4", bus_ops[1].rdata,
+                     bus_ops[2].rdata));
+    end
     check_irq("CORE_RESET cleared");
     bus_write(ADDR_IRQ_ENABLE, 32'h0);
 
@@ -1950,6 +2102,8 @@ module ocana_cmp_tb;
     aborts_seen = 0;
     packets_done = 0;
     header_shown = 1'b0;
+    header_cycle = 0;
+    page_first_cycle = 0;
     ctrl_possible = 4'b0001;
     ctrl_value = 2'b00;
     ctrl_writes = 0;
@@ -1996,6 +2150,7 @@ module ocana_cmp_tb;
       "framing": test_framing();
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
+      "short_reset": test_short_reset();
       "fabric_reset": test_fabric_reset();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
