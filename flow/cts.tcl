@@ -492,7 +492,7 @@ foreach scene {func_slow func_fast} {
 
 # Repair setup, then hold, in every mode and corner
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 set block [ord::get_db_block]
 set before_hold {}

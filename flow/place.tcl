@@ -32,6 +32,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Buffer every input and output, so that no port meets logic directly. Ports
+# held by case analysis (scan_en, test_mode) are left to repair_design.
+buffer_ports -inputs -outputs
+
 # Place for timing
 global_placement -timing_driven -routability_driven -density $density
 

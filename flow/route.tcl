@@ -11,25 +11,9 @@ set_thread_count $::env(THREADS)
 read_db $results/5_cts.odb
 read_sdc constraints/func.sdc
 
-# Keep signals on M1 to M7 and the clock trunks on M5 and M6. The trunks are
-# found before the fast corner is read, because the rule script takes each
-# cell's one Liberty view.
+# Keep signals on M1 to M7 and the clock trunks on M5 and M6
 set_routing_layers -signal M1-M7
 set trunks [rules_clock_layers]
-
-# Hold each trunk net to M5 and M6 as well. The clock layer range alone left
-# some trunks, the gated ones among them, with long runs on M4.
-#
-# Give the trunks 0.036 um of spacing in place of the rule script's doubled
-# spacing. That still keeps them off the M6 tracks beside reserved ones,
-# whose wire lies 0.032 um from the reserved one, but lets an M6 trunk pass
-# the columns of power via stacks. With twice the spacing the router stepped
-# around those columns on M4 on seven trunk nets.
-create_ndr -name clock_trunk_light -spacing {M5:M6 0.036}
-foreach net $trunks {
-  assign_ndr -ndr clock_trunk_light -net [$net getName]
-  set_net_routing -layers M5-M6 [$net getName]
-}
 
 # Check that the reserved M6 and M7 tracks are still obstructed
 rules_reserve_tracks
@@ -122,7 +106,7 @@ proc timing_misses {} {
 
 # Repair setup and hold inside a session of incremental global routing
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 proc repair_routes {congestion_report} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::setup_margin

@@ -133,7 +133,8 @@ proc rules_padding {} {
 
 # Tell buffers and inverters from clock tree sinks
 proc rules_is_repeater {inst} {
-  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  # Take the first view, since each corner's Liberty gives the cell again
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   if {$cell eq ""} {
     return 0
   }
@@ -191,16 +192,21 @@ proc rules_clock_trunk_nets {} {
 proc rules_clock_layers {} {
   set_routing_layers -clock M5-M6
 
-  # Double the spacing of the trunks on M5 and M6. A trunk wire on the M6 track
-  # beside a reserved one would then sit within spacing of the reserved track's
-  # obstruction, so the router keeps trunks off those tracks.
-  set tech [[ord::get_db] getTech]
-  if {[$tech findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -spacing {M5:M6 *2}
+  # Give the trunks 0.036 um of spacing on M5 and M6. The M6 track beside a
+  # reserved one lies 0.032 um from the reserved track's obstruction, so the
+  # router keeps trunks off those tracks. Twice the spacing did that too, but
+  # made the router step around the columns of power stacks on M4.
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -spacing {M5:M6 0.036}
   }
+
+  # Hold each trunk net to M5 and M6 as well, because the clock layer range
+  # alone left gated trunks with long runs on M4
   set trunks [rules_clock_trunk_nets]
   foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers M5-M6 [$net getName]
   }
   puts "rules_clock_layers: [llength $trunks] trunk nets on M5-M6"
   return $trunks
