@@ -174,7 +174,7 @@ CI_DIR := build/ci
 ci:
 	mkdir -p $(CI_DIR)
 	sh scripts/test_checks.sh
-	$(SIGNOFF) run signoff/ocana_cmp.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1 &
+	$(SIGNOFF) run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1 &
 	function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks

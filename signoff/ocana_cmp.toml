@@ -8,6 +8,8 @@ model = ["model/fakeram_256x128.sv"]
 
 [files]
 synth = "build/ocana_cmp/1_synth.v"
+def = "build/ocana_cmp/final.def"
+gds = "build/ocana_cmp/final.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +59,8 @@ reason = "DLLx1 lockup latches where a scan chain passes between clk and hclk fl
 what = "unread_input"
 names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "SEQ and NONSEQ transfers are taken alike, and no register has a field above bit 2, so those write data bits are ignored as the interface specification says"
+
+[[coverage.exclude]]
+module = "cmp_regs"
+text = ["default: hrdata = '0;"]
+reason = "read_phase is set only by an accepted transfer, and an accepted address has a word index of at most 9 (BYTES_OUT), so the read mux never meets another index while read_phase is high"

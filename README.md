@@ -56,7 +56,7 @@ you like: every result goes there and nothing there is committed.
 | `make early` | the early sign-off of the placed design |
 | `make ci` | the test command: what CI runs |
 
-`make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,mutants`
+`make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
