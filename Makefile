@@ -20,7 +20,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl
 STAMPS := $(RESULTS)/stamps
 
-.PHONY: all synth floorplan pdn place cts route final bench equivalence early checks ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final bench equivalence early checks ci clean FORCE
 
 all: place
 
@@ -30,6 +30,7 @@ pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/4_place.odb
 cts: $(RESULTS)/5_cts.odb
 route: $(RESULTS)/6_route.odb
+eco: $(RESULTS)/6_eco.odb
 final: $(RESULTS)/final.odb
 
 $(LOGS) $(REPORTS):
@@ -84,7 +85,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb ;
 $(RESULTS)/3_pdn.def: $(RESULTS)/3_pdn.odb ;
 $(RESULTS)/4_place.def: $(RESULTS)/4_place.odb ;
 
-# Clock tree, routing and the final layout
+# Clock tree, routing, the routing ECO and the final layout
 $(STAMPS)/cts.sha: $(RESULTS)/4_place.odb FORCE
 	@$(call stamp_inputs,$< flow/cts.tcl $(FLOW_COMMON) $(SDC),$(PNR) flow/cts.tcl)
 
@@ -97,7 +98,18 @@ $(STAMPS)/route.sha: $(RESULTS)/5_cts.odb FORCE
 $(RESULTS)/6_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 	$(call run_stage,flow/route.tcl,6_route,$@)
 
-$(STAMPS)/final.sha: $(RESULTS)/6_route.odb FORCE
+# The ECO stage fails on a rule that its layout breaks, and appends the rule check to its report.
+ECO_RULE_CHECK = python3 scripts/rule_check.py $(RESULTS)/6_eco.def
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_route.odb FORCE
+	@$(call stamp_inputs,$< flow/eco.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
+
+$(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,flow/eco.tcl,6_eco,$@)
+	echo >> $(REPORTS)/6_eco.rpt
+	$(ECO_RULE_CHECK) 2>&1 | tee -a $(REPORTS)/6_eco.rpt
+
+$(STAMPS)/final.sha: $(RESULTS)/6_eco.odb FORCE
 	@$(call stamp_inputs,$< flow/finish.tcl flow/picture.tcl scripts/def2gds.py $(FLOW_COMMON),$(PNR) flow/finish.tcl $(call gds_merge,$(RESULTS)/final.def,$(RESULTS)/final.gds) $(PICTURE_RUN))
 
 $(RESULTS)/final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
@@ -108,6 +120,7 @@ $(RESULTS)/final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
 
 $(RESULTS)/5_cts.def: $(RESULTS)/5_cts.odb ;
 $(RESULTS)/6_route.def: $(RESULTS)/6_route.odb ;
+$(RESULTS)/6_eco.def: $(RESULTS)/6_eco.odb ;
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.gds: $(RESULTS)/final.odb ;
 
 # Testbench, every run that the design file lists
@@ -239,3 +252,19 @@ cell-count:
 # Each own check failing once on a bad input
 test-own-checks:
 	sh scripts/test_own_checks.sh $(OWN)/test
+
+# Timing with the reserved tracks filled
+# The routed layout is read as it stands. A copy with a wire on every reserved M6 and M7 track is
+# written, extracted and timed under AGGRESSOR_WORK, and AGGRESSOR_CASE names a Tcl file that is
+# sourced on that copy before extraction.
+AGGRESSOR_LAYOUT ?= $(RESULTS)/final.odb
+AGGRESSOR_WORK ?= build/aggressor
+AGGRESSOR_CASE ?=
+
+.PHONY: aggressor-timing
+
+aggressor-timing: THREADS := 4
+aggressor-timing:
+	mkdir -p $(AGGRESSOR_WORK)
+	LAYOUT=$(AGGRESSOR_LAYOUT) AGGRESSOR_WORK=$(AGGRESSOR_WORK) AGGRESSOR_CASE='$(AGGRESSOR_CASE)' \
+	  $(PNR) scripts/aggressor_timing.tcl 2>&1 | tee $(AGGRESSOR_WORK)/aggressor_timing.log

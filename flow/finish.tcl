@@ -7,7 +7,7 @@ set reports $::env(REPORTS)
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-read_db $results/6_route.odb
+read_db $results/6_eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows with plain fillers of both flavors, each beside its own
@@ -26,7 +26,7 @@ global_connect
 
 # Check placement, wiring and the routing rules
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [flow_check_wiring]
 drt::check_drc -output_file $reports/final_drc.rpt
 
 # Count cells and wire
