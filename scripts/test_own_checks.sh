@@ -61,6 +61,12 @@ expect_fail cell_count_over 'cell_count: FAIL 11 routed standard cells' cell-cou
   CELL_COUNT_INPUT="$cases/cell_count_over.def" CELL_COUNT_OPTIONS="--planned 10"
 expect_fail missing_def 'cell_count: FAIL \(could not count\)' cell-count CELL_COUNT_INPUT="$work/none.def"
 
+echo "timing with the reserved tracks filled"
+expect_fail aggressor_strong_buses 'aggressor_timing: FAIL negative slack in func_slow setup' aggressor-timing \
+  AGGRESSOR_CASE="$cases/aggressor_strong_buses.tcl" AGGRESSOR_WORK="$work/aggressor_strong_buses"
+expect_fail missing_routed_layout 'aggressor_timing: FAIL \(the timing could not run\)' aggressor-timing \
+  AGGRESSOR_LAYOUT="$work/none.odb" AGGRESSOR_WORK="$work/missing_routed_layout"
+
 if [ "$failures" -ne 0 ]; then
   echo "test_own_checks: $failures case(s) failed, logs in $work"
   exit 1

@@ -1,0 +1,644 @@
+# Timing with the reserved tracks filled
+
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/ocana_cmp/final.odb"}]
+set work [expr {[info exists ::env(AGGRESSOR_WORK)] ? $::env(AGGRESSOR_WORK) : "build/aggressor"}]
+set case [expr {[info exists ::env(AGGRESSOR_CASE)] ? $::env(AGGRESSOR_CASE) : ""}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Opposite switching doubles a coupling, and switching alongside cancels it.
+# The late factor serves setup and the capture clock of hold, the early one
+# the launch clock and data of hold.
+set late_factor [expr {[info exists ::env(AGGRESSOR_LATE_FACTOR)] ? $::env(AGGRESSOR_LATE_FACTOR) : 2.0}]
+set early_factor [expr {[info exists ::env(AGGRESSOR_EARLY_FACTOR)] ? $::env(AGGRESSOR_EARLY_FACTOR) : 0.0}]
+
+set aggressor_prefix aggressor_
+set changed_paths 5
+set credit_window 200.0
+set started [clock seconds]
+
+proc say {text} {
+  puts "aggressor_timing: $text"
+  flush stdout
+}
+
+proc cannot_check {text} {
+  say "cannot check: $text"
+  say "FAIL (the timing could not run)"
+  exit 2
+}
+
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+# Fill every reserved track with one wire across the die, each on a net and
+# port of its own. The extractor skips a net that has no terminal.
+proc add_aggressors {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set names {}
+  foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      cannot_check "$layer_name has no track grid"
+    }
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+    set half_width [expr {[$layer getWidth] / 2}]
+    for {set k 0} {$k < [llength $tracks]} {incr k 5} {
+      set track [lindex $tracks $k]
+      foreach span [rules_die_spans $horizontal $track] {
+        lassign $span low high
+        set name $::aggressor_prefix${layer_name}_$k
+        set net [odb::dbNet_create $block $name]
+        $net setSigType SIGNAL
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        if {$horizontal} {
+          $encoder addPoint [expr {$low + $half_width}] $track
+          $encoder addPoint [expr {$high - $half_width}] $track
+          set pin_box [list $low [expr {$track - $half_width}] [expr {$low + 2 * $half_width}] [expr {$track + $half_width}]]
+        } else {
+          $encoder addPoint $track [expr {$low + $half_width}]
+          $encoder addPoint $track [expr {$high - $half_width}]
+          set pin_box [list [expr {$track - $half_width}] $low [expr {$track + $half_width}] [expr {$low + 2 * $half_width}]]
+        }
+        $encoder end
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setIoType INPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$pin_box
+        $bpin setPlacementStatus FIRM
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Rewrite the extracted SPEF for the timer. Couplings between the design's own
+# nets are grounded at their full value, as in sign-off, and only those to an
+# aggressor stay couplings, so that the reader's coupling factor acts on them
+# alone. The aggressors' own nets are left out. Returns each victim's coupling
+# to the aggressors of each layer, in fF.
+proc split_couplings {source target} {
+  set in [open $source r]
+  set out [open $target w]
+  set aggressors {}
+  set victims {}
+  set section header
+  set skip 0
+  while {[gets $in line] >= 0} {
+    set first [string index $line 0]
+    if {$first eq "*"} {
+      set word [lindex [split $line] 0]
+      switch -- $word {
+        *NAME_MAP - *PORTS - *CONN - *CAP - *RES {
+          set section $word
+        }
+        *I - *P {
+          dict set own [lindex [split $line] 1] 1
+        }
+        *D_NET {
+          set net_id [lindex $line 1]
+          set skip [dict exists $aggressors $net_id]
+          set section *D_NET
+          set own [dict create]
+          set coupled {M6 0.0 M7 0.0}
+        }
+        *END {
+          if {!$skip && [dict get $coupled M6] + [dict get $coupled M7] > 0.0} {
+            dict set victims $net_name $coupled
+          }
+          if {$skip} {
+            set skip 0
+            continue
+          }
+        }
+        default {
+          if {$section eq "*NAME_MAP"} {
+            set id [lindex $line 0]
+            set name [lindex [split $line] 1]
+            if {[string match $::aggressor_prefix* $name]} {
+              set layer [lindex [split [string range $name [string length $::aggressor_prefix] end] _] 0]
+              dict set aggressors $id $layer
+              dict set aggressors $name $layer
+            }
+            set names($id) $name
+          }
+        }
+      }
+      if {$word eq "*D_NET" && !$skip} {
+        set net_name [plain $names($net_id)]
+      }
+    } elseif {$section eq "*PORTS" && [string match $::aggressor_prefix* $line]} {
+      continue
+    } elseif {$section eq "*CAP" && !$skip} {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 4} {
+        lassign $fields index first_node second_node value
+        if {[string match "$net_id:*" $first_node] || [dict exists $own $first_node]} {
+          set near $first_node
+          set far $second_node
+        } else {
+          set near $second_node
+          set far $first_node
+        }
+        set far_net [lindex [split $far :] 0]
+        if {[dict exists $aggressors $far_net]} {
+          set layer [dict get $aggressors $far_net]
+          dict set coupled $layer [expr {[dict get $coupled $layer] + $value * 1000.0}]
+        } else {
+          set line "$index $near $value"
+        }
+      }
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  return $victims
+}
+
+# Worst slack of each endpoint of a scene, and whether that path starts at a port
+proc endpoint_slacks {scene side} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
+      set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+      dict set slacks $name [list $slack $from_port]
+    }
+  }
+  return $slacks
+}
+
+proc worst {slacks {registers_only 0}} {
+  set least ""
+  dict for {name entry} $slacks {
+    lassign $entry slack from_port
+    if {$registers_only && $from_port} continue
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+proc failing {slacks} {
+  set count 0
+  dict for {name entry} $slacks {
+    if {[lindex $entry 0] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Setup without the credit for the shared clock path. Launch and capture are
+# different edges, so a bus can hit the shared path differently at each.
+proc setup_uncredited {} {
+  set ::sta_crpr_enabled 0
+  set result [dict create]
+  foreach scene $::scenes {
+    dict set result $scene [worst [endpoint_slacks $scene max]]
+  }
+  set ::sta_crpr_enabled 1
+  return $result
+}
+
+# Worst setup paths of a scene with their credit for the shared clock path
+proc setup_credits {scene args} {
+  set file $::work/setup_credits.rpt
+  report_checks -scenes $scene -path_delay max {*}$args -format full_clock -digits 2 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set paths {}
+  foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
+    if {![regexp {^(\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end]
+        || ![regexp {(-?[0-9.]+)\s+slack} $block -> slack]} continue
+    set credit 0.0
+    regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> credit
+    lappend paths [list $start $end $slack $credit]
+  }
+  return $paths
+}
+
+proc timing_object {name} {
+  foreach kind {get_ports get_cells get_pins} {
+    set found [$kind -quiet $name]
+    if {[llength $found]} {
+      return $found
+    }
+  }
+  error "no port, instance or pin $name"
+}
+
+proc time_scenes {} {
+  set result [dict create]
+  foreach scene $::scenes {
+    foreach side {max min} {
+      dict set result $scene $side [endpoint_slacks $scene $side]
+    }
+  }
+  return $result
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates
+proc clock_nets_to {pin_name} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    return $nets
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return $nets
+  }
+  set iterm [$inst findITerm $term_name]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    lappend nets [plain [$net getName]]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set iterm NULL
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Victim nets of a path, largest coupling first, with their part in it
+proc path_victims {path} {
+  set found {}
+  set start [get_full_name [get_property $path startpoint]]
+  foreach net [clock_nets_to $start] {
+    dict set found $net "launch clock"
+  }
+  foreach point [get_property $path points] {
+    foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+      set name [plain [get_full_name $net]]
+      if {![dict exists $found $name]} {
+        dict set found $name data
+      }
+    }
+  }
+  set clock_pin [get_property $path endpoint_clock_pin]
+  if {$clock_pin ne ""} {
+    foreach net [clock_nets_to [get_full_name $clock_pin]] {
+      if {![dict exists $found $net]} {
+        dict set found $net "capture clock"
+      }
+    }
+  }
+  set listed {}
+  dict for {net part} $found {
+    if {[dict exists $::coupling $net]} {
+      if {[dict exists $::trunk_names $net]} {
+        append part " trunk"
+      }
+      lappend listed [list $net $part [dict get $::coupling $net]]
+    }
+  }
+  lsort -real -decreasing -index 2 $listed
+}
+
+# Length of a net's M6 wire on the tracks beside reserved ones, in um
+proc beside_reserved_um {net} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M6]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set length 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} continue
+    set centre [expr {([$shape yMin] + [$shape yMax]) / 2 - $first}]
+    if {$centre % $pitch == 0 && ($centre / $pitch) % 5 in {1 4}} {
+      incr length [expr {[$shape xMax] - [$shape xMin]}]
+    }
+  }
+  expr {$length / double([$block getDbUnitsPerMicron])}
+}
+
+# Stop with a verdict on any error, so that a crash never reads as a pass
+if {[catch {
+
+  # Check the inputs
+  if {![file exists $layout]} {
+    cannot_check "missing $layout"
+  }
+  if {$case ne "" && ![file exists $case]} {
+    cannot_check "missing case $case"
+  }
+  file mkdir $work
+
+  # Read the routed layout with both corners and both modes
+  source flow/platform.tcl
+  source flow/rules.tcl
+  set_thread_count $threads
+  if {[file extension $layout] eq ".def"} {
+    read_def $layout
+  } else {
+    read_db $layout
+  }
+  say "read $layout"
+
+  # Read the fast corner and define the scenes as the routing stage does
+  set slow_libraries {}
+  set fast_libraries {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend slow_libraries [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+      set fast [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*]
+      read_liberty $fast
+      lappend fast_libraries $fast
+    }
+  }
+  lappend slow_libraries $lib_dir/fakeram_256x128.lib
+  lappend fast_libraries $lib_dir/fakeram_256x128.lib
+
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    set_mode $mode
+    read_sdc constraints/$mode.sdc
+  }
+  set_mode func
+  define_scene func_slow -mode func -liberty $slow_libraries
+  define_scene func_fast -mode func -liberty $fast_libraries
+  define_scene shift_slow -mode shift -liberty $slow_libraries
+  define_scene shift_fast -mode shift -liberty $fast_libraries
+  set scenes {func_slow func_fast shift_slow shift_fast}
+  set_scene func_slow
+
+  # Time the layout as routed, reserved tracks empty
+  extract_parasitics -for_timing -ext_model_file $rcx_rules_file
+  write_spef $work/empty.spef
+  set empty [time_scenes]
+  set empty_uncredited [setup_uncredited]
+  say "timed with the reserved tracks empty"
+
+  # List the clock trunks before the copy gets its ports
+  set trunks [rules_clock_trunk_nets]
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [plain [$net getName]] 1
+  }
+
+  # Fill the reserved tracks of a copy
+  set aggressors [add_aggressors]
+  say "[llength $aggressors] aggressor wires on the reserved M6 and M7 tracks"
+  if {$case ne ""} {
+    say "applying the case $case"
+    source $case
+  }
+  write_db $work/filled.odb
+
+  # Extract the copy with every coupling kept
+  extract_parasitics -ext_model_file $rcx_rules_file -pairs -coupling_threshold 0
+  write_spef $work/filled_extracted.spef
+  set victims [split_couplings $work/filled_extracted.spef $work/filled.spef]
+  set coupling [dict create]
+  dict for {net parts} $victims {
+    dict set coupling $net [expr {[dict get $parts M6] + [dict get $parts M7]}]
+  }
+  set coupling_total [tcl::mathop::+ 0.0 {*}[dict values $coupling]]
+  say [format "%d victim nets, %.1f fF of coupling to the aggressors" [dict size $coupling] $coupling_total]
+
+  # Time the copy with the couplings to the aggressors scaled
+  read_spef -max -coupling_reduction_factor $late_factor $work/filled.spef
+  read_spef -min -coupling_reduction_factor $early_factor $work/filled.spef
+  set filled [time_scenes]
+  set filled_uncredited [setup_uncredited]
+  set filled_credits [dict create]
+  foreach scene $scenes {
+    set window [expr {[worst [dict get $filled $scene max]] + $credit_window}]
+    dict set filled_credits $scene [setup_credits $scene -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $window]
+  }
+  say "timed with the reserved tracks filled, late factor $late_factor, early factor $early_factor"
+
+  # Compare worst slack and failing endpoints
+  set report [open $work/aggressor_timing.rpt w]
+  puts $report "Layout $layout, reserved tracks filled with [llength $aggressors] aggressor wires"
+  puts $report "Coupling to the aggressors scaled by $late_factor on late and $early_factor on early parasitics\n"
+  set table [format "%-11s %-5s %10s %10s %8s %12s %12s %18s" scene check "empty ps" "filled ps" change \
+    "empty fails" "filled fails" "filled, from flops"]
+  puts $report $table
+  say $table
+  set negative {}
+  set summary {}
+  foreach scene $scenes {
+    foreach side {max min} {
+      set check [dict get {max setup min hold} $side]
+      set before [dict get $empty $scene $side]
+      set after [dict get $filled $scene $side]
+      set worst_before [worst $before]
+      set worst_after [worst $after]
+      set line [format "%-11s %-5s %10.1f %10.1f %+8.1f %12d %12d %18.1f" $scene $check $worst_before $worst_after \
+        [expr {$worst_after - $worst_before}] [failing $before] [failing $after] [worst $after 1]]
+      puts $report $line
+      say $line
+      lappend summary [format "%s %s %.1f/%.1f" $scene $check $worst_after $worst_before]
+      if {$worst_before < 0 || $worst_after < 0} {
+        lappend negative "$scene $check"
+      }
+    }
+  }
+
+  set line "setup WNS without clock reconvergence credit, empty/filled ps:"
+  foreach scene $scenes {
+    append line [format " %s %.1f/%.1f" $scene [dict get $empty_uncredited $scene] [dict get $filled_uncredited $scene]]
+  }
+  puts $report "\n$line"
+  say $line
+
+  # List the endpoints that lost most, with the victim nets on their paths
+  set paths_report $work/aggressor_paths.rpt
+  file delete $paths_report
+  set listed_ends {}
+  foreach scene $scenes {
+    foreach side {max min} {
+      set check [dict get {max setup min hold} $side]
+      set before [dict get $empty $scene $side]
+      set changes {}
+      dict for {name entry} [dict get $filled $scene $side] {
+        if {[dict exists $before $name]} {
+          lassign $entry slack from_port
+          set slack_before [lindex [dict get $before $name] 0]
+          lappend changes [list $name $slack_before $slack [expr {$slack - $slack_before}] \
+            [expr {$from_port ? "from a port" : "from a register"}]]
+        }
+      }
+      set by_slack [lsort -real -increasing -index 2 $changes]
+      set worst_ends [lrange $by_slack 0 2]
+      set first_register [lsearch -exact -index 4 $by_slack "from a register"]
+      if {$first_register > 2} {
+        lappend worst_ends [lindex $by_slack $first_register]
+      }
+      set changes [lsort -real -increasing -index 3 $changes]
+      say [format "%-11s %-5s most changed %s %.1f -> %.1f ps, worst %s %.1f -> %.1f ps" $scene $check \
+        {*}[lrange [lindex $changes 0] 0 2] {*}[lrange [lindex $worst_ends 0] 0 2]]
+      puts $report "\n$scene $check, worst endpoints"
+      foreach change $worst_ends {
+        puts $report [format "  %-56s %8.1f -> %8.1f ps (%+.1f) %s" {*}$change]
+      }
+      puts $report "$scene $check, the worst endpoint and those that lost most, with the nets on their paths most coupled to the aggressors"
+      set listed [lrange $worst_ends 0 0]
+      if {$first_register > 0} {
+        lappend listed [lindex $by_slack $first_register]
+      }
+      foreach change [concat $listed [lrange $changes 0 [expr {$changed_paths - 1}]]] {
+        lassign $change name slack_before slack_after delta start
+        puts $report [format "  %-56s %8.1f -> %8.1f ps (%+.1f) %s" $name $slack_before $slack_after $delta $start]
+        set endpoint [get_pins -quiet $name]
+        if {$endpoint eq ""} {
+          set endpoint [get_ports -quiet $name]
+        }
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to $endpoint -group_path_count 1] 0]
+        if {$path ne ""} {
+          foreach victim [lrange [path_victims $path] 0 3] {
+            puts $report [format "      %-50s %-20s %6.2f fF" {*}$victim]
+          }
+        }
+        report_checks -scenes $scene -path_delay $side -to $endpoint -format full_clock_expanded \
+          -fields {capacitance slew} -digits 1 >> $paths_report
+        lappend listed_ends [list $scene $side $endpoint]
+      }
+    }
+  }
+
+  # Go back to the empty layout's parasitics and report the same endpoints
+  read_spef $work/empty.spef
+  set empty_paths_report $work/aggressor_paths_empty.rpt
+  file delete $empty_paths_report
+  foreach listed $listed_ends {
+    lassign $listed scene side endpoint
+    report_checks -scenes $scene -path_delay $side -to $endpoint -format full_clock_expanded \
+      -fields {capacitance slew} -digits 1 >> $empty_paths_report
+  }
+
+  # Hold the setup credit for the shared clock path to what the empty layout
+  # gives the same path. The timer credits the whole late and early spread
+  # there, but launch and capture are different edges, which a bus can hit
+  # differently.
+  set line "setup WNS with the shared clock path credited as in the empty layout, filled ps:"
+  set held_ends {}
+  foreach scene $scenes {
+    set held ""
+    set held_end ""
+    set lookups 0
+    set candidates [lmap path [dict get $filled_credits $scene] {list {*}$path [expr {[lindex $path 2] - [lindex $path 3]}]}]
+    foreach path [lsort -real -increasing -index 4 $candidates] {
+      lassign $path start end slack credit least
+      if {$held ne "" && $least >= $held} break
+      set value $slack
+      if {$credit > 0} {
+        incr lookups
+        set same [setup_credits $scene -from [timing_object $start] -to [timing_object $end]]
+        set credit_before [expr {[llength $same] ? [lindex $same 0 3] : 0.0}]
+        if {$credit > $credit_before} {
+          set value [expr {$slack - ($credit - $credit_before)}]
+        }
+      }
+      if {$held eq "" || $value < $held} {
+        set held $value
+        set held_end $end
+      }
+    }
+    append line [format " %s %.1f" $scene $held]
+    lappend held_ends [format "  %-11s %s (%d of %d paths looked up)" $scene $held_end $lookups \
+      [llength [dict get $filled_credits $scene]]]
+    lappend summary [format "%s setup held %.1f" $scene $held]
+    if {$held < 0} {
+      lappend negative "$scene setup with the shared clock path held"
+    }
+  }
+  puts $report "\n$line, over the paths within $credit_window ps of the worst, ending at"
+  puts $report [join $held_ends \n]
+  say $line
+
+  # Rank the clock nets by their coupling to the aggressors
+  set block [ord::get_db_block]
+  set net_of [dict create]
+  foreach net [$block getNets] {
+    dict set net_of [plain [$net getName]] $net
+  }
+  set clock_victims {}
+  set coupled_trunks 0
+  set beside_trunks 0
+  set beside_others 0
+  dict for {name total} $coupling {
+    if {![dict exists $net_of $name] || [[dict get $net_of $name] getSigType] ne "CLOCK"} continue
+    set net [dict get $net_of $name]
+    set trunk [dict exists $trunk_names $name]
+    set beside [beside_reserved_um $net]
+    if {$trunk} {
+      incr coupled_trunks
+      if {$beside > 0} {
+        incr beside_trunks
+      }
+    } elseif {$beside > 0} {
+      incr beside_others
+    }
+    set parts [dict get $victims $name]
+    lappend clock_victims [list $name [expr {$trunk ? "trunk" : "clock"}] $total [dict get $parts M6] \
+      [dict get $parts M7] $beside]
+  }
+  set clock_victims [lsort -real -decreasing -index 2 $clock_victims]
+  set line [format "%d clock nets couple to the aggressors, %d of them of the %d trunks; M6 wire beside a reserved track on %d trunks and %d other clock nets" \
+    [llength $clock_victims] $coupled_trunks [llength $trunks] $beside_trunks $beside_others]
+  say $line
+  puts $report "\n$line"
+  puts $report [format "  %-40s %-6s %8s %8s %8s %12s" net kind "fF" "to M6" "to M7" "um beside"]
+  foreach victim [lrange $clock_victims 0 19] {
+    puts $report [format "  %-40s %-6s %8.2f %8.2f %8.2f %12.2f" {*}$victim]
+  }
+
+  # Rank all nets likewise
+  puts $report "\nNets most coupled to the aggressors"
+  set ranked [lsort -real -decreasing -index 1 [lmap {name total} $coupling {list $name $total}]]
+  foreach victim [lrange $ranked 0 19] {
+    puts $report [format "  %-50s %8.2f fF" {*}$victim]
+  }
+  close $report
+
+  # Give the verdict
+  set figures [format "WNS filled/empty ps: %s; %d aggressor wires, %d victim nets, factors %s late and %s early, %d s" \
+    [join $summary ", "] [llength $aggressors] [dict size $coupling] $late_factor $early_factor \
+    [expr {[clock seconds] - $started}]]
+  if {[llength $negative]} {
+    say "FAIL negative slack in [join $negative {, }]; $figures"
+    exit 1
+  }
+  say "PASS $figures"
+  exit 0
+
+} message]} {
+  cannot_check $message
+}
