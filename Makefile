@@ -268,3 +268,44 @@ aggressor-timing:
 	mkdir -p $(AGGRESSOR_WORK)
 	LAYOUT=$(AGGRESSOR_LAYOUT) AGGRESSOR_WORK=$(AGGRESSOR_WORK) AGGRESSOR_CASE='$(AGGRESSOR_CASE)' \
 	  $(PNR) scripts/aggressor_timing.tcl 2>&1 | tee $(AGGRESSOR_WORK)/aggressor_timing.log
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with several corners
+# loaded every model takes the slow corner's clock-to-output. The slow session also writes the
+# views that have no corner.
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNER_FREE := $(addprefix $(HANDOFF)/ocana_cmp,.lef .v _func.sdc _shift.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/ocana_cmp.gds $(HANDOFF_CORNER_FREE) \
+  $(foreach corner,slow typical fast,$(HANDOFF)/ocana_cmp_$(corner).lib) \
+  $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF)/ocana_cmp_fast.spef
+HANDOFF_INPUTS := $(RESULTS)/final.odb flow/handoff.tcl flow/rules.tcl $(SDC)
+
+# $(1) corner, $(2) files that the session writes
+define handoff_session
+mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+CORNER=$(1) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/handoff_$(1).log
+for view in $(2); do test -s $$view; done
+endef
+
+.PHONY: handoff abstract-check
+
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF)/ocana_cmp_slow.lib $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF_CORNER_FREE) &: $(HANDOFF_INPUTS)
+	$(call handoff_session,slow,$(HANDOFF)/ocana_cmp_slow.lib $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF_CORNER_FREE))
+
+$(HANDOFF)/ocana_cmp_typical.lib: $(HANDOFF_INPUTS)
+	$(call handoff_session,typical,$@)
+
+$(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef &: $(HANDOFF_INPUTS)
+	$(call handoff_session,fast,$(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef)
+
+$(HANDOFF)/ocana_cmp.gds: $(RESULTS)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract against the outline, pin sides and reserved tracks
+abstract-check: $(HANDOFF)/ocana_cmp.lef
+	python3 scripts/abstract_check.py $<

@@ -97,6 +97,23 @@ python3 "$cases/placed_case.py" "$work/placed_no_report" good && rm -f "$work/pl
 expect placed_no_report 2 'cannot check' python3 scripts/floorplan_check.py "$work/placed_no_report/placed.def" \
   --scan-report "$work/placed_no_report/scan_chains.txt" --flow "$work/placed_no_report/flow"
 
+echo "abstract_check cases"
+abstract() {
+  python3 "$cases/abstract_case.py" "$work/abstract_$1.lef" "$1" || return 2
+  python3 scripts/abstract_check.py "$work/abstract_$1.lef"
+}
+expect abstract_good 0 'abstract_check: PASS' abstract good
+expect abstract_reserved_blocked 1 '^  reserved tracks open +MISS' abstract reserved_blocked
+expect abstract_no_rule_width 1 '^  reserved tracks open +MISS' abstract no_rule_width
+expect abstract_open_track 1 '^  M6/M7 obstructed elsewhere +MISS' abstract open_track
+expect abstract_notch_obstruction 1 '^  notch free +MISS' abstract notch_obstruction
+expect abstract_pin_north 1 '^  pin sides +MISS' abstract pin_north
+expect abstract_pin_layer 1 '^  pin sides +MISS' abstract pin_layer
+expect abstract_supply_layer 1 '^  supply pins +MISS' abstract supply_layer
+expect abstract_no_outline 2 'cannot check.*no OVERLAP outline' abstract no_outline
+expect abstract_truncated 2 'cannot check' abstract truncated
+expect abstract_missing 2 'cannot check' python3 scripts/abstract_check.py "$work/none.lef"
+
 if [ "$failures" -ne 0 ]; then
   echo "test_checks: $failures case(s) failed, logs in $work"
   exit 1
