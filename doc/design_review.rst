@@ -201,4 +201,7 @@ the run records.
      - Clock trunks keep off the M6 tracks beside reserved ones, and the
        routed design is also timed with parasitics extracted from a copy
        whose reserved tracks are filled with wires.
-     - Planned for the routed design. This check is not built yet.
+     - Routed rule check (trunks beside reserved tracks) and the timing run
+       with the reserved tracks filled (``make aggressor-timing``). The
+       filled-track run fails on the current layout and stands open in the
+       sign-off pending list.

@@ -5,7 +5,10 @@ Ocana-CMP is delivered as a hard block for the SSD controller's top level:
 a GDS, a LEF abstract, Liberty timing models for the slow, typical and fast
 corners, the routed netlist, parasitics (SPEF) and the constraints of both
 modes. ``make handoff`` builds them into ``build/handoff/`` from a clean
-checkout. This note tells you how to place, power, clock and time the block.
+checkout, and ``make abstract-check`` holds the LEF to the outline, the pin
+sides and the reserved tracks. The Liberty models leave out exceptions that
+end at inner pins (the ``scan_out`` bound among them), and every figure that
+rests on the page buffer's typical-only view is an estimate. This note tells you how to place, power, clock and time the block.
 The ports and their behaviour are in the interface specification, and the
 design in the specification.
 
@@ -30,9 +33,27 @@ To line the reserved tracks up with the bus tracks:
 * Place the block in R0 only. Its width and height are multiples of 0.32 um,
   but a mirror moves the reserved tracks to 0.304 um from the origin of the
   mirrored axis, off the bus grid.
-* Place its origin on a multiple of 0.32 um in x and y, given that the chip's
-  M6 and M7 tracks start at 0.016 um with the kit's pitch of 0.064 um. With
-  another track start, shift the origin by the same amount.
+* Place its origin on a multiple of 0.96 um in x and y, given that the chip's
+  tracks start where the kit's technology puts them. A multiple of 0.32 um
+  lines up the reserved M6 and M7 tracks (first at 0.016 um, pitch 0.064 um),
+  and 0.96 um also keeps the west pins on M4 and the south pins on M5 on the
+  chip's 0.048 um tracks. With another track start, shift the origin by the
+  same amount.
+
+The LEF gives the bounding box as ``SIZE``, obstructs only the L, and
+describes the L itself as an ``OVERLAP`` polygon at the end of the
+obstructions. The kit's technology LEF has no ``OVERLAP`` layer, so OpenROAD
+warns and ignores that polygon. A tool that works from ``SIZE`` alone sees the
+ECC decoder in the notch as overlapping the block, so check the overlap
+against the L. The M6 and M7 obstructions carry ``DESIGNRULEWIDTH 0.032``,
+because as wide metal they would leave no room for a wire on a reserved
+track. The free band on each reserved track is the track centre plus or minus
+0.048 um.
+
+The place-and-route tool of this project routes buses over the block on the
+reserved tracks. OpenROAD's global router treats the block's M6 and M7 as
+closed and routes buses around it, although its detailed router accepts a
+wire on a reserved track, so plan the bus routes with that in mind.
 
 Pins
 ----
