@@ -6,8 +6,10 @@ THREADS := 8
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# Place and route, one stage script at a time
-PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+# Place and route, one stage script at a time, with the hooks that the
+# layout scripts call for the tool's own commands
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR = FLOW_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # GDS merge and layout pictures, by open tools
 KLAYOUT = klayout
