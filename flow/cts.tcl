@@ -69,8 +69,7 @@ puts "cts: [llength $macro_clock_pins] page buffer clock pins taken off [$core_c
 
 # Build the trees in LVT
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -apply_ndr none -max_skew 30
+flow_build_clock_tree 30 -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
 estimate_parasitics -placement
 
 # Clock arrival at a pin on its rising edge, midway between early and late

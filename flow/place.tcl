@@ -40,9 +40,10 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $density
 
 # Repair slew, load and fanout. The scan enable is held by case analysis in
-# this mode, so it gets its buffer tree only with -case_ports.
+# this mode, so it gets its buffer tree only when the ports under case
+# analysis are repaired too.
 estimate_parasitics -placement
-repair_design -case_ports
+flow_repair_design_with_case_ports
 
 # Legalize with the padding kept
 detailed_placement
@@ -63,7 +64,7 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
-report_failing_paths -format tsv -slack_max 300 -max_count 200 -file $reports/4_place_failing_paths.tsv
+flow_report_failing_paths $reports/4_place_failing_paths.tsv 300 200
 
 # Report the dictionary loop, from the entries and T through the compares to the gate enables
 set loop_report $reports/4_place_loop.rpt

@@ -1,5 +1,15 @@
 # ASAP7 platform setup
 
+# Load the hooks that wrap the router's own commands. A run without them
+# stops here, because the stages call the hooks throughout.
+if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+  error "platform: FLOW_HOOKS is not set"
+}
+if {![file isfile $::env(FLOW_HOOKS)]} {
+  error "platform: no hooks file $::env(FLOW_HOOKS)"
+}
+source $::env(FLOW_HOOKS)
+
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
   set platform_dir $::env(PLATFORM_DIR)
 } elseif {[info exists ::env(FLOW_HOME)]} {
@@ -34,11 +44,6 @@ set rcx_rules_file $platform_dir/rcx_patterns.rules
 # and without which the power grid analysis stops.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Run the tool-specific platform settings kept beside the tool set
-if {[info exists ::env(PNR_PLATFORM_HOOK)] && [file exists $::env(PNR_PLATFORM_HOOK)]} {
-  source $::env(PNR_PLATFORM_HOOK)
-}
 
 # Name the site, tap and filler cells
 set site_name asap7sc7p5t

@@ -49,7 +49,7 @@ define_scene shift_slow -mode shift -liberty $slow_libraries
 define_scene shift_fast -mode shift -liberty $fast_libraries
 set scenes {func_slow func_fast shift_slow shift_fast}
 set_scene func_slow
-set_extraction_rules_file $rcx_rules_file
+flow_set_extraction_rules $rcx_rules_file
 
 # Worst slack, total negative slack and failing ends of a scene
 proc scene_slack {scene side} {
@@ -110,7 +110,7 @@ set hold_margin 10
 proc repair_routes {congestion_report} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+  flow_repair_hold_missed $::hold_margin
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $congestion_report
@@ -145,11 +145,8 @@ proc off_layer_shapes {net} {
   if {$wire eq "NULL"} {
     return {}
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
   set found {}
-  while {[$shapes next $shape]} {
+  flow_foreach_wire_shape shape $wire {
     if {[$shape isVia] || [[$shape getTechLayer] getName] in {M5 M6}} continue
     set near 0
     foreach box $boxes {
@@ -183,11 +180,8 @@ proc nets_near {boxes skip} {
       }
     }
     if {!$close} continue
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
     set close 0
-    while {!$close && [$shapes next $shape]} {
+    flow_foreach_wire_shape shape [$net getWire] {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M4 M5 M6}} continue
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
@@ -197,6 +191,7 @@ proc nets_near {boxes skip} {
           break
         }
       }
+      if {$close} break
     }
     if {$close} {
       lappend found $net
@@ -224,7 +219,7 @@ proc reroute_jogged_trunks {} {
     foreach net [concat $jogged $neighbours] {
       odb::dbWire_destroy [$net getWire]
     }
-    detailed_route -or_seed $round -verbose 1 -first_nets [lmap net $jogged {$net getName}]
+    flow_route_nets_first $round [lmap net $jogged {$net getName}]
   }
   return [list [llength $jogged] [expr {$round - 1}]]
 }
@@ -248,7 +243,7 @@ proc save_routes {label} {
 save_routes "detailed route"
 
 # Time on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $rcx_rules_file
+flow_extract_for_timing $rcx_rules_file
 report_scenes "detailed route, extracted" $route_report
 
 # Repair what extraction shows as an ECO: buffers and sizes in incremental
@@ -257,7 +252,7 @@ if {[timing_misses]} {
   repair_routes $reports/6_route_congestion_eco.rpt
   detailed_route -verbose 1
   save_routes "ECO route"
-  extract_parasitics -for_timing -ext_model_file $rcx_rules_file
+  flow_extract_for_timing $rcx_rules_file
   report_scenes "ECO route, extracted" $route_report
 }
 

@@ -206,7 +206,7 @@ proc rules_clock_layers {} {
   set trunks [rules_clock_trunk_nets]
   foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M5-M6 [$net getName]
+    flow_hold_net_layers [$net getName] M5-M6
   }
   puts "rules_clock_layers: [llength $trunks] trunk nets on M5-M6"
   return $trunks

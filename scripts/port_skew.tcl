@@ -52,6 +52,10 @@ if {[catch {
     cannot_check "PLATFORM_DIR names no platform"
   }
   set platform_dir $::env(PLATFORM_DIR)
+  if {![info exists ::env(FLOW_HOOKS)] || ![file isfile $::env(FLOW_HOOKS)]} {
+    cannot_check "FLOW_HOOKS names no hooks file"
+  }
+  source $::env(FLOW_HOOKS)
   set lib_dir $platform_dir/lib/NLDM
 
   # Read the corner's libraries and the routed layout
@@ -81,7 +85,7 @@ if {[catch {
   # Time the functional mode on extracted parasitics
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  flow_extract_for_timing $platform_dir/rcx_patterns.rules
   say "parasitics extracted"
 
   if {[info exists ::env(PORT_SKEW_CASE)] && $::env(PORT_SKEW_CASE) ne ""} {
