@@ -35,6 +35,11 @@ proc flow_extract_for_timing {rules_file} {
   extract_parasitics -for_timing -ext_model_file $rules_file
 }
 
+# Extract with every coupling capacitance kept, pair by pair
+proc flow_extract_with_couplings {rules_file} {
+  extract_parasitics -ext_model_file $rules_file -pairs -coupling_threshold 0
+}
+
 # Write the failing paths as a table
 proc flow_report_failing_paths {file slack_max max_count} {
   report_failing_paths -format tsv -slack_max $slack_max -max_count $max_count -file $file
