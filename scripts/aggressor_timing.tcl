@@ -333,10 +333,7 @@ proc beside_reserved_um {net} {
   if {$wire eq "NULL"} {
     return 0.0
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
+  flow_foreach_wire_shape shape $wire {
     if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} continue
     set centre [expr {([$shape yMin] + [$shape yMax]) / 2 - $first}]
     if {$centre % $pitch == 0 && ($centre / $pitch) % 5 in {1 4}} {
@@ -397,7 +394,7 @@ if {[catch {
   set_scene func_slow
 
   # Time the layout as routed, reserved tracks empty
-  extract_parasitics -for_timing -ext_model_file $rcx_rules_file
+  flow_extract_for_timing $rcx_rules_file
   write_spef $work/empty.spef
   set empty [time_scenes]
   set empty_uncredited [setup_uncredited]
@@ -420,7 +417,7 @@ if {[catch {
   write_db $work/filled.odb
 
   # Extract the copy with every coupling kept
-  extract_parasitics -ext_model_file $rcx_rules_file -pairs -coupling_threshold 0
+  flow_extract_with_couplings $rcx_rules_file
   write_spef $work/filled_extracted.spef
   set victims [split_couplings $work/filled_extracted.spef $work/filled.spef]
   set coupling [dict create]
