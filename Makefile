@@ -309,3 +309,23 @@ $(HANDOFF)/ocana_cmp.gds: $(RESULTS)/final.gds
 # Abstract against the outline, pin sides and reserved tracks
 abstract-check: $(HANDOFF)/ocana_cmp.lef
 	python3 scripts/abstract_check.py $<
+
+# Page buffer pin markers of the rule deck
+# The kit's abstract of the page buffer puts its M4 signal and supply pins 24 nm apart, which the
+# deck counts against the design. This counts the deck's markers of that rule outside those bands.
+SIGNOFF_OUT := build/signoff/ocana_cmp
+
+.PHONY: macro-pin-markers signoff
+
+macro-pin-markers:
+	python3 scripts/macro_pin_markers.py $(SIGNOFF_OUT)/drc/violations.txt $(RESULTS)/final.def
+
+# Sign-off of the whole design from its sources, then the project's own checks
+signoff: final handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp.toml -j $(THREADS) | tee build/signoff.log || status=1
+	python3 scripts/rule_check.py $(RESULTS)/final.def || status=1
+	for check in own-checks abstract-check aggressor-timing macro-pin-markers; do
+	  $(MAKE) --no-print-directory $$check || status=1
+	done
+	exit $$status

@@ -19,6 +19,7 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
 read_def $results/$stage.def
 
 # Save the picture without the dense M1, M2 and M8 supply lines
-save_image -width 1200 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M8 false} $picture
 puts "Picture: $picture from $results/$stage.def"
