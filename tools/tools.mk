@@ -9,7 +9,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Place and route, one stage script at a time, with the hooks that the
 # layout scripts call for the tool's own commands
 PNR_HOOKS = tools/pnr_hooks.tcl
-PNR = FLOW_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_THREADS = -threads $(THREADS)
+PNR = FLOW_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash $(PNR_THREADS) -exit
 
 # GDS merge and layout pictures, by open tools
 KLAYOUT = klayout
