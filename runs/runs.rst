@@ -12,12 +12,18 @@ Run        Commit   Stage        WNS      TNS    Hold      Overflow    DRC   Are
 ========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
 synth-1    882d4c4  synthesis    -4.1     -4.1   n/a       n/a         n/a   15,986     `First synthesis`_
 place-1    882d4c4  placement    0 (+174) 0      +16.9     0           n/a   17,216     `First placement`_
+route-1    fa11c65  sign-off     +129.5   0      +1.0      0           195   17,388     `First routed layout`_
+route-2    8829ac3  sign-off     +129.5   0      +12.8     0           195   17,555     `Routing ECO`_
 ========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
 repair. A WNS of 0 with the worst slack in brackets means that every
 endpoint meets timing. Hold at placement is with ideal clocks. Overflow is
-that of the global route run inside the placement stage.
+that of the global route run inside the placement stage. From route-1 on,
+slack and the DRC count are sign-off's, on extracted parasitics, and hold is
+the worst at any corner.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
+.. _First routed layout: route-1.rst
+.. _Routing ECO: route-2.rst
