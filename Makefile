@@ -17,7 +17,7 @@ export THREADS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc
-FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl flow/scenes.tcl $(PNR_HOOKS)
 STAMPS := $(RESULTS)/stamps
 
 .PHONY: all synth floorplan pdn place cts route eco final bench equivalence early checks ci clean FORCE

@@ -306,23 +306,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Worst slack, total negative slack and failing ends of a scene
-proc scene_slack {scene side} {
-  set worst ""
-  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  set tns 0.0
-  set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]
-  foreach path $failing {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  list $worst $tns [llength $failing]
-}
+source flow/scenes.tcl
 
 proc macro_cells {} {
   set cells {}

@@ -367,31 +367,8 @@ if {[catch {
   say "read $layout"
 
   # Read the fast corner and define the scenes as the routing stage does
-  set slow_libraries {}
-  set fast_libraries {}
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend slow_libraries [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
-      set fast [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*]
-      read_liberty $fast
-      lappend fast_libraries $fast
-    }
-  }
-  lappend slow_libraries $lib_dir/fakeram_256x128.lib
-  lappend fast_libraries $lib_dir/fakeram_256x128.lib
-
-  set ::clock_tree_built 1
-  foreach mode {func shift} {
-    set_mode $mode
-    read_sdc constraints/$mode.sdc
-  }
-  set_mode func
-  define_scene func_slow -mode func -liberty $slow_libraries
-  define_scene func_fast -mode func -liberty $fast_libraries
-  define_scene shift_slow -mode shift -liberty $slow_libraries
-  define_scene shift_fast -mode shift -liberty $fast_libraries
-  set scenes {func_slow func_fast shift_slow shift_fast}
-  set_scene func_slow
+  source flow/scenes.tcl
+  read_scenes
 
   # Time the layout as routed, reserved tracks empty
   flow_extract_for_timing $rcx_rules_file
