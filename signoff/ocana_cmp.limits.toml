@@ -65,3 +65,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_bytes_per_cycle"
 min = 7.9
+
+# Outline at RTL freeze: the bounding box of the L that 48% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 43454.5
