@@ -188,9 +188,12 @@ proc rules_clock_trunk_nets {} {
   return $trunks
 }
 
-# Keep clock trunks on M5 and M6, for the clock tree and routing stages
+# Keep clock trunks on M5 and M6 and the leaf nets on M2 to M5, for the
+# routing stages
 proc rules_clock_layers {} {
-  set_routing_layers -clock M5-M6
+  # Keep the leaf nets below M6, because on M6 and M7 they run beside the
+  # reserved tracks, whose bus wires add up to 17 fF to a leaf net
+  set_routing_layers -clock M2-M5
 
   # Give the trunks 0.036 um of spacing on M5 and M6. The M6 track beside a
   # reserved one lies 0.032 um from the reserved track's obstruction, so the
