@@ -38,12 +38,12 @@ $(LOGS) $(REPORTS):
 
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and command, and is rewritten only when they change,
-# so a stage runs again on new content and never on a new date alone. The thread count is left out
-# of the command, because the stages give the same layout at any thread count.
+# so a stage runs again on new content and never on a new date alone. The thread count and the
+# results folder are left out, because the stages give the same layout at any thread count.
 # $(1) input files, $(2) command
 define stamp_inputs
-$(shell mkdir -p $(@D))$(file >$@.command,$(subst $(PNR_THREADS),,$(2)))
-sha256sum $(1) $@.command > $@.new
+$(shell mkdir -p $(@D))$(file >$@.command,$(subst $(RESULTS)/,,$(subst $(PNR_THREADS),,$(2))))
+sha256sum $(1) $@.command | sed 's| $(RESULTS)/| |' > $@.new
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
