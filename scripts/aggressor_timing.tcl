@@ -11,7 +11,10 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set late_factor [expr {[info exists ::env(AGGRESSOR_LATE_FACTOR)] ? $::env(AGGRESSOR_LATE_FACTOR) : 2.0}]
 set early_factor [expr {[info exists ::env(AGGRESSOR_EARLY_FACTOR)] ? $::env(AGGRESSOR_EARLY_FACTOR) : 0.0}]
 
-set aggressor_prefix aggressor_
+set hold_ports [expr {[info exists ::env(AGGRESSOR_HOLD_PORTS)] ? $::env(AGGRESSOR_HOLD_PORTS) : 1}]
+set port_shifts [dict create]
+set diagnosed_paths [expr {[info exists ::env(AGGRESSOR_DIAGNOSIS)] ? $::env(AGGRESSOR_DIAGNOSIS) : 0}]
+
 set changed_paths 5
 set credit_window 200.0
 set started [clock seconds]
@@ -27,152 +30,105 @@ proc cannot_check {text} {
   exit 2
 }
 
-proc plain {name} {
-  string map {\\ ""} $name
+# Port budgets count from a register pin inside the block, which stands for
+# the chip's register at the far end of the port. The bus wires over this
+# block don't couple into the chip's clock, so the far end keeps the time that
+# the layout as routed gives it: each port's arrival or required time is moved
+# back by its shift from the empty layout. Returns the change of a path's slack.
+proc port_shift {scene side start end} {
+  set shift 0.0
+  foreach {pin kind} [list $start in $end out] {
+    if {[string first / $pin] >= 0 || ![dict exists $::port_shifts $scene $side $kind $pin]} continue
+    set shift [expr {$shift + [dict get $::port_shifts $scene $side $kind $pin]}]
+  }
+  return $shift
 }
 
-# Fill every reserved track with one wire across the die, each on a net and
-# port of its own. The extractor skips a net that has no terminal.
-proc add_aggressors {} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set names {}
-  foreach layer_name {M6 M7} {
-    set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {$grid eq "NULL"} {
-      cannot_check "$layer_name has no track grid"
-    }
-    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-    set half_width [expr {[$layer getWidth] / 2}]
-    for {set k 0} {$k < [llength $tracks]} {incr k 5} {
-      set track [lindex $tracks $k]
-      foreach span [rules_die_spans $horizontal $track] {
-        lassign $span low high
-        set name $::aggressor_prefix${layer_name}_$k
-        set net [odb::dbNet_create $block $name]
-        $net setSigType SIGNAL
-        set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create $net]
-        $encoder newPath $layer ROUTED
-        if {$horizontal} {
-          $encoder addPoint [expr {$low + $half_width}] $track
-          $encoder addPoint [expr {$high - $half_width}] $track
-          set pin_box [list $low [expr {$track - $half_width}] [expr {$low + 2 * $half_width}] [expr {$track + $half_width}]]
-        } else {
-          $encoder addPoint $track [expr {$low + $half_width}]
-          $encoder addPoint $track [expr {$high - $half_width}]
-          set pin_box [list [expr {$track - $half_width}] $low [expr {$track + $half_width}] [expr {$low + 2 * $half_width}]]
-        }
-        $encoder end
-        set bterm [odb::dbBTerm_create $net $name]
-        $bterm setIoType INPUT
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer {*}$pin_box
-        $bpin setPlacementStatus FIRM
-        lappend names $name
+# Arrival time at each input port and required time at each output port
+proc port_times {} {
+  set times [dict create]
+  foreach scene $::scenes {
+    foreach side {max min} {
+      foreach object [all_inputs] {
+        set port [get_full_name $object]
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $side -from $object -group_path_count 1] 0]
+        if {$path eq ""} continue
+        dict set times $scene $side in $port [get_property [lindex [get_property $path points] 0] arrival]
+      }
+      foreach object [all_outputs] {
+        set port [get_full_name $object]
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to $object -group_path_count 1] 0]
+        if {$path eq ""} continue
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        set slack [get_property $path slack]
+        dict set times $scene $side out $port \
+          [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
       }
     }
   }
-  return $names
+  return $times
 }
 
-# Rewrite the extracted SPEF for the timer. Couplings between the design's own
-# nets are grounded at their full value, as in sign-off, and only those to an
-# aggressor stay couplings, so that the reader's coupling factor acts on them
-# alone. The aggressors' own nets are left out. Returns each victim's coupling
-# to the aggressors of each layer, in fF.
-proc split_couplings {source target} {
-  set in [open $source r]
-  set out [open $target w]
-  set aggressors {}
-  set victims {}
-  set section header
-  set skip 0
-  while {[gets $in line] >= 0} {
-    set first [string index $line 0]
-    if {$first eq "*"} {
-      set word [lindex [split $line] 0]
-      switch -- $word {
-        *NAME_MAP - *PORTS - *CONN - *CAP - *RES {
-          set section $word
-        }
-        *I - *P {
-          dict set own [lindex [split $line] 1] 1
-        }
-        *D_NET {
-          set net_id [lindex $line 1]
-          set skip [dict exists $aggressors $net_id]
-          set section *D_NET
-          set own [dict create]
-          set coupled {M6 0.0 M7 0.0}
-        }
-        *END {
-          if {!$skip && [dict get $coupled M6] + [dict get $coupled M7] > 0.0} {
-            dict set victims $net_name $coupled
-          }
-          if {$skip} {
-            set skip 0
-            continue
-          }
-        }
-        default {
-          if {$section eq "*NAME_MAP"} {
-            set id [lindex $line 0]
-            set name [lindex [split $line] 1]
-            if {[string match $::aggressor_prefix* $name]} {
-              set layer [lindex [split [string range $name [string length $::aggressor_prefix] end] _] 0]
-              dict set aggressors $id $layer
-              dict set aggressors $name $layer
-            }
-            set names($id) $name
-          }
+# Slack change that holds each port's far end at its empty-layout time
+proc port_shifts_from {empty filled} {
+  set shifts [dict create]
+  dict for {scene sides} $filled {
+    dict for {side kinds} $sides {
+      dict for {kind ports} $kinds {
+        dict for {port time} $ports {
+          if {![dict exists $empty $scene $side $kind $port]} continue
+          set moved [expr {[dict get $empty $scene $side $kind $port] - $time}]
+          # Setup counts an input's arrival and an output's required time
+          # against the slack with opposite signs, and hold the other way round
+          set sign [expr {($kind eq "in") == ($side eq "max") ? -1.0 : 1.0}]
+          dict set shifts $scene $side $kind $port [expr {$sign * $moved}]
         }
       }
-      if {$word eq "*D_NET" && !$skip} {
-        set net_name [plain $names($net_id)]
-      }
-    } elseif {$section eq "*PORTS" && [string match $::aggressor_prefix* $line]} {
-      continue
-    } elseif {$section eq "*CAP" && !$skip} {
-      set fields [regexp -all -inline {\S+} $line]
-      if {[llength $fields] == 4} {
-        lassign $fields index first_node second_node value
-        if {[string match "$net_id:*" $first_node] || [dict exists $own $first_node]} {
-          set near $first_node
-          set far $second_node
-        } else {
-          set near $second_node
-          set far $first_node
-        }
-        set far_net [lindex [split $far :] 0]
-        if {[dict exists $aggressors $far_net]} {
-          set layer [dict get $aggressors $far_net]
-          dict set coupled $layer [expr {[dict get $coupled $layer] + $value * 1000.0}]
-        } else {
-          set line "$index $near $value"
-        }
-      }
-    }
-    if {!$skip} {
-      puts $out $line
     }
   }
-  close $in
-  close $out
-  return $victims
+  return $shifts
 }
 
-# Worst slack of each endpoint of a scene, and whether that path starts at a port
+# Worst slack of each endpoint of a scene, and whether that path starts at a
+# port. Where the ports are held at their empty-layout times, the worst path
+# from a register to an endpoint that a port reaches is looked up as well.
 proc endpoint_slacks {scene side} {
   set slacks [dict create]
+  set found {}
   foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
       -endpoint_path_count 1] {
-    set name [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
+    lappend found [list [get_full_name [get_property $path endpoint]] \
+      [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+  }
+  foreach entry $found {
+    lassign $entry name start slack
+    set from_port [expr {[string first / $start] < 0}]
+    set slack [expr {$slack + [port_shift $scene $side $start $name]}]
+    if {$from_port && [dict size $::port_shifts]} {
+      set others {}
+      foreach other [find_timing_paths -scenes $scene -path_delay $side -to [timing_object $name] \
+          -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        lappend others [list [get_full_name [get_property $other startpoint]] [get_property $other slack]]
+      }
+      set register_found 0
+      foreach other $others {
+        lassign $other other_start other_slack
+        set other_slack [expr {$other_slack + [port_shift $scene $side $other_start $name]}]
+        if {$other_slack < $slack} {
+          set slack $other_slack
+          set from_port [expr {[string first / $other_start] < 0}]
+        }
+        if {[string first / $other_start] >= 0} {
+          set register_found 1
+          break
+        }
+      }
+      # Without a register among the 50, the last path's own slack bounds the rest
+      if {!$register_found && [llength $others] == 50} {
+        set slack [expr {min($slack, [lindex $others end 1])}]
+      }
+    }
     if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
-      set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
       dict set slacks $name [list $slack $from_port]
     }
   }
@@ -343,6 +299,174 @@ proc beside_reserved_um {net} {
   expr {$length / double([$block getDbUnitsPerMicron])}
 }
 
+# Class of a victim net: the clock root (the port's net and the first
+# buffer's), a trunk (root to the last buffer), a leaf (last buffer to the
+# sinks) or data
+proc net_classes {} {
+  set block [ord::get_db_block]
+  set classes [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+      set net [$bterm getNet]
+      dict set classes [plain [$net getName]] root
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![rules_is_repeater [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            dict set classes [plain [[$output getNet] getName]] root
+          }
+        }
+      }
+    }
+  }
+  foreach name [dict keys $::trunk_names] {
+    if {![dict exists $classes $name]} {
+      dict set classes $name trunk
+    }
+  }
+  foreach net [$block getNets] {
+    set name [plain [$net getName]]
+    if {![dict exists $classes $name] && [$net getSigType] eq "CLOCK"} {
+      dict set classes $name leaf
+    }
+  }
+  return $classes
+}
+
+proc total_of {totals args} {
+  expr {[dict exists $totals {*}$args] ? [dict get $totals {*}$args] : 0.0}
+}
+
+proc class_of {name} {
+  expr {[dict exists $::classes $name] ? [dict get $::classes $name] : "data"}
+}
+
+# Slack of one path, start to end, on the parasitics read last
+proc path_slack {scene side start end} {
+  set path [lindex [find_timing_paths -scenes $scene -path_delay $side -from [timing_object $start] \
+    -to [timing_object $end] -group_path_count 1] 0]
+  expr {$path eq "" ? "" : [get_property $path slack]}
+}
+
+# Credit for the shared clock path of one path, on the parasitics read last
+proc path_credit {scene side start end} {
+  set file $::work/credit.rpt
+  report_checks -scenes $scene -path_delay $side -from [timing_object $start] -to [timing_object $end] \
+    -format full_clock -digits 2 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set credit 0.0
+  regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+  return $credit
+}
+
+# Time the worst paths of each scene with the couplings of one class of
+# victim nets at a time, and with none, and write where the loss comes from
+proc diagnose {count} {
+  set ::classes [net_classes]
+  set class_names {root trunk leaf data}
+  say "diagnosing the $count worst paths of each scene and check"
+  read_spef -max -coupling_reduction_factor $::late_factor $::work/filled.spef
+  read_spef -min -coupling_reduction_factor $::early_factor $::work/filled.spef
+
+  # Take the worst paths on the filled parasitics
+  set worst_paths {}
+  foreach scene $::scenes {
+    foreach side {max min} {
+      set from_registers 0
+      set taken 0
+      foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count [expr {50 * $count}] \
+          -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set register [expr {[string first / $start] >= 0}]
+        if {$taken >= $count && ($side eq "max" || !$register || $from_registers >= $count / 2)} continue
+        incr taken
+        incr from_registers $register
+        set end [get_full_name [get_property $path endpoint]]
+        set victims [lrange [path_victims $path] 0 3]
+        lappend worst_paths [list $scene $side $start $end [get_property $path slack] \
+          [path_credit $scene $side $start $end] $victims]
+      }
+    }
+  }
+
+  # Time them with one class coupled at a time
+  set spefs [dict create none $::work/filled_none.spef all $::work/filled.spef]
+  foreach class $class_names {
+    set kept [dict create]
+    dict for {name value} $::coupling {
+      if {[class_of $name] eq $class} {
+        dict set kept $name 1
+      }
+    }
+    aggressors_split $::work/filled_extracted.spef $::work/filled_$class.spef $kept
+    dict set spefs $class $::work/filled_$class.spef
+  }
+  aggressors_split $::work/filled_extracted.spef $::work/filled_none.spef [dict create {} none]
+  set slacks [dict create]
+  foreach variant [concat {none} $class_names {empty}] {
+    if {$variant eq "empty"} {
+      read_spef $::work/empty.spef
+    } else {
+      read_spef -max -coupling_reduction_factor $::late_factor [dict get $spefs $variant]
+      read_spef -min -coupling_reduction_factor $::early_factor [dict get $spefs $variant]
+    }
+    foreach path $worst_paths {
+      lassign $path scene side start end
+      dict set slacks $variant $scene $side $start $end [path_slack $scene $side $start $end]
+      if {$variant eq "empty"} {
+        dict set slacks credit $scene $side $start $end [path_credit $scene $side $start $end]
+      }
+    }
+    say "timed the worst paths with couplings: $variant"
+  }
+
+  # Write the table of each scene and check
+  set file [open $::work/aggressor_diagnosis.rpt w]
+  puts $file "Loss of the worst paths with the reserved tracks filled, split by the class of the coupled nets"
+  puts $file "Each class column is the slack with only that class's couplings less the slack with none, in ps."
+  puts $file "Credit is the timer's clock reconvergence credit, empty layout / filled layout, in ps.\n"
+  set totals [dict create]
+  foreach scene $::scenes {
+    foreach side {max min} {
+      set check [dict get {max setup min hold} $side]
+      puts $file "$scene $check"
+      puts $file [format "  %-46s %7s %7s %7s %6s %6s %6s %6s %13s  %s" endpoint empty filled none \
+        root trunk leaf data credit "most coupled nets on the path"]
+      foreach path $worst_paths {
+        lassign $path path_scene path_side start end slack credit victims
+        if {$path_scene ne $scene || $path_side ne $side} continue
+        set none [dict get $slacks none $scene $side $start $end]
+        set parts {}
+        foreach class $class_names {
+          set value [dict get $slacks $class $scene $side $start $end]
+          set part [expr {$value eq "" || $none eq "" ? 0.0 : $value - $none}]
+          lappend parts $part
+          dict set totals $scene $side $class [expr {[total_of $totals $scene $side $class] + $part}]
+        }
+        set nets [join [lmap victim $victims {
+          format "%s %s %s %.1f" [lindex $victim 0] [class_of [lindex $victim 0]] [lindex $victim 1] [lindex $victim 2]
+        }] "; "]
+        set empty_slack [dict get $slacks empty $scene $side $start $end]
+        puts $file [format "  %-46s %7s %7.1f %7s %6.1f %6.1f %6.1f %6.1f %6.1f/%-6.1f  %s" \
+          [string range $end 0 45] [expr {$empty_slack eq "" ? "-" : [format %.1f $empty_slack]}] $slack \
+          [expr {$none eq "" ? "-" : [format %.1f $none]}] {*}$parts \
+          [dict get $slacks credit $scene $side $start $end] $credit $nets]
+        puts $file "      from $start"
+      }
+      set line [format "  sum over these paths, ps: root %.1f, trunk %.1f, leaf %.1f, data %.1f" \
+        {*}[lmap class $class_names {total_of $totals $scene $side $class}]]
+      puts $file "$line\n"
+      say "$scene $check$line"
+    }
+  }
+  close $file
+
+}
+
 # Stop with a verdict on any error, so that a crash never reads as a pass
 if {[catch {
 
@@ -358,6 +482,7 @@ if {[catch {
   # Read the routed layout with both corners and both modes
   source flow/platform.tcl
   source flow/rules.tcl
+  source flow/aggressors.tcl
   set_thread_count $threads
   if {[file extension $layout] eq ".def"} {
     read_def $layout
@@ -375,6 +500,7 @@ if {[catch {
   write_spef $work/empty.spef
   set empty [time_scenes]
   set empty_uncredited [setup_uncredited]
+  set empty_port_times [port_times]
   say "timed with the reserved tracks empty"
 
   # List the clock trunks before the copy gets its ports
@@ -385,7 +511,7 @@ if {[catch {
   }
 
   # Fill the reserved tracks of a copy
-  set aggressors [add_aggressors]
+  set aggressors [aggressors_add]
   say "[llength $aggressors] aggressor wires on the reserved M6 and M7 tracks"
   if {$case ne ""} {
     say "applying the case $case"
@@ -396,7 +522,7 @@ if {[catch {
   # Extract the copy with every coupling kept
   flow_extract_with_couplings $rcx_rules_file
   write_spef $work/filled_extracted.spef
-  set victims [split_couplings $work/filled_extracted.spef $work/filled.spef]
+  set victims [aggressors_split $work/filled_extracted.spef $work/filled.spef]
   set coupling [dict create]
   dict for {net parts} $victims {
     dict set coupling $net [expr {[dict get $parts M6] + [dict get $parts M7]}]
@@ -407,7 +533,13 @@ if {[catch {
   # Time the copy with the couplings to the aggressors scaled
   read_spef -max -coupling_reduction_factor $late_factor $work/filled.spef
   read_spef -min -coupling_reduction_factor $early_factor $work/filled.spef
-  set filled [time_scenes]
+  set filled_ports_moved [time_scenes]
+  if {$hold_ports} {
+    set port_shifts [port_shifts_from $empty_port_times [port_times]]
+    set filled [time_scenes]
+  } else {
+    set filled $filled_ports_moved
+  }
   set filled_uncredited [setup_uncredited]
   set filled_credits [dict create]
   foreach scene $scenes {
@@ -443,6 +575,36 @@ if {[catch {
         lappend negative "$scene $check"
       }
     }
+  }
+
+  # Show the reading with the ports' far ends moved along with the block's clock
+  if {$hold_ports} {
+    set line "ports' far ends held at their empty-layout times; shift of the slack, ps:"
+    foreach scene $scenes {
+      foreach side {max min} {
+        set values {}
+        foreach kind {in out} {
+          if {[dict exists $port_shifts $scene $side $kind]} {
+            lappend values {*}[dict values [dict get $port_shifts $scene $side $kind]]
+          }
+        }
+        if {[llength $values]} {
+          append line [format " %s %s %.1f to %.1f," $scene [dict get {max setup min hold} $side] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+      }
+    }
+    puts $report "\n[string trimright $line ,]"
+    say [string trimright $line ,]
+    set line "WNS with the ports' far ends moved with the bus wires, filled ps:"
+    foreach scene $scenes {
+      foreach side {max min} {
+        append line [format " %s %s %.1f," $scene [dict get {max setup min hold} $side] \
+          [worst [dict get $filled_ports_moved $scene $side]]]
+      }
+    }
+    puts $report [string trimright $line ,]
+    say [string trimright $line ,]
   }
 
   set line "setup WNS without clock reconvergence credit, empty/filled ps:"
@@ -530,8 +692,9 @@ if {[catch {
     set candidates [lmap path [dict get $filled_credits $scene] {list {*}$path [expr {[lindex $path 2] - [lindex $path 3]}]}]
     foreach path [lsort -real -increasing -index 4 $candidates] {
       lassign $path start end slack credit least
-      if {$held ne "" && $least >= $held} break
-      set value $slack
+      set shift [port_shift $scene max $start $end]
+      if {$held ne "" && $least + $shift >= $held} continue
+      set value [expr {$slack + $shift}]
       if {$credit > 0} {
         incr lookups
         set same [setup_credits $scene -from [timing_object $start] -to [timing_object $end]]
@@ -601,6 +764,11 @@ if {[catch {
     puts $report [format "  %-50s %8.2f fF" {*}$victim]
   }
   close $report
+
+  # Split the loss of the worst paths by the class of the coupled nets
+  if {$diagnosed_paths > 0} {
+    diagnose $diagnosed_paths
+  }
 
   # Give the verdict
   set figures [format "WNS filled/empty ps: %s; %d aggressor wires, %d victim nets, factors %s late and %s early, %d s" \
