@@ -103,7 +103,7 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 ECO_RULE_CHECK = python3 scripts/rule_check.py $(RESULTS)/6_eco.def
 
 $(STAMPS)/eco.sha: $(RESULTS)/6_route.odb FORCE
-	@$(call stamp_inputs,$< flow/eco.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
+	@$(call stamp_inputs,$< flow/eco.tcl flow/aggressors.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha | $(LOGS) $(REPORTS)
 	$(call run_stage,flow/eco.tcl,6_eco,$@)

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/rules.tcl
+source flow/aggressors.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -136,6 +137,37 @@ check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
+# Repair hold with the reserved tracks filled
+# The chip may run bus wires on every reserved M6 and M7 track. Their coupling,
+# doubled on late paths and cancelled on early ones, delays the capture clock
+# against the launch, so hold is padded on those parasitics too. The wires stand
+# in the layout only while it is extracted.
+set filled_late_factor 2.0
+set filled_early_factor 0.0
+set filled_hold_margin 4
+set filled_spef $results/6_eco_filled.spef
+
+proc read_filled_parasitics {} {
+  set names [aggressors_add]
+  flow_extract_with_couplings $::rcx_rules_file
+  write_spef $::filled_spef.extracted
+  aggressors_remove $names
+  aggressors_split $::filled_spef.extracted $::filled_spef
+  file delete $::filled_spef.extracted
+  read_spef -max -coupling_reduction_factor $::filled_late_factor $::filled_spef
+  read_spef -min -coupling_reduction_factor $::filled_early_factor $::filled_spef
+}
+
+read_filled_parasitics
+set filled_before [timing_figures]
+global_route -start_incremental
+repair_timing -hold -hold_margin $filled_hold_margin
+rules_padding
+detailed_placement
+check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
+global_route -end_incremental -congestion_report_file $reports/6_eco_filled_congestion.rpt
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+
 # Route each jogged trunk again with M4 obstructed around its jogs, and take
 # the obstructions off afterwards. The router hops on M4 where a power via
 # stack fills the trunk's M6 track and the tracks beside it are reserved or
@@ -212,6 +244,9 @@ write_def $results/6_eco.def
 # Time the layout again on extracted parasitics
 flow_extract_for_timing $rcx_rules_file
 set after [timing_figures]
+read_filled_parasitics
+set filled_after [timing_figures]
+flow_extract_for_timing $rcx_rules_file
 set cells_after [logic_cells]
 foreach name $cells_before {
   set kept($name) 1
@@ -246,11 +281,28 @@ foreach scene $scenes {
     }
   }
 }
+puts $file "\nWith the reserved tracks filled, coupling x$filled_late_factor late and x$filled_early_factor early"
+set filled_hold_worst {}
+foreach scene $scenes {
+  lassign [split $scene _] mode corner
+  foreach side {max min} check {setup hold} {
+    lassign [dict get $filled_before $scene $side] worst_before tns_before
+    lassign [dict get $filled_after $scene $side] worst_after tns_after count_after
+    puts $file [format "%-6s %-6s %-6s %11.1f %11.1f %11.1f %11.1f %11d" $mode $corner $check \
+      $worst_before $worst_after $tns_before $tns_after $count_after]
+    if {$check eq "hold"} {
+      lappend filled_hold_worst $worst_after
+    }
+  }
+}
+set filled_hold_worst [tcl::mathfunc::min {*}$filled_hold_worst]
 set hold_worst [tcl::mathfunc::min {*}$hold_worst]
 set setup_worst [tcl::mathfunc::min {*}$setup_worst]
 puts $file ""
 puts $file [format "Hold at the fast corner: worst %.1f ps, target %d ps, repaired to %d ps: %s" $hold_worst \
   $hold_target $hold_margin [expr {$hold_worst >= $hold_target ? "met" : "MISSED"}]]
+puts $file [format "Hold with the reserved tracks filled: worst %.1f ps, repaired to %d ps: %s" $filled_hold_worst \
+  $filled_hold_margin [expr {$filled_hold_worst >= 0 ? "met" : "MISSED"}]]
 puts $file [format "Setup at the slow corner: worst %.1f ps: %s" $setup_worst \
   [expr {$setup_worst >= 0 ? "met" : "MISSED"}]]
 puts $file "Cells: [llength $cells_before] before, [llength $cells_after] after, $added added, $removed removed"
