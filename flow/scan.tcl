@@ -186,7 +186,9 @@ proc scan_stitch {{chain_count 8} {report ""}} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend domains $root [list [$inst getName] $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gate [expr {[$clock_net getBTermCount] > 0 ? "" : [$clock_net getName]}]
+    dict lappend domains $root [list [$inst getName] $x $y $gate]
     incr total
   }
   if {$total < $chain_count} {
@@ -205,8 +207,39 @@ proc scan_stitch {{chain_count 8} {report ""}} {
   set order {}
   foreach entry [lsort -integer -index 1 $sizes] {
     set root [lindex $entry 0]
-    foreach flop [scan_serpentine [dict get $domains $root] $strip_height] {
-      lappend order [list [lindex $flop 0] $root]
+
+    # Take the flops behind one clock gate as one stop of the serpentine, so
+    # that the chain runs through a dictionary entry before it moves on. A link
+    # between two gates crosses clock branches, whose OCV costs a hold buffer.
+    set stops {}
+    set gated {}
+    foreach flop [dict get $domains $root] {
+      lassign $flop name x y gate
+      if {$gate eq ""} {
+        lappend stops [list $name $x $y]
+      } else {
+        dict lappend gated $gate [list $name $x $y]
+      }
+    }
+    dict for {gate flops} $gated {
+      set sum_x 0
+      set sum_y 0
+      foreach flop $flops {
+        incr sum_x [lindex $flop 1]
+        incr sum_y [lindex $flop 2]
+      }
+      set count [llength $flops]
+      lappend stops [list "gate:$gate" [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    foreach stop [scan_serpentine $stops $strip_height] {
+      set name [lindex $stop 0]
+      if {[string match gate:* $name]} {
+        foreach flop [scan_serpentine [dict get $gated [string range $name 5 end]] $strip_height] {
+          lappend order [list [lindex $flop 0] $root]
+        }
+      } else {
+        lappend order [list $name $root]
+      }
     }
   }
 
