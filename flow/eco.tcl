@@ -158,15 +158,30 @@ proc read_filled_parasitics {} {
   read_spef -min -coupling_reduction_factor $::filled_early_factor $::filled_spef
 }
 
+proc filled_hold_worst {} {
+  set worst {}
+  foreach scene $::scenes {
+    lappend worst [lindex [scene_slack $scene min] 0]
+  }
+  tcl::mathfunc::min {*}$worst
+}
+
+# Repeat the repair while the routes it draws leave ends short
 read_filled_parasitics
 set filled_before [timing_figures]
-global_route -start_incremental
-repair_timing -hold -hold_margin $filled_hold_margin
-rules_padding
-detailed_placement
-check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
-global_route -end_incremental -congestion_report_file $reports/6_eco_filled_congestion.rpt
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+for {set filled_round 1} {$filled_round <= 3} {incr filled_round} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $filled_hold_margin
+  rules_padding
+  detailed_placement
+  check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
+  global_route -end_incremental -congestion_report_file $reports/6_eco_filled_congestion.rpt
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  read_filled_parasitics
+  set worst [filled_hold_worst]
+  puts [format "eco: hold with the reserved tracks filled %.1f ps after round %d" $worst $filled_round]
+  if {$worst >= 0} break
+}
 
 # Route each jogged trunk again with M4 obstructed around its jogs, and take
 # the obstructions off afterwards. The router hops on M4 where a power via
