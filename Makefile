@@ -273,13 +273,16 @@ aggressor-timing:
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with several corners
 # loaded every model takes the slow corner's clock-to-output. The slow session also writes the
-# views that have no corner.
+# views that have no corner. The rule check of the final layout is handed off as a report, and
+# the integration check then reads the views as the chip will.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_CORNER_FREE := $(addprefix $(HANDOFF)/ocana_cmp,.lef .v _func.sdc _shift.sdc)
+HANDOFF_RULE_REPORT := $(HANDOFF)/ocana_cmp_rule_check.rpt
 HANDOFF_VIEWS := $(HANDOFF)/ocana_cmp.gds $(HANDOFF_CORNER_FREE) \
-  $(foreach corner,slow typical fast,$(HANDOFF)/ocana_cmp_$(corner).lib) \
-  $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF)/ocana_cmp_fast.spef
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocana_cmp_$(corner).lib $(HANDOFF)/ocana_cmp_$(corner).spef) \
+  $(HANDOFF_RULE_REPORT)
 HANDOFF_INPUTS := $(RESULTS)/final.odb flow/handoff.tcl flow/rules.tcl $(SDC)
 
 # $(1) corner, $(2) files that the session writes
@@ -289,16 +292,23 @@ CORNER=$(1) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR) flow/handoff.
 for view in $(2); do test -s $$view; done
 endef
 
-.PHONY: handoff abstract-check
+.PHONY: handoff abstract-check integration-check
 
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
+	status=0
+	$(MAKE) --no-print-directory integration-check || status=1
+	if ! grep -q '^rule_check: PASS' $(HANDOFF_RULE_REPORT); then
+	  echo "handoff: the rule check of the final layout did not pass, see $(HANDOFF_RULE_REPORT)"
+	  status=1
+	fi
+	exit $$status
 
 $(HANDOFF)/ocana_cmp_slow.lib $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF_CORNER_FREE) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,slow,$(HANDOFF)/ocana_cmp_slow.lib $(HANDOFF)/ocana_cmp_slow.spef $(HANDOFF_CORNER_FREE))
 
-$(HANDOFF)/ocana_cmp_typical.lib: $(HANDOFF_INPUTS)
-	$(call handoff_session,typical,$@)
+$(HANDOFF)/ocana_cmp_typical.lib $(HANDOFF)/ocana_cmp_typical.spef &: $(HANDOFF_INPUTS)
+	$(call handoff_session,typical,$(HANDOFF)/ocana_cmp_typical.lib $(HANDOFF)/ocana_cmp_typical.spef)
 
 $(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef &: $(HANDOFF_INPUTS)
 	$(call handoff_session,fast,$(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef)
@@ -307,9 +317,41 @@ $(HANDOFF)/ocana_cmp.gds: $(RESULTS)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# Abstract against the outline, pin sides and reserved tracks
+# The report is kept when the check finds a miss, and make handoff fails on it at the end. A check
+# that could not run fails here.
+$(HANDOFF_RULE_REPORT): $(RESULTS)/final.def scripts/rule_check.py
+	mkdir -p $(@D)
+	status=0
+	python3 scripts/rule_check.py $< > $@.new 2>&1 || status=$$?
+	cat $@.new
+	test $$status -le 1
+	mv $@.new $@
+
+# Integration check of the views
+# The block's own timing is read at each corner from the netlist and parasitics, in a session of
+# its own, and a top level then reads the technology, the abstract and the models. It reads the
+# views as they stand and never rebuilds them. INTEGRATION_CASE names a Tcl file that is sourced
+# in the top level before it reads the views.
+INTEGRATION_WORK ?= $(HANDOFF_WORK)/integration
+INTEGRATION_CORNERS ?= $(HANDOFF_CORNERS)
+INTEGRATION_CASE ?=
+
+integration-check:
+	mkdir -p $(INTEGRATION_WORK)
+	rm -f $(INTEGRATION_WORK)/block_*.tcl
+	for corner in $(INTEGRATION_CORNERS); do
+	  INTEGRATION_STEP=block CORNER=$$corner HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
+	    $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/block_$$corner.log
+	done
+	INTEGRATION_STEP=top INTEGRATION_CORNERS='$(INTEGRATION_CORNERS)' INTEGRATION_CASE='$(INTEGRATION_CASE)' \
+	  HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
+	  $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/integration_check.log
+
+# Abstract against the outline, pin sides and reserved tracks, with the pin table of the
+# integration notes
 abstract-check: $(HANDOFF)/ocana_cmp.lef
-	python3 scripts/abstract_check.py $<
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/abstract_check.py --pin-table $(HANDOFF_WORK)/ocana_cmp_pins.rst $<
 
 # Page buffer pin markers of the rule deck
 # The kit's abstract of the page buffer puts its M4 signal and supply pins 24 nm apart, which the

@@ -1,54 +1,106 @@
 Ocana-CMP integration notes
 ===========================
 
-Ocana-CMP is delivered as a hard block for the SSD controller's top level:
-a GDS, a LEF abstract, Liberty timing models for the slow, typical and fast
-corners, the routed netlist, parasitics (SPEF) and the constraints of both
-modes. ``make handoff`` builds them into ``build/handoff/`` from a clean
-checkout, and ``make abstract-check`` holds the LEF to the outline, the pin
-sides and the reserved tracks. The Liberty models leave out exceptions that
-end at inner pins (the ``scan_out`` bound among them), and every figure that
-rests on the page buffer's typical-only view is an estimate. This note tells you how to place, power, clock and time the block.
-The ports and their behaviour are in the interface specification, and the
-design in the specification.
+Ocana-CMP is a hard block for the SSD controller's top level. It is an L of
+263.68 x 164.80 um with eight page buffers, clocked by ``clk`` at 850 MHz and
+``hclk`` at 400 MHz, with its pins on the west and south edges and its supply
+on M9 straps. This note tells you how to place, power, clock and time it. The
+ports and their behaviour are in the interface specification, and the design
+in the specification.
 
-Outline and placement
----------------------
+Every figure here names the layout run that made it. The current layout is
+route-2, and the figures stand in the tables below, so that a later run can
+replace them in one place.
 
-The block is an L. Its bounding box is 263.68 x 164.80 um, and the
-north-east corner from x = 158.08 um and y = 90.56 um upward is not part of
-the block: that notch (105.60 x 74.24 um) is left for the NAND ECC decoder.
-The block holds no cell, pin, wire or via in the notch, and its LEF gives the
-L as its outline with the notch free.
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff/`` from the final
+layout, then runs the integration check (see `Integration check`_) and fails
+if that check or the rule check misses.
+
+============================== ==================================================================
+File                           Content
+============================== ==================================================================
+``ocana_cmp.gds``              Layout with the standard cells merged in
+``ocana_cmp.lef``              Abstract: pins, obstructions over the L, the L as an outline
+``ocana_cmp_slow.lib``         Timing model at SS, 0.63 V, 100 C, functional mode
+``ocana_cmp_typical.lib``      Timing model at TT
+``ocana_cmp_fast.lib``         Timing model at FF
+``ocana_cmp.v``                Routed netlist, without fill and tap cells
+``ocana_cmp_slow.spef``        Parasitics of the routed netlist for SS
+``ocana_cmp_typical.spef``     Parasitics for TT
+``ocana_cmp_fast.spef``        Parasitics for FF
+``ocana_cmp_func.sdc``         Constraints of the functional mode, as applied to the layout
+``ocana_cmp_shift.sdc``        Constraints of scan shift
+``ocana_cmp_rule_check.rpt``   Manufacturability rule check of the final layout
+============================== ==================================================================
+
+The kit has no layout of the page buffer, so the GDS holds each of the
+eight ``fakeram_256x128`` instances as an empty cell of that name, to be
+filled by the chip's own copy. The kit has one set of extraction rules, so
+the three parasitic files hold the same wires. Each timing model is written
+in a session of its own, so that each corner's model carries its own
+delays.
+
+Outline and notch
+-----------------
+
+The block's bounding box is 263.68 x 164.80 um. The north-east corner from
+x = 158.08 um and y = 90.56 um upward (105.60 x 74.24 um) is not part of the
+block. That notch is held by the chip's NAND ECC decoder. The block has no
+cell, pin, wire or via in it, on any layer, and the abstract obstructs only
+the L.
+
+The abstract's obstructions run up to the notch edges as whole shapes, so
+keep the decoder's own wires the wide-metal spacing of the technology LEF
+away from them. That is 0.072 um on M4 and M5, and 1.0 um on M8 and M9 for a
+wire that runs more than 1.8 um along an edge. On M6 and M7 the obstructions
+state the minimum width as their design rule width, so the minimum spacing
+applies there. The block's own M8 and M9 supply metal stops at least 1.0 um
+below the notch's south edge.
+
+The abstract gives the bounding box as ``SIZE`` and the L as an ``OVERLAP``
+polygon at the end of the obstructions. The kit's technology LEF has no
+``OVERLAP`` layer, so OpenROAD warns and ignores that polygon. A tool that
+works from ``SIZE`` alone sees the ECC decoder in the notch as overlapping
+the block, so check the overlap against the L.
+
+Placement and the reserved tracks
+---------------------------------
 
 Every fifth M6 and M7 track of the block is reserved for the chip's NAND
-channel buses, which cross the block. Counted from the block's own origin,
-the reserved M6 tracks (horizontal) lie at y = 0.016 + 0.32 k um and the
-reserved M7 tracks (vertical) at x = 0.016 + 0.32 k um. The block carries no
-metal of its own on them, and its LEF obstructs M6 and M7 everywhere except
-on those tracks, so that the top-level router puts only the bus wires there.
+channel buses, which cross the block. Counted from the block's origin, the
+reserved M6 tracks (horizontal) lie at y = 0.016 + 0.32 k um and the
+reserved M7 tracks (vertical) at x = 0.016 + 0.32 k um. The block has no
+metal of its own on them, and its abstract obstructs M6 and M7 everywhere
+else. The free band on each reserved track is the track centre plus or
+minus 0.048 um. The abstract also leaves open the band of the next reserved
+track beyond the north and east edges, whose spacing reaches into the block.
 
 To line the reserved tracks up with the bus tracks:
 
-* Place the block in R0 only. Its width and height are multiples of 0.32 um,
-  but a mirror moves the reserved tracks to 0.304 um from the origin of the
-  mirrored axis, off the bus grid.
-* Place its origin on a multiple of 0.96 um in x and y, given that the chip's
-  tracks start where the kit's technology puts them. A multiple of 0.32 um
-  lines up the reserved M6 and M7 tracks (first at 0.016 um, pitch 0.064 um),
-  and 0.96 um also keeps the west pins on M4 and the south pins on M5 on the
-  chip's 0.048 um tracks. With another track start, shift the origin by the
-  same amount.
+* Place the block in R0 only. A mirror moves the reserved tracks to
+  0.304 um from the mirrored edge, off the bus grid.
+* Place its origin on a multiple of 0.96 um in x and y, where the chip's
+  tracks start as the kit's track file puts them (M4 and M5 at 0.012 um,
+  pitch 0.048 um, M6 and M7 at 0.016 um, pitch 0.064 um). A multiple of
+  0.32 um lines up the reserved tracks with every fifth chip track, and
+  0.96 um also puts every pin on a chip track of its layer. With another
+  track start, shift the origin by the same amount.
 
-The LEF gives the bounding box as ``SIZE``, obstructs only the L, and
-describes the L itself as an ``OVERLAP`` polygon at the end of the
-obstructions. The kit's technology LEF has no ``OVERLAP`` layer, so OpenROAD
-warns and ignores that polygon. A tool that works from ``SIZE`` alone sees the
-ECC decoder in the notch as overlapping the block, so check the overlap
-against the L. The M6 and M7 obstructions carry ``DESIGNRULEWIDTH 0.032``,
-because as wide metal they would leave no room for a wire on a reserved
-track. The free band on each reserved track is the track centre plus or minus
-0.048 um.
+The integration check places the block at (19.20, 9.60) um in R0 and finds
+exactly the reserved tracks open:
+
+============================== ================ ================ ========
+Layer                          Reserved, open   Others, closed   Run
+============================== ================ ================ ========
+M6 (tracks that cross the L)   515 of 515       2,060 of 2,060   route-2
+M7 (tracks that cross the L)   824 of 824       3,296 of 3,296   route-2
+============================== ================ ================ ========
+
+No open track lies on a notch edge. The nearest ones run in the notch,
+0.016 um from each edge, with their wires clear of the block.
 
 The place-and-route tool of this project routes buses over the block on the
 reserved tracks. OpenROAD's global router treats the block's M6 and M7 as
@@ -59,55 +111,285 @@ Pins
 ----
 
 Pins lie on two edges only. The west edge carries, from south to north, the
-input stream, the AHB-Lite port with ``irq``, then the clocks, resets and
-test pins, all on M4. The south edge carries the output stream on M5, west
-of the middle of the block. The north, east and notch edges have no pins.
-Put the host DMA interface against the west edge and route the output
-stream south, toward the buffer manager beyond the ECC decoder.
+input stream, AHB-Lite with ``irq``, then the clocks, resets and test pins,
+all on M4. The south edge carries the output stream on M5, west of the
+middle of the block. The north, east and notch edges have no pins. Put the
+host DMA interface against the west edge and route the output stream south,
+toward the buffer manager beyond the ECC decoder.
+
+The table was written by ``scripts/abstract_check.py --pin-table`` from the
+route-2 abstract (``make abstract-check`` writes it to
+``build/handoff_work/ocana_cmp_pins.rst``). Positions are pin centres along
+the edge. The bits of a bus lie in order between the two positions given.
+
+======================= ========= ====== ===== ===========================================
+Port                    Direction Edge   Layer Position (um from the block's origin)
+======================= ========= ====== ===== ===========================================
+``s_axis_tdata[127:0]`` input     west   M4    y = 4.284 (bit 0) to 80.316 (bit 127)
+``s_axis_tvalid``       input     west   M4    y = 80.892
+``s_axis_tlast``        input     west   M4    y = 81.516
+``s_axis_tready``       output    west   M4    y = 82.092
+``hsel``                input     west   M4    y = 82.764
+``haddr[11:0]``         input     west   M4    y = 83.484 (bit 0) to 91.404 (bit 11)
+``htrans[1:0]``         input     west   M4    y = 92.124 (bit 0) to 92.844 (bit 1)
+``hwrite``              input     west   M4    y = 93.564
+``hsize[2:0]``          input     west   M4    y = 94.284 (bit 0) to 95.724 (bit 2)
+``hwdata[31:0]``        input     west   M4    y = 96.444 (bit 0) to 118.716 (bit 31)
+``hready``              input     west   M4    y = 119.436
+``hrdata[31:0]``        output    west   M4    y = 120.156 (bit 0) to 142.476 (bit 31)
+``hreadyout``           output    west   M4    y = 143.196
+``hresp``               output    west   M4    y = 143.916
+``irq``                 output    west   M4    y = 144.636
+``clk``                 input     west   M4    y = 145.356
+``hclk``                input     west   M4    y = 146.076
+``rst_n``               input     west   M4    y = 146.796
+``hresetn``             input     west   M4    y = 147.516
+``scan_en``             input     west   M4    y = 148.236
+``test_mode``           input     west   M4    y = 148.956
+``scan_in[7:0]``        input     west   M4    y = 149.628 (bit 0) to 154.668 (bit 7)
+``scan_out[7:0]``       output    west   M4    y = 155.388 (bit 0) to 160.428 (bit 7)
+``m_axis_tdata[127:0]`` output    south  M5    x = 68.700 (bit 0) to 129.660 (bit 127)
+``m_axis_tvalid``       output    south  M5    x = 130.140
+``m_axis_tlast``        output    south  M5    x = 130.620
+``m_axis_tuser``        output    south  M5    x = 131.100
+``m_axis_tready``       input     south  M5    x = 131.580
+``VDD``                 inout     straps M9    12 straps 1.600 wide, x = 4.000 to 241.600
+``VSS``                 inout     straps M9    12 straps 1.600 wide, x = 14.800 to 252.400
+======================= ========= ====== ===== ===========================================
 
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide, with one VDD and one VSS
-strap every 21.6 um. Connect them from above M9 or by abutment of M9 straps
-at the top level. The block's own grid runs M1 and M2 rails, M8 straps over
-the rails and via stacks between them, and keeps every via off the reserved
-M6 and M7 tracks. The specification's limit for static IR drop is 3% per
-rail, shared between the block and the top level, because their drops add.
-Each page buffer is taken at 4 mW.
+The supply pins are the block's vertical M9 straps, 1.6 um wide. A VDD and a
+VSS strap stand in every 21.6 um, with the VDD centres at x = 4.0 + 21.6 k um
+and the VSS centres 10.8 um east of them. Straps over the west arm run the
+full height of the block. Straps in the south-east leg run from the south
+edge to y = 89.56 um. Connect them from above M9, or by abutting M9 straps of
+the chip at the south edge, and at the north edge over the west arm.
 
-Clocks and timing
------------------
+Below M9 the block has its own grid, which you do not connect to. Horizontal
+M8 straps 0.144 um wide lie over the M1 and M2 rails, so that VDD and VSS
+alternate every 0.27 um. Via stacks join the rails to the M8 straps, and M8
+joins M9 with a cut pitch of 0.114 um. Every via of the grid keeps off the
+reserved M6 and M7 tracks.
+
+The specification's limit for static IR drop is 3% on each rail, shared
+between the block and the chip, because their drops add. Sign-off measured
+the block's own drop with every M9 strap held at the supply, so add the
+chip's drop down to the straps:
+
+====== ================== ============== ======== ========
+Rail   Worst drop         Average drop   Power    Run
+====== ================== ============== ======== ========
+VDD    4.21 mV (0.60%)    0.39 mV        70.1 mW  route-2
+VSS    5.16 mV (0.74%)    0.39 mV        70.1 mW  route-2
+====== ================== ============== ======== ========
+
+The drop is taken at 0.70 V with the power of the testbench's sustained
+workload, and is an estimate (see `Estimates`_).
+
+Clocks
+------
 
 ``clk`` (1.176 ns) and ``hclk`` (2.5 ns) are asynchronous, and the block
 contains every synchronizer between them. Treat them as unrelated at the top
-level. In scan shift both are driven from the tester at 100 MHz with the same
-edges.
+level. In scan shift both are driven from the tester at 100 MHz with the
+same edges.
 
-Each clock has its own tree, built from its port. Use the Liberty model for
-the insertion delay that the top level sees. The routed layout measured these
-at the registers:
+Each clock has its own tree, built from its pin. The timing models give each
+clock pin's clock tree delay, from the earliest to the latest sink, without
+the derate for on-chip variation. The earliest ``clk`` sink is a page
+buffer, which is clocked ahead of the registers by design. The port
+budgets are counted from the registers' mean arrival, so balance the chip's
+tree to that figure. The mean is taken with the block's 5% derate, midway
+between early and late, from an ideal edge at the pin.
 
-================== ================ ================
-Clock              Slow corner      Fast corner
-================== ================ ================
-``clk``            293 ps           189 ps
-``hclk``           97 ps            60 ps
-================== ================ ================
+======= ======== ============== ============ ================= ========
+Clock   Corner   Earliest sink  Latest sink  Registers' mean   Run
+======= ======== ============== ============ ================= ========
+clk     SS       164.8 ps       292.0 ps     275.8 ps          route-2
+clk     TT       133.6 ps       224.6 ps     212.4 ps          route-2
+clk     FF       111.9 ps       186.5 ps     176.8 ps          route-2
+hclk    SS       79.4 ps        87.9 ps      83.7 ps           route-2
+hclk    TT       60.9 ps        66.9 ps      63.9 ps           route-2
+hclk    FF       50.7 ps        55.6 ps      53.1 ps           route-2
+======= ======== ============== ============ ================= ========
 
-The port budgets assume the specification's external delays: 470 ps for the
-input stream (the host DMA abuts the block), 590 ps for the output stream and
-1,250 ps for AHB-Lite, all measured from the mean clock arrival at the
-block's registers. ``rst_n`` is asynchronous and enters a synchronizer.
-``hresetn`` is synchronous to ``hclk`` and timed as an AHB input. At power-up
-hold ``rst_n`` and ``hresetn`` low together for at least 32 ``hclk`` cycles.
+Timing models
+-------------
 
-Test
-----
+The models hold the functional mode. Each gives setup and hold at each
+input against its clock pin, and clock to output at each output. The
+external delays of the specification (470 ps for the input stream, 590 ps
+for the output stream and 1,250 ps for AHB-Lite) are budgets for the chip's
+side, counted from the registers' mean clock arrival.
 
-The block has eight scan chains of 1,060 or 1,061 flops, from ``scan_in[i]``
-to ``scan_out[i]``. Hold ``test_mode`` high in test, so that ``rst_n`` reaches
-the core flops directly, and ``scan_en`` high to shift. The chains pass
-between the two clock domains through one lockup latch, and chain lengths
-and order are written to ``reports/scan_chains.txt`` of the layout run. The
-page buffers are not scanned.
+Use the models as follows:
+
+* Derate the block's instance as you derate the chip's cells. The models'
+  clock to output arcs and clock tree delays are written without the
+  block's 5% derate, and their setup and hold with it, so a cell derate on
+  the instance is not applied twice.
+* Drive the ports with the chip's own cells. The models are written without
+  a driving cell on the block's ports.
+* ``hwdata[31:3]`` and ``htrans[0]`` reach no register, so the models give
+  them no arcs.
+* The models leave out the exceptions that name ``-to`` or ``-through``
+  points. Among them are the bounds on ``scan_out`` and on ``rst_n`` (see
+  `Resets and test pins`_).
+
+For scan shift, and for flat timing of the chip, use the netlist, the
+parasitics of the corner and ``ocana_cmp_shift.sdc`` or
+``ocana_cmp_func.sdc``.
+
+These are the figures of route-2 that the models carry and that the
+integration check confirmed against the block's own timing. They are taken
+in the functional mode with the block's 5% derate, ideal input edges, 5 fF
+on each output and 10 fF on ``m_axis_*``. Setup and hold are the worst of
+each group, and clock to output runs from the earliest to the latest
+output of the group.
+
+================== ================= =================== ===================
+Group              Check             SS                  FF
+================== ================= =================== ===================
+``s_axis_*`` in    setup             138.8 ps            45.5 ps
+``s_axis_*`` in    hold              205.4 ps            144.9 ps
+``m_axis_tready``  setup             86.3 ps             30.6 ps
+``m_axis_tready``  hold              223.1 ps            149.0 ps
+AHB-Lite inputs    setup             202.7 ps            107.3 ps
+AHB-Lite inputs    hold              30.8 ps             26.5 ps
+``m_axis_*`` out   clock to output   363.1 to 637.7 ps   221.0 to 369.1 ps
+``s_axis_tready``  clock to output   393.4 to 679.9 ps   237.2 to 404.7 ps
+AHB-Lite outputs   clock to output   190.5 to 522.6 ps   110.6 to 292.7 ps
+``irq``            clock to output   198.1 to 235.9 ps   113.4 to 131.3 ps
+================== ================= =================== ===================
+
+Resets and test pins
+--------------------
+
+``rst_n`` is asynchronous. It enters only the first stage of its two-flop
+synchronizer in the ``clk`` domain, and the core is in reset from the second
+``clk`` edge after ``rst_n`` falls until the second edge after it rises. The
+block bounds the path from the pin to that first stage to one ``clk``
+period and has no hold requirement on it. The models give ``rst_n`` setup
+and hold arcs to ``clk`` all the same, because they cannot carry that bound,
+so declare ``rst_n`` asynchronous at the chip (a false path from the port).
+
+``hresetn`` is synchronous to ``hclk``, as on AHB, and is timed as an
+AHB-Lite input with the 1,250 ps budget. Its setup and hold are in the
+models.
+
+At power-up, hold ``rst_n`` and ``hresetn`` low together for at least 32
+``hclk`` cycles. A core reset sets IRQ_STATUS.CORE_RESET only if ``rst_n``
+is held low for at least three ``hclk`` cycles.
+
+Hold ``scan_en`` and ``test_mode`` low in functional operation. The
+functional constraints and the models take both as constant 0, so the
+models give them no arcs. In test, ``test_mode`` high lets ``rst_n`` reach
+the core flops without its synchronizer, and ``scan_en`` high shifts the
+eight scan chains from ``scan_in`` to ``scan_out``. The tester launches and
+samples the scan ports within 4,000 ps of the 10,000 ps shift period. The
+chains hold 1,060 or 1,061 flops each and pass between the two clock domains
+through one lockup latch. Their order and lengths are written to
+``reports/scan_chains.txt`` of the layout run. The page buffers are not
+scanned.
+
+Timing with the reserved tracks filled
+--------------------------------------
+
+``make aggressor-timing`` times the block as if every reserved track carried
+a bus wire. On a copy of the routed layout it lays one wire along each
+reserved M6 and M7 track across the L, each on a net of its own, and
+extracts the copy with every coupling kept. Couplings between the block's
+own nets are grounded at their full value, as in sign-off. Couplings to the
+bus wires are doubled on the late parasitics (setup, and the capture clock of
+hold), which stands for every bus switching against the block's nets at
+once, and dropped on the early parasitics (the launch clock and data of
+hold), which stands for every bus switching with them. Both modes are timed
+at SS and FF.
+
+=============================================== ========== ========
+Figure                                          Value      Run
+=============================================== ========== ========
+Bus wires laid                                  1,339      route-2
+Setup slack, ``func`` SS                        +20.9 ps   route-2
+Setup slack, ``func`` SS, shared clock held     -2.9 ps    route-2
+Hold slack, ``func`` SS                         -75.6 ps   route-2
+Hold slack, ``shift`` SS                        -90.4 ps   route-2
+Hold slack, FF                                  -67.7 ps   route-2
+Coupling of the ``clk`` root to the bus wires   24 fF      route-2
+=============================================== ========== ========
+
+The held figure gives the clock path that launch and capture share only the
+credit that it has without the buses, because launch and capture are
+different edges, which a bus can hit differently. The block does not meet
+hold under these conditions, and the item is open. The hold misses come
+from the early assumption, in which every bus switches with the block's
+nets at once.
+
+Estimates
+---------
+
+The page buffer has a typical view only, which serves every corner with a
+10% derate. Every figure that rests on it is an estimate:
+
+* the block's internal timing through the page buffers, such as the read
+  into the word registers and hold into the buffers;
+* the earliest ``clk`` sink in the clock table, which is a page buffer's
+  clock pin;
+* the workload power, of which the page buffers draw 51.4 of 70.1 mW on
+  route-2, and the static IR drop that follows from it.
+
+The models' port arcs do not rest on it, because no port path passes
+through a page buffer.
+
+Rule check
+----------
+
+``make handoff`` writes the manufacturability rule check of the final layout
+to ``ocana_cmp_rule_check.rpt``. Pin access is counted within 1.0 um of a
+pin.
+
+=================================================== ======= ==================== ========
+Rule                                                Count   Checked              Run
+=================================================== ======= ==================== ========
+Clock trunk wire off M5/M6 beyond pin access        0       190 trunk nets       route-2
+Scan flop or wide cell missing its one-site padding 0       16,489 padded cells  route-2
+Signal or clock wire on reserved M6/M7 tracks       0       2,089,869 shapes     route-2
+Power metal on reserved M6/M7 tracks                0                            route-2
+Routing in the notch                                0                            route-2
+Clock trunk on an M6 track beside a reserved one    0                            route-2
+=================================================== ======= ==================== ========
+
+Integration check
+-----------------
+
+``make integration-check`` reads the views as the chip will and fails on any
+miss. It runs at the end of ``make handoff``.
+
+* A top level reads the technology LEF, the abstract and the three models,
+  instantiates the block at (19.20, 9.60) um in R0, and checks the origin
+  rule, the reserved tracks against the chip's own tracks, the pin edges,
+  layers and tracks, and the notch edges.
+* The block's own timing is read at each corner from the netlist and that
+  corner's parasitics, under the functional constraints without input
+  drivers or clock uncertainty, and with each port launched or captured at
+  its clock's edge. Setup and hold at each input, clock to output at each
+  output, and the clock tree delays are compared with what the top level
+  reads from the models.
+* A model figure misses when it differs from the block's own by more than
+  2% of its path or 3 ps, whichever is larger. For setup and hold the path
+  counts the data path and the clock's mean insertion delay, and for an
+  output the clock to output delay itself.
+
+================= ====================== ====================================== ========
+Corner            Result                 Largest difference                     Run
+================= ====================== ====================================== ========
+SS                14 of 14 port figures  ``m_axis_tready`` setup, model 79.7 ps route-2
+                  and 4 clock figures    against 86.3 ps (tolerance 12.0 ps)
+TT                14 of 14, 4 of 4       ``m_axis_tready`` setup, -4.7 ps       route-2
+FF                14 of 14, 4 of 4       ``m_axis_tready`` setup, -2.5 ps       route-2
+================= ====================== ====================================== ========
+
+Every other figure of route-2 agrees within 0.8 ps. The check's report is
+``build/handoff_work/integration/integration_check.rpt``.

@@ -45,11 +45,7 @@ say "$results/final.odb at the $corner corner ($corner_code)"
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
-if {$corner eq "typical"} {
-  set spef $work/ocana_cmp_typical.spef
-} else {
-  set spef $handoff/ocana_cmp_$corner.spef
-}
+set spef $handoff/ocana_cmp_$corner.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef

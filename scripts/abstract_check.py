@@ -402,12 +402,58 @@ def check_reserved_covered(abstract, body, bands, check):
     check.add("M6/M7 obstructed elsewhere", misses, "every other track over the L")
 
 
+def pin_table(abstract):
+    """The pins as a reStructuredText table, one row for each port or bus, in order along the edges."""
+    ports = {}
+    for name, pin in abstract.pins.items():
+        if not pin["shapes"]:
+            continue
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        ports.setdefault(base, []).append((bit, pin))
+    rows = []
+    for base, bits in ports.items():
+        bits.sort(key=lambda entry: -1 if entry[0] is None else entry[0])
+        pin = bits[0][1]
+        direction = (pin["direction"] or "").lower()
+        layers = sorted({layer for _, member in bits for layer, _ in member["shapes"]})
+        if pin["use"] in ("POWER", "GROUND"):
+            centres = sorted({(rect[0] + rect[2]) // 2 for layer, rect in pin["shapes"] if rect[3] - rect[1] > rect[2] - rect[0]})
+            width = max(rect[2] - rect[0] for _, rect in pin["shapes"])
+            position = f"{len(centres)} straps {um(width)} wide, x = {um(centres[0])} to {um(centres[-1])}"
+            rows.append((2, centres[0], base, direction, "straps", ", ".join(layers), position))
+            continue
+        rect = pin["shapes"][0][1]
+        edge = "west" if rect[0] == 0 else "south" if rect[1] == 0 else "other"
+        axis = 1 if edge == "west" else 0
+        centres = [(member["shapes"][0][1][axis] + member["shapes"][0][1][axis + 2]) / 2 for _, member in bits]
+        label = "y" if axis else "x"
+        if bits[0][0] is None:
+            name = base
+            position = f"{label} = {um(centres[0])}"
+        else:
+            name = f"{base}[{bits[-1][0]}:{bits[0][0]}]"
+            position = f"{label} = {um(centres[0])} (bit {bits[0][0]}) to {um(centres[-1])} (bit {bits[-1][0]})"
+        rows.append((0 if edge == "west" else 1, min(centres), name, direction, edge, ", ".join(layers), position))
+    rows.sort()
+    header = ("Port", "Direction", "Edge", "Layer", "Position (um from the block's origin)")
+    cells = [header] + [(f"``{name}``", direction, edge, layer, position)
+                        for _, _, name, direction, edge, layer, position in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in cells[1:]]
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off LEF abstract against the outline, pin and "
                                                  "reserved track rules.")
     parser.add_argument("lef", help="hand-off LEF abstract")
     parser.add_argument("--tech", help="technology LEF, for the M6 and M7 pitch, width and spacing")
     parser.add_argument("--macro", default=MACRO)
+    parser.add_argument("--pin-table", help="also write the pins as a reStructuredText table to this file")
     arguments = parser.parse_args()
 
     print(f"abstract_check: reading {arguments.lef}", flush=True)
@@ -425,6 +471,10 @@ def main():
         check_reserved(abstract, body, bands, check)
         check_reserved_covered(abstract, body, bands, check)
         check_covered(abstract, body, STRAP_LAYERS, ("POWER", "GROUND"), "M8/M9 obstructed", check)
+        if arguments.pin_table:
+            with open(arguments.pin_table, "w", encoding="utf-8") as handle:
+                handle.write(pin_table(abstract))
+            print(f"abstract_check: pin table written to {arguments.pin_table}")
     except (ParseError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"abstract_check: FAIL, cannot check: {error}")
         return 2

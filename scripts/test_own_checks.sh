@@ -67,6 +67,10 @@ expect_fail aggressor_strong_buses 'aggressor_timing: FAIL negative slack in fun
 expect_fail missing_routed_layout 'aggressor_timing: FAIL \(the timing could not run\)' aggressor-timing \
   AGGRESSOR_LAYOUT="$work/none.odb" AGGRESSOR_WORK="$work/missing_routed_layout"
 
+echo "integration check of the hand-off views"
+expect_fail integration_typical_as_fast 'integration_check: model miss: FF s_axis inputs setup' integration-check \
+  INTEGRATION_CASE="$cases/integration_typical_as_fast.tcl" INTEGRATION_WORK="$work/integration_typical_as_fast"
+
 if [ "$failures" -ne 0 ]; then
   echo "test_own_checks: $failures case(s) failed, logs in $work"
   exit 1
