@@ -214,7 +214,9 @@ PORT_SKEW_CASE ?=
 VT_MIX_INPUT ?= $(RESULTS)/final.v
 CELL_COUNT_INPUT ?= $(RESULTS)/final.def
 CELL_COUNT_OPTIONS ?=
-OWN_CHECKS := scan-shift fourstate port-skew vt-mix cell-count
+HOLD_BUFFERS_INPUT ?= $(RESULTS)/final.def
+HOLD_BUFFERS_OPTIONS ?= --before $(RESULTS)/6_route.def --expect-min 1 --report $(REPORTS)/hold_buffers.rpt
+OWN_CHECKS := scan-shift fourstate port-skew vt-mix cell-count hold-buffers
 
 .PHONY: own-checks $(OWN_CHECKS) test-own-checks
 
@@ -249,6 +251,9 @@ vt-mix:
 
 cell-count:
 	python3 scripts/cell_count.py $(CELL_COUNT_INPUT) $(CELL_COUNT_OPTIONS)
+
+hold-buffers:
+	python3 scripts/hold_buffers.py $(HOLD_BUFFERS_INPUT) $(HOLD_BUFFERS_OPTIONS)
 
 # Each own check failing once on a bad input
 test-own-checks:

@@ -61,6 +61,10 @@ expect_fail cell_count_over 'cell_count: FAIL 11 routed standard cells' cell-cou
   CELL_COUNT_INPUT="$cases/cell_count_over.def" CELL_COUNT_OPTIONS="--planned 10"
 expect_fail missing_def 'cell_count: FAIL \(could not count\)' cell-count CELL_COUNT_INPUT="$work/none.def"
 
+echo "hold buffers by path class"
+expect_fail hold_buffers_few 'hold_buffers: FAIL 2 hold buffers, fewer than the 5 expected' hold-buffers \
+  HOLD_BUFFERS_INPUT="$cases/hold_buffers_case.def" HOLD_BUFFERS_OPTIONS="--expect-min 5"
+
 echo "timing with the reserved tracks filled"
 expect_fail aggressor_strong_buses 'aggressor_timing: FAIL negative slack in func_slow setup' aggressor-timing \
   AGGRESSOR_CASE="$cases/aggressor_strong_buses.tcl" AGGRESSOR_WORK="$work/aggressor_strong_buses"
