@@ -377,3 +377,33 @@ signoff: final handoff
 	  $(MAKE) --no-print-directory $$check || status=1
 	done
 	exit $$status
+
+# Pictures
+# The placement and the clock trunks are drawn from the final layout, the congestion from a global
+# route of the clock tree stage's layout. Like the own checks, this reads the layout as it stands and
+# never rebuilds it. Each picture stays at full size in the reports, and a copy 960 pixels wide goes
+# to runs/.
+PICTURES := placement clock congestion
+PICTURE_THREADS := 2
+IMAGEMAGICK := magick
+
+.PHONY: pictures
+
+pictures:
+	for stage in 5_cts final; do
+	  test -s $(RESULTS)/$$stage.def || { echo "pictures: no $(RESULTS)/$$stage.def, run make final first"; exit 1; }
+	done
+	mkdir -p $(LOGS) $(REPORTS) runs
+	for picture in $(PICTURES); do
+	  echo "pictures: $$picture"
+	  rm -f $(REPORTS)/$$picture.png $(REPORTS)/$${picture}_detail.png
+	  PICTURE=$$picture $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/pictures.tcl 2>&1 | tee $(LOGS)/pictures_$$picture.log
+	  test -s $(REPORTS)/$$picture.png
+	done
+	# Set the clock detail into the notch, at the top right of the 1600-pixel picture
+	$(IMAGEMAGICK) $(REPORTS)/clock.png \( $(REPORTS)/clock_detail.png -bordercolor white -border 2 \) \
+	  -gravity northeast -geometry +48+48 -composite $(REPORTS)/clock.png
+	for picture in $(PICTURES); do
+	  $(IMAGEMAGICK) $(REPORTS)/$$picture.png -resize 960x -dither None -colors 256 PNG8:runs/$$picture.png
+	done
+	ls -l $(addprefix runs/,$(addsuffix .png,$(PICTURES)))
