@@ -203,10 +203,15 @@ foreach iterm $macro_clock_pins {
   dict set neighbours $name [neighbour_clock_pins $name]
 }
 
+# Feed them below the root buffer's net. That net runs across the die to the
+# first level, and a branch taken off it shares none of that wire with the
+# registers, so its delay and any coupling on it count in full on every path
+# between a page buffer and a register.
 set macro_buffers {}
 set feeds {}
 foreach entry [tree_nets $core_clock_net] {
   lassign $entry net driver
+  if {[[signal_input [$driver getInst]] getNet] eq $core_clock_net} continue
   lappend feeds [list [$net getName] [clock_arrival [iterm_pin $driver] func_slow]]
 }
 
