@@ -102,8 +102,20 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 # The ECO stage fails on a rule that its layout breaks, and appends the rule check to its report.
 ECO_RULE_CHECK = python3 scripts/rule_check.py $(RESULTS)/6_eco.def
 
-$(STAMPS)/eco.sha: $(RESULTS)/6_route.odb FORCE
-	@$(call stamp_inputs,$< flow/eco.tcl flow/aggressors.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
+# V0s that the routing buries in M1, which the ECO routes again. The check reads the merged GDS,
+# since the V0s lie inside the cells.
+PYTHON_EXE ?= python3
+VIA0_POSITIONS := $(RESULTS)/6_route_via0.txt
+
+$(VIA0_POSITIONS): $(RESULTS)/6_route.def scripts/via0_check.py scripts/def2gds.py | $(LOGS)
+	$(call gds_merge,$(RESULTS)/6_route.def,$(RESULTS)/6_route.gds) 2>&1 | tee $(LOGS)/6_route_gds.log
+	status=0
+	$(PYTHON_EXE) scripts/via0_check.py $(RESULTS)/6_route.gds --positions $@.new 2>&1 | tee $(LOGS)/6_route_via0.log || status=$$?
+	test $$status -le 1
+	mv $@.new $@
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_route.odb $(VIA0_POSITIONS) FORCE
+	@$(call stamp_inputs,$< $(VIA0_POSITIONS) flow/eco.tcl flow/via0.tcl flow/aggressors.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha | $(LOGS) $(REPORTS)
 	$(call run_stage,flow/eco.tcl,6_eco,$@)
@@ -216,7 +228,8 @@ CELL_COUNT_INPUT ?= $(RESULTS)/final.def
 CELL_COUNT_OPTIONS ?=
 HOLD_BUFFERS_INPUT ?= $(RESULTS)/final.def
 HOLD_BUFFERS_OPTIONS ?= --before $(RESULTS)/6_route.def --expect-min 1 --report $(REPORTS)/hold_buffers.rpt
-OWN_CHECKS := scan-shift fourstate port-skew vt-mix cell-count hold-buffers
+VIA0_CHECK_INPUT ?= $(RESULTS)/final.gds
+OWN_CHECKS := scan-shift fourstate port-skew vt-mix cell-count hold-buffers via0-check
 
 .PHONY: own-checks $(OWN_CHECKS) test-own-checks
 
@@ -254,6 +267,10 @@ cell-count:
 
 hold-buffers:
 	python3 scripts/hold_buffers.py $(HOLD_BUFFERS_INPUT) $(HOLD_BUFFERS_OPTIONS)
+
+via0-check:
+	mkdir -p $(OWN)
+	$(PYTHON_EXE) scripts/via0_check.py $(VIA0_CHECK_INPUT) --positions $(OWN)/via0_positions.txt
 
 # Each own check failing once on a bad input
 test-own-checks:

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/rules.tcl
 source flow/aggressors.tcl
+source flow/via0.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -248,6 +249,12 @@ for {set round 1} {$round <= 4} {incr round} {
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
+
+# Route again the nets whose pin access buries a cell's V0 in M1
+set file [open $results/6_route_via0.txt]
+set via0_positions [split [string trim [read $file]] "\n"]
+close $file
+set via0_nets [via0_repair $via0_positions]
 set jogged_after [dict size [jogged_trunks]]
 
 # Check the layout and save it before extraction
@@ -322,6 +329,7 @@ puts $file [format "Setup at the slow corner: worst %.1f ps: %s" $setup_worst \
   [expr {$setup_worst >= 0 ? "met" : "MISSED"}]]
 puts $file "Cells: [llength $cells_before] before, [llength $cells_after] after, $added added, $removed removed"
 puts $file "check_drc: $violations violations"
+puts $file "V0s buried by the routing: [llength $via0_positions], [llength $via0_nets] nets routed again"
 puts $file "check_placement: no faults"
 puts $file "Trunk nets with wire off M5 and M6: $jogged_before before, $jogged_after after,\
   [expr {$round - 1}] rounds of routing them again"

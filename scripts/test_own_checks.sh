@@ -60,6 +60,7 @@ echo "routed cell count"
 expect_fail cell_count_over 'cell_count: FAIL 11 routed standard cells' cell-count \
   CELL_COUNT_INPUT="$cases/cell_count_over.def" CELL_COUNT_OPTIONS="--planned 10"
 expect_fail missing_def 'cell_count: FAIL \(could not count\)' cell-count CELL_COUNT_INPUT="$work/none.def"
+expect_fail via0_buried 'via0_check: FAIL 1 of 2 V0s' via0-check VIA0_CHECK_INPUT="$cases/via0_buried.txt"
 
 echo "hold buffers by path class"
 expect_fail hold_buffers_few 'hold_buffers: FAIL 2 hold buffers, fewer than the 5 expected' hold-buffers \
