@@ -28,6 +28,7 @@ SUPPLY_STRAP_LAYERS = ["M8", "M9"]
 RAIL_LAYERS = ["M1", "M2"]
 MACRO_GRID_LAYERS = ["M5"]
 CLOCK_TRUNK_LAYERS = ["M5", "M6"]
+CLOCK_LAYERS = ["M2", "M3", "M4", "M5", "M6"]
 WEST = re.compile(r"^(s_axis_\w+|h\w+|irq|clk|rst_n|scan_en|scan_in|scan_out|test_mode)(\[\d+\])?$")
 SOUTH = re.compile(r"^m_axis_\w+(\[\d+\])?$")
 PIN_LAYER = {"west": "M4", "south": "M5"}
@@ -323,7 +324,7 @@ def read_settings(flow_dir):
             match = re.match(r"^set\s+(\w+)\s+(\S+)$", line)
             if match:
                 variables[match.group(1)] = match.group(2).strip('"{}')
-            if re.match(r"^(set_routing_layers|add_pdn_stripe|define_pdn_grid)\b", line):
+            if re.match(r"^(set_routing_layers|add_pdn_stripe|define_pdn_grid|flow_hold_net_layers)\b", line):
                 commands.append((os.path.basename(path), line))
     resolved = []
     for path, line in commands:
@@ -340,7 +341,9 @@ def layer_range(text):
 def check_layers(design, flow_dir, check):
     misses = []
     notes = []
-    signal = clock = None
+    signal = None
+    clocks = []
+    trunks = []
     straps = []
     macro_grids = set()
     for path, line in read_settings(flow_dir):
@@ -350,7 +353,9 @@ def check_layers(design, flow_dir, check):
                 if option == "-signal":
                     signal = (path, value)
                 elif option == "-clock":
-                    clock = (path, value)
+                    clocks.append((path, value))
+        elif words[0] == "flow_hold_net_layers":
+            trunks.append((path, words[-1]))
         elif words[0] == "define_pdn_grid":
             if "-macro" in words and "-name" in words:
                 macro_grids.add(words[words.index("-name") + 1])
@@ -365,12 +370,21 @@ def check_layers(design, flow_dir, check):
         if not set(layers) <= set(SIGNAL_LAYERS) or layers[-1] != SIGNAL_LAYERS[-1]:
             misses.append(f"signals on {signal[1]} ({signal[0]})")
         notes.append(f"signals {signal[1]}")
-    if clock is None:
+    # The trunks are held to their layers net by net, and the clock range serves the leaves
+    if not trunks:
+        misses.append("no clock trunk held to its layers in the flow")
+    for path, value in trunks:
+        if layer_range(value) != CLOCK_TRUNK_LAYERS:
+            misses.append(f"clock trunks on {value} ({path})")
+    if trunks and not misses:
+        notes.append("clock trunks " + "/".join(sorted({value for _, value in trunks})))
+    if not clocks:
         misses.append("no set_routing_layers -clock in the flow")
-    elif layer_range(clock[1]) != CLOCK_TRUNK_LAYERS:
-        misses.append(f"clock trunks on {clock[1]} ({clock[0]})")
-    else:
-        notes.append(f"clock trunks {clock[1]}")
+    for path, value in clocks:
+        if not set(layer_range(value)) <= set(CLOCK_LAYERS):
+            misses.append(f"clock nets on {value} ({path})")
+    if clocks:
+        notes.append("clock nets " + "/".join(sorted({value for _, value in clocks})))
     if not straps:
         misses.append("no add_pdn_stripe in the flow")
     for path, layer, followpins, macro_grid in straps:

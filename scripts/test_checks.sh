@@ -90,6 +90,7 @@ expect placed_chain_end 1 '^  scan chains +MISS' floorplan chain_end
 expect placed_lockup 1 '^  scan chains +MISS' floorplan lockup
 expect placed_chain_report 1 '^  scan chains +MISS' floorplan chain_report
 expect placed_layer_setting 1 '^  routing layers +MISS' floorplan layer_setting
+expect placed_trunk_setting 1 '^  routing layers +MISS' floorplan trunk_setting
 expect placed_supply_strap 1 '^  routing layers +MISS' floorplan supply_strap
 
 # A missing scan report must fail, not pass

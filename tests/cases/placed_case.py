@@ -14,7 +14,7 @@ CHAINS = 8
 FABRIC_FLOPS = 120
 CASES = ("good", "outline", "utilization", "notch_cell", "notch_row", "pin_side", "pin_layer",
          "macro_orient", "macro_count", "chain_balance", "chain_count", "chain_end", "lockup",
-         "chain_report", "layer_setting", "supply_strap")
+         "chain_report", "layer_setting", "trunk_setting", "supply_strap")
 
 
 def outline(case):
@@ -181,10 +181,12 @@ def write_report(path, case, chains):
 
 def write_settings(folder, case):
     signal = "M2-M8" if case == "layer_setting" else "M2-M7"
+    trunk = "M4-M6" if case == "trunk_setting" else "M5-M6"
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "settings.tcl"), "w", encoding="utf-8") as handle:
         handle.write(f"""set_routing_layers -signal {signal}
-set_routing_layers -clock M5-M6
+set_routing_layers -clock M2-M5
+flow_hold_net_layers [$net getName] {trunk}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.144 -pitch 0.54
