@@ -386,10 +386,14 @@ macro-pin-markers:
 	python3 scripts/macro_pin_markers.py $(SIGNOFF_OUT)/drc/violations.txt $(RESULTS)/final.def
 
 # Sign-off of the whole design from its sources, then the project's own checks
+# SIGNOFF_OPTIONS passes --record or --release to the sign-off run.
+SIGNOFF_OPTIONS ?=
+
 signoff: final handoff
 	status=0
-	$(SIGNOFF) run signoff/ocana_cmp.toml -j $(THREADS) | tee build/signoff.log || status=1
+	$(SIGNOFF) run signoff/ocana_cmp.toml -j $(THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff.log || status=1
 	python3 scripts/rule_check.py $(RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(RESULTS)/final.def || status=1
 	for check in own-checks abstract-check aggressor-timing macro-pin-markers; do
 	  $(MAKE) --no-print-directory $$check || status=1
 	done
