@@ -198,10 +198,13 @@ the run records.
        they carry switching buses asynchronous to ``clk``. A hold path with
        1 ps of slack whose capture clock trunk runs on M6 beside a reserved
        track can fail.
-     - Clock trunks keep off the M6 tracks beside reserved ones, and the
-       routed design is also timed with parasitics extracted from a copy
-       whose reserved tracks are filled with wires.
+     - Clock trunks keep off the M6 tracks beside reserved ones and the
+       leaf nets stay on M2 to M5. The routing ECO pads hold a second time on
+       parasitics extracted with the reserved tracks filled, the scan chains
+       run through each clock gate's flops before moving on, and the page
+       buffers take their clock below the root buffer's net, whose long wire
+       would otherwise count in full on their paths. The runs and figures are
+       in the closure record of the runs folder.
      - Routed rule check (trunks beside reserved tracks) and the timing run
-       with the reserved tracks filled (``make aggressor-timing``). The
-       filled-track run fails on the current layout and stands open in the
-       sign-off pending list.
+       with the reserved tracks filled (``make aggressor-timing``), which
+       passes in func and shift at SS and FF.

@@ -5,8 +5,10 @@ Commit 882d4c4, ``make place`` from a clean checkout: floorplan, power grid,
 scan swap, global placement, scan stitching, repair and detailed placement,
 in under a minute on 8 threads.
 
-.. image:: place-1.png
-   :width: 480
+The picture of this run showed the supply grid and the routing over the
+placement, which hid the units and the page buffers, and was taken out. The
+pictures of route-3 show the placement by unit, the clock trunks and the
+congestion.
 
 ========================== ============================================
 Figure                     Value

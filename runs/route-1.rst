@@ -6,8 +6,10 @@ placement of that commit, then ``signoff run`` in full, both modes, every
 corner, on a copy of the final DEF, GDS and synthesized netlist. The run
 took 37 minutes and 8.9 GB.
 
-.. image:: route-1.png
-   :width: 480
+The picture of this run showed the supply grid and the routing over the
+placement, which hid the units and the page buffers, and was taken out. The
+pictures of route-3 show the placement by unit, the clock trunks and the
+congestion.
 
 Result
 ------

@@ -6,8 +6,10 @@ then ``signoff run signoff/ocana_cmp.toml --record`` in full, both modes, every
 corner. The run took 35 minutes. Later commits change no layout: a rebuild
 at 4, 6 and 8 threads gave a byte-identical final DEF.
 
-.. image:: route-2.png
-   :width: 400
+The picture of this run showed the supply grid and the routing over the
+placement, which hid the units and the page buffers, and was taken out. The
+pictures of route-3 show the placement by unit, the clock trunks and the
+congestion.
 
 What changed
 ------------

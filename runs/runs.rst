@@ -14,6 +14,12 @@ synth-1    882d4c4  synthesis    -4.1     -4.1   n/a       n/a         n/a   15,
 place-1    882d4c4  placement    0 (+174) 0      +16.9     0           n/a   17,216     `First placement`_
 route-1    fa11c65  sign-off     +129.5   0      +1.0      0           195   17,388     `First routed layout`_
 route-2    8829ac3  sign-off     +129.5   0      +12.8     0           195   17,555     `Routing ECO`_
+closure-1  befcd72  routing ECO  +126.3   0      +12.9     0           0     17,555     `Filled-track closure`_
+closure-2  297efa9  routing ECO  +113.3   0      +12.8     0           0     17,858     `Filled-track closure`_
+closure-3  458ce0c  routing ECO  +124.8   0      +11.0     0           0     17,689     `Filled-track closure`_
+closure-4  f0bba8b  routing ECO  +109.1   0      +13.8     0           0     17,730     `Filled-track closure`_
+closure-5  54d05c3  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
+closure-6  47f11c0  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
 ========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -21,9 +27,12 @@ repair. A WNS of 0 with the worst slack in brackets means that every
 endpoint meets timing. Hold at placement is with ideal clocks. Overflow is
 that of the global route run inside the placement stage. From route-1 on,
 slack and the DRC count are sign-off's, on extracted parasitics, and hold is
-the worst at any corner.
+the worst at any corner. The closure runs give the routing ECO's own figures
+on extracted parasitics and the router's DRC count; their filled-track timing
+is in their record.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
 .. _First routed layout: route-1.rst
 .. _Routing ECO: route-2.rst
+.. _Filled-track closure: closure.rst
