@@ -428,3 +428,19 @@ pictures:
 	  $(IMAGEMAGICK) $(REPORTS)/$$picture.png -resize 960x -dither None -colors 256 PNG8:runs/$$picture.png
 	done
 	ls -l $(addprefix runs/,$(addsuffix .png,$(PICTURES)))
+
+# Proofs of surviving mutants
+# Mutants 95 and 104 of the sign-off draw change no output, which an induction on a miter of the
+# original and each mutant proves. Mutant 99 delays a counter snapshot, and its task must find the
+# read of STATUS that differs.
+PROOF_DIR ?= build/proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	rm -rf $(PROOF_DIR)
+	tclsh tests/proofs/mutate.tcl 0 $(PROOF_DIR)/original proof
+	for number in 95 104 99; do
+	  tclsh tests/proofs/mutate.tcl $$number $(PROOF_DIR)/mutant$$number proof
+	done
+	PROOF_DIR=$(PROOF_DIR) sby -f -j 3 --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby

@@ -208,3 +208,55 @@ the run records.
      - Routed rule check (trunks beside reserved tracks) and the timing run
        with the reserved tracks filled (``make aggressor-timing``), which
        passes in func and shift at SS and FF.
+
+Surviving mutants
+-----------------
+
+Rows M95, M99 and M104 are control mutants of the sign-off draw that no bench
+run catches. Where no port can show a mutant, a proof on a miter of the design
+and the mutant stands in for the test. The proofs start from the power-up
+reset, hold ``scan_en`` low and leave every other input free, take ``clk`` and
+``hclk`` as one clock and the page buffers as black boxes whose pins are
+compared, and run by ``make mutant-proofs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M95
+     - none
+     - The gather loads its final beat address in every cycle, not only
+       with a header. The address is read only while a packet is sent, and
+       the head page's length and raw flag hold from its header until its
+       ``out_done``, so no output changes.
+     - None needed. The mutant is equivalent to the design from reset.
+     - Induction of depth 1 on the miter, with invariants of the lanes,
+       the gather and the distributor: passed (base case and step). The
+       equivalence checker gave no answer.
+   * - M99
+     - low
+     - The counter crossing never marks its snapshot as received, so the
+       core sends it again after every handshake. A changed value can then
+       wait for a snapshot in transit. A bounded search of the miter found
+       a read of STATUS, 43 cycles after power-up, that shows BUSY in the
+       design and not in the mutant.
+     - None. The delay stays within the 8 ``clk`` plus 8 ``hclk`` cycles
+       that the specification allows for a snapshot, so no test written
+       from the specification can fail the mutant.
+     - Survivor. The bounded search is the task that must fail in
+       ``make mutant-proofs``, and it does.
+   * - M104
+     - none
+     - Lane 1 writes FREE where its buffer 0 enters FILL. The two states
+       differ only in the lane's busy flag, and the distributor is busy for
+       as long as the buffer fills, so STATUS.BUSY and every output stay the
+       same.
+     - None needed. The mutant is equivalent to the design from reset.
+     - Induction of depth 1 on the miter, with invariants of the lanes,
+       the gather and the distributor: passed (base case and step). The
+       equivalence checker gave no answer.
