@@ -172,8 +172,10 @@ proc worst_lead {leads scene} {
   tcl::mathfunc::min {*}[lmap {name entry} $leads {dict get $entry $scene}]
 }
 
+# Where no choice reaches the fast corner's lead, the one that comes closest wins
 proc lead_error {lead_at_slow lead_at_fast} {
-  expr {abs($lead_at_slow - $::lead_slow) + ($lead_at_fast < $::lead_fast ? 1000 : 0)}
+  set short [expr {$::lead_fast - $lead_at_fast}]
+  expr {abs($lead_at_slow - $::lead_slow) + ($short > 0 ? 1000 + 10 * $short : 0)}
 }
 
 proc swap_input {inst_name from to} {
@@ -190,8 +192,8 @@ proc swap_input {inst_name from to} {
 # its slow delay, so the lead is measured there too.
 set lead_slow 95.0
 set lead_fast 55.0
-set driver_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set driver_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set branch_delay 100.0
 
 # Group the page buffers by lane and find the registers around each
@@ -258,7 +260,7 @@ dict for {group names} $macro_groups {
 
   # Try the best feeds with each driver size, judged by the group's worst lead
   set best ""
-  foreach candidate [lrange $ranked 0 3] {
+  foreach candidate [lrange $ranked 0 7] {
     swap_input [$driver getName] $feed [lindex $candidate 1]
     set feed [lindex $candidate 1]
     foreach cell $driver_cells {
