@@ -81,6 +81,8 @@ closure-5   54d05c3 page buffer clocks fed below the root   +25.2 / +9.5 / +25.2
                                                             (+18.5 / +8.5 / +18.5)
 closure-6   47f11c0 ECO routes the nets that bury a V0      +25.2 / +9.5 / +25.2    +3.3         +127.6    +13.8     2,981
                                                             (+18.5 / +8.5 / +18.5)
+closure-7   94a7259 page buffer feed chosen by the FF lead  +30.2 / +12.4 / +30.2   +30.7        +121.7    +14.3     2,867
+                                                            (+28.9 / +2.1 / +28.9)
 =========== ======= ======================================= ======================= ============ ========= ========= =======
 
 closure-1
@@ -125,7 +127,19 @@ closure-5
 closure-6
   Not a timing change: the ECO routes again the three nets whose pin access
   buried a cell's V0 in M1 (rule V0.M1.AUX.3), and the filled-track figures
-  stayed as they were. This is the layout that was signed off.
+  stayed as they were. A whole sign-off run of this layout from a clean
+  checkout passed every check but the rule deck's M4.S.2 (a fault of the
+  check), yet the project's clock lead check failed: the first two page
+  buffers of lane 1 led their registers by 46.1 and 47.5 ps at FF, under the
+  50 ps that the specification sets for hold into the page buffers.
+
+closure-7
+  Below the root net no feed reaches the 55 ps aimed at FF for lane 1, and
+  the choice had then gone by the slow corner alone. It now goes by the
+  shortfall at FF, over eight feeds, and a page buffer's own buffer may be
+  BUFx12f. The leads came to 50.2 to 57.4 ps at FF, and the page buffer
+  inputs took 209 hold buffers (300 in closure-6). This is the layout that
+  was signed off (route-3).
 
 Not done: shields on the tracks beside the trunks were not tried, because
 the lateral coupling to a reserved track two tracks away is only part of the

@@ -20,6 +20,7 @@ closure-3  458ce0c  routing ECO  +124.8   0      +11.0     0           0     17,
 closure-4  f0bba8b  routing ECO  +109.1   0      +13.8     0           0     17,730     `Filled-track closure`_
 closure-5  54d05c3  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
 closure-6  47f11c0  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
+closure-7  94a7259  routing ECO  +121.7   0      +14.3     0           0     17,515     `Filled-track closure`_
 ========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
