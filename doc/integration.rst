@@ -9,7 +9,7 @@ ports and their behaviour are in the interface specification, and the design
 in the specification.
 
 Every figure here names the layout run that made it. The current layout is
-route-2, and the figures stand in the tables below, so that a later run can
+route-3, and the figures stand in the tables below, so that a later run can
 replace them in one place.
 
 Views
@@ -95,8 +95,8 @@ exactly the reserved tracks open:
 ============================== ================ ================ ========
 Layer                          Reserved, open   Others, closed   Run
 ============================== ================ ================ ========
-M6 (tracks that cross the L)   515 of 515       2,060 of 2,060   route-2
-M7 (tracks that cross the L)   824 of 824       3,296 of 3,296   route-2
+M6 (tracks that cross the L)   515 of 515       2,060 of 2,060   route-3
+M7 (tracks that cross the L)   824 of 824       3,296 of 3,296   route-3
 ============================== ================ ================ ========
 
 No open track lies on a notch edge. The nearest ones run in the notch,
@@ -118,7 +118,7 @@ host DMA interface against the west edge and route the output stream south,
 toward the buffer manager beyond the ECC decoder.
 
 The table was written by ``scripts/abstract_check.py --pin-table`` from the
-route-2 abstract (``make abstract-check`` writes it to
+route-3 abstract (``make abstract-check`` writes it to
 ``build/handoff_work/ocana_cmp_pins.rst``). Positions are pin centres along
 the edge. The bits of a bus lie in order between the two positions given.
 
@@ -181,12 +181,13 @@ chip's drop down to the straps:
 ====== ================== ============== ======== ========
 Rail   Worst drop         Average drop   Power    Run
 ====== ================== ============== ======== ========
-VDD    4.21 mV (0.60%)    0.39 mV        70.1 mW  route-2
-VSS    5.16 mV (0.74%)    0.39 mV        70.1 mW  route-2
+VDD    4.06 mV (0.58%)    0.30 mV        69.4 mW  route-3
+VSS    3.88 mV (0.55%)    0.29 mV        69.4 mW  route-3
 ====== ================== ============== ======== ========
 
 The drop is taken at 0.70 V with the power of the testbench's sustained
-workload, and is an estimate (see `Estimates`_).
+workload, and is an estimate (see `Estimates`_). The average is over every
+cell's supply pin.
 
 Clocks
 ------
@@ -207,12 +208,12 @@ between early and late, from an ideal edge at the pin.
 ======= ======== ============== ============ ================= ========
 Clock   Corner   Earliest sink  Latest sink  Registers' mean   Run
 ======= ======== ============== ============ ================= ========
-clk     SS       164.8 ps       292.0 ps     275.8 ps          route-2
-clk     TT       133.6 ps       224.6 ps     212.4 ps          route-2
-clk     FF       111.9 ps       186.5 ps     176.8 ps          route-2
-hclk    SS       79.4 ps        87.9 ps      83.7 ps           route-2
-hclk    TT       60.9 ps        66.9 ps      63.9 ps           route-2
-hclk    FF       50.7 ps        55.6 ps      53.1 ps           route-2
+clk     SS       154.9 ps       272.9 ps     254.5 ps          route-3
+clk     TT       120.5 ps       210.5 ps     195.5 ps          route-3
+clk     FF       101.1 ps       175.9 ps     162.7 ps          route-3
+hclk    SS       80.9 ps        90.0 ps      85.3 ps           route-3
+hclk    TT       61.4 ps        68.0 ps      64.4 ps           route-3
+hclk    FF       50.5 ps        56.0 ps      53.0 ps           route-3
 ======= ======== ============== ============ ================= ========
 
 Timing models
@@ -242,7 +243,7 @@ For scan shift, and for flat timing of the chip, use the netlist, the
 parasitics of the corner and ``ocana_cmp_shift.sdc`` or
 ``ocana_cmp_func.sdc``.
 
-These are the figures of route-2 that the models carry and that the
+These are the figures of route-3 that the models carry and that the
 integration check confirmed against the block's own timing. They are taken
 in the functional mode with the block's 5% derate, ideal input edges, 5 fF
 on each output and 10 fF on ``m_axis_*``. Setup and hold are the worst of
@@ -252,16 +253,16 @@ output of the group.
 ================== ================= =================== ===================
 Group              Check             SS                  FF
 ================== ================= =================== ===================
-``s_axis_*`` in    setup             138.8 ps            45.5 ps
-``s_axis_*`` in    hold              205.4 ps            144.9 ps
-``m_axis_tready``  setup             86.3 ps             30.6 ps
-``m_axis_tready``  hold              223.1 ps            149.0 ps
-AHB-Lite inputs    setup             202.7 ps            107.3 ps
-AHB-Lite inputs    hold              30.8 ps             26.5 ps
-``m_axis_*`` out   clock to output   363.1 to 637.7 ps   221.0 to 369.1 ps
-``s_axis_tready``  clock to output   393.4 to 679.9 ps   237.2 to 404.7 ps
-AHB-Lite outputs   clock to output   190.5 to 522.6 ps   110.6 to 292.7 ps
-``irq``            clock to output   198.1 to 235.9 ps   113.4 to 131.3 ps
+``s_axis_*`` in    setup             209.0 ps            90.9 ps
+``s_axis_*`` in    hold              108.8 ps            88.4 ps
+``m_axis_tready``  setup             112.4 ps            45.1 ps
+``m_axis_tready``  hold              135.4 ps            101.2 ps
+AHB-Lite inputs    setup             204.5 ps            99.5 ps
+AHB-Lite inputs    hold              24.1 ps             21.1 ps
+``m_axis_*`` out   clock to output   339.9 to 565.9 ps   204.7 to 334.4 ps
+``s_axis_tready``  clock to output   396.6 to 632.4 ps   233.1 to 370.8 ps
+AHB-Lite outputs   clock to output   190.7 to 525.7 ps   108.7 to 295.7 ps
+``irq``            clock to output   198.1 to 236.7 ps   112.2 to 129.6 ps
 ================== ================= =================== ===================
 
 Resets and test pins
@@ -297,35 +298,42 @@ scanned.
 Timing with the reserved tracks filled
 --------------------------------------
 
-``make aggressor-timing`` times the block as if every reserved track carried
-a bus wire. On a copy of the routed layout it lays one wire along each
-reserved M6 and M7 track across the L, each on a net of its own, and
-extracts the copy with every coupling kept. Couplings between the block's
-own nets are grounded at their full value, as in sign-off. Couplings to the
-bus wires are doubled on the late parasitics (setup, and the capture clock of
-hold), which stands for every bus switching against the block's nets at
-once, and dropped on the early parasitics (the launch clock and data of
-hold), which stands for every bus switching with them. Both modes are timed
-at SS and FF.
+The block is timed as if every reserved track carried one of the chip's bus
+wires, switching at any time against ``clk``. ``make aggressor-timing`` lays
+one wire along each reserved M6 and M7 track across the L, each on a net of
+its own, and extracts a copy of the routed layout with every coupling kept.
+Couplings between the block's own nets are grounded at their full value, as
+in sign-off. Couplings to the bus wires are doubled on the late parasitics
+(setup, and the capture clock of hold), which stands for every bus switching
+against the block's nets at once, and dropped on the early ones (the launch
+clock and data of hold), which stands for every bus switching with them.
+Both modes are timed at SS and FF.
+
+Two assumptions matter for the chip:
+
+* Hold takes the shared part of the launch and capture clock paths as one
+  delay, because both use the same edge. Setup spans two edges, so the check
+  also reports setup with the shared path's credit held to its value without
+  the buses.
+* The port budgets count from the registers' mean clock arrival, which
+  stands for the chip's register at the far end. The bus wires over the block
+  don't couple into the chip's clock, so each port's arrival or required time
+  is held at its value in the layout as routed. The check also reports the
+  stricter reading, which moves the far end with the block's coupled clock.
+
+The routing ECO repairs hold on the same filled-track parasitics, so that the
+hold buffers are sized against the bus wires' worst case.
 
 =============================================== ========== ========
 Figure                                          Value      Run
 =============================================== ========== ========
-Bus wires laid                                  1,339      route-2
-Setup slack, ``func`` SS                        +20.9 ps   route-2
-Setup slack, ``func`` SS, shared clock held     -2.9 ps    route-2
-Hold slack, ``func`` SS                         -75.6 ps   route-2
-Hold slack, ``shift`` SS                        -90.4 ps   route-2
-Hold slack, FF                                  -67.7 ps   route-2
-Coupling of the ``clk`` root to the bus wires   24 fF      route-2
+Bus wires laid                                  1,339      route-3
+Setup slack, ``func`` SS                        +83.3 ps   route-3
+Setup slack, ``func`` SS, shared clock held     +30.7 ps   route-3
+Hold slack, ``func`` and ``shift`` SS           +30.2 ps   route-3
+Hold slack, FF                                  +12.4 ps   route-3
+Hold slack, FF, ports' far ends moved           +2.1 ps    route-3
 =============================================== ========== ========
-
-The held figure gives the clock path that launch and capture share only the
-credit that it has without the buses, because launch and capture are
-different edges, which a bus can hit differently. The block does not meet
-hold under these conditions, and the item is open. The hold misses come
-from the early assumption, in which every bus switches with the block's
-nets at once.
 
 Estimates
 ---------
@@ -337,8 +345,9 @@ The page buffer has a typical view only, which serves every corner with a
   into the word registers and hold into the buffers;
 * the earliest ``clk`` sink in the clock table, which is a page buffer's
   clock pin;
-* the workload power, of which the page buffers draw 51.4 of 70.1 mW on
-  route-2, and the static IR drop that follows from it.
+* the workload power (69.4 mW on route-3), in which the page buffers'
+  share comes from their typical view alone, and the static IR drop that
+  follows from it.
 
 The models' port arcs do not rest on it, because no port path passes
 through a page buffer.
@@ -353,13 +362,22 @@ pin.
 =================================================== ======= ==================== ========
 Rule                                                Count   Checked              Run
 =================================================== ======= ==================== ========
-Clock trunk wire off M5/M6 beyond pin access        0       190 trunk nets       route-2
-Scan flop or wide cell missing its one-site padding 0       16,489 padded cells  route-2
-Signal or clock wire on reserved M6/M7 tracks       0       2,089,869 shapes     route-2
-Power metal on reserved M6/M7 tracks                0                            route-2
-Routing in the notch                                0                            route-2
-Clock trunk on an M6 track beside a reserved one    0                            route-2
+Clock trunk wire off M5/M6 beyond pin access        0       160 trunk nets       route-3
+Scan flop or wide cell missing its one-site padding 0       16,493 padded cells  route-3
+Signal or clock wire on reserved M6/M7 tracks       0       2,057,571 shapes     route-3
+Power metal on reserved M6/M7 tracks                0                            route-3
+Routing in the notch                                0                            route-3
+Clock trunk on an M6 track beside a reserved one    0                            route-3
 =================================================== ======= ==================== ========
+
+Sign-off's rule deck also marks M4.S.2 (40 nm between M4 shapes) inside
+every page buffer: the kit's abstract of ``fakeram_256x128`` draws its M4
+signal pins from 0 to 0.024 um off its west edge and its own M4 supply pins
+from 0.048 um, 24 nm apart. No wire of the block is involved, so no layout
+can clear these markers, and the item stays open as a fault of the check.
+``make macro-pin-markers`` counts the deck's M4.S.2 markers outside those
+bands, 0 of 160 on route-3. Check the rule against the chip's own page
+buffer layout.
 
 Integration check
 -----------------
@@ -385,11 +403,11 @@ miss. It runs at the end of ``make handoff``.
 ================= ====================== ====================================== ========
 Corner            Result                 Largest difference                     Run
 ================= ====================== ====================================== ========
-SS                14 of 14 port figures  ``m_axis_tready`` setup, model 79.7 ps route-2
-                  and 4 clock figures    against 86.3 ps (tolerance 12.0 ps)
-TT                14 of 14, 4 of 4       ``m_axis_tready`` setup, -4.7 ps       route-2
-FF                14 of 14, 4 of 4       ``m_axis_tready`` setup, -2.5 ps       route-2
+SS                14 of 14 port figures  ``m_axis_*`` outputs, late, +0.4 ps    route-3
+                  and 4 clock figures
+TT                14 of 14, 4 of 4       ``m_axis_tready`` setup, -2.2 ps       route-3
+FF                14 of 14, 4 of 4       ``m_axis_tready`` setup, -1.7 ps       route-3
 ================= ====================== ====================================== ========
 
-Every other figure of route-2 agrees within 0.8 ps. The check's report is
+Every other figure of route-3 agrees within 0.4 ps. The check's report is
 ``build/handoff_work/integration/integration_check.rpt``.

@@ -730,9 +730,10 @@ At depth 64 the first synthesis gave 32,207 cells, and placement 34,129
 standard cells without taps. The dictionaries take about 8,500 cells each,
 far more than the estimate, because every entry flop carries its compare
 and shift logic. With the clock tree, hold buffers and repair,
-the routed count came to 38,204 standard cells after the routing ECO, so the
-design falls short of the planned 50,000 even at the largest depth. ``DICT_DEPTH`` therefore stays at
-64. The run record of the first synthesis gives the figures.
+the routed count came to 38,204 standard cells after the routing ECO of
+route-2 and to 37,621 in route-3, so the design falls short of the planned
+50,000 even at the largest depth. ``DICT_DEPTH`` therefore stays at 64, and
+the plan is corrected to the routed count. The run records give the figures.
 
 SLVT cells are at most 28% of all cells, and LVT is unrestricted.
 

@@ -1,5 +1,5 @@
 Closure of timing with the reserved tracks filled
-================================================
+=================================================
 
 Route-2 met timing on its own parasitics but failed the filled-track check
 (``make aggressor-timing``): with a bus wire on every reserved M6 and M7

@@ -9,84 +9,96 @@ port. The block is closed flat in ASAP7 at 850 MHz with eight 256 x 128 SRAM
 macros, on an L-shaped outline, under the yield team's manufacturability
 rules.
 
-![Routed layout](runs/route-2.png)
+<img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block is **not signed off**. It is routed at full size, and the last
-whole sign-off run in both modes (route-2) ends SIGNOFF OPEN: it passes every
-check but the rule deck, where the
-page buffers' own pin spacing is counted against the design (a fault of the
-check, see below) and one marker of the design's own remains. Timing with
-the reserved tracks filled by switching bus wires still fails. The open items
-stand in [signoff/pending](signoff/pending).
+The block is **not signed off**. The last whole sign-off run (route-3, commit
+c5f7f7a, from a clean checkout) ends SIGNOFF OPEN with one open item: the
+rule deck counts the page buffers' own pin spacing against the design, a
+fault of the check that no layout can clear (see below). Every other check
+passes, and so does timing with the reserved tracks filled by switching bus
+wires. The open items stand in [signoff/pending](signoff/pending).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +129.5 ps (func), +1,019 ps (shift) | route-2, 8829ac3 |
-| Hold, every corner | no negative slack | +12.8 ps at FF, +34.2 ps at SS | route-2, 8829ac3 |
-| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | bench test=workload, route-2 |
-| Routed standard cells | about 50,000 planned | 38,204 | route-2, 8829ac3 |
-| Synthesized cells | at most 150,000 | 32,199 | route-2 |
-| SLVT share | at most 28% | 0.19% | route-2 |
-| Utilization over the L | 48% | 48.3% placed | place-1 |
-| Outline | L, 1.6:1 box, notch 40% x 45% | 263.68 x 164.80 um, notch 105.60 x 74.24 um | place-1 |
-| Static IR drop | within 3% per rail | 0.74% (5.2 mV) | route-2 |
-| Scan | eight chains | 8 chains of 1,060 and 1,061 flops, all shifted | route-2 |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +123.1 ps (func), +1,021.2 ps (shift) | route-3, c5f7f7a |
+| Hold, every corner | no negative slack | +14.1 ps at FF, +38.9 ps at SS | route-3, c5f7f7a |
+| Timing with reserved tracks filled | no negative slack in func and shift at SS and FF | hold +12.4 ps at FF, +30.2 ps at SS; setup +83.3 ps (+30.7 ps with the shared clock path held) | route-3, c5f7f7a |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | route-3, bench test=workload |
+| Routed standard cells | about 50,000 planned, corrected to the routed count at DICT_DEPTH 64 (specification, Size) | 37,621 | route-3, c5f7f7a |
+| Synthesized cells | at most 100,000 (a ceiling against runaway synthesis) | 32,199 | route-3 |
+| SLVT share | at most 28% | 0.10% | route-3 |
+| Utilization over the L | 48% | 49.2% routed (cells, taps and macros over 35,615 um2) | route-3, c5f7f7a |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 43,454.5 um2 | 263.68 x 164.80 um (43,454.5 um2), notch 105.60 x 74.24 um | route-3 |
+| Static IR drop | within 3% per rail | 0.58% on VDD (4.06 mV), 0.55% on VSS | route-3 |
+| Power, sustained workload | reported | 69.4 mW at TT (page buffers from their typical view, an estimate) | route-3 |
+| Scan | eight chains | 8 chains of 1,060 and 1,061 flops, 1 lockup latch, all shifted | route-3 |
 | Clock gates | each lane's dictionary and packer | 64 entry gates and 1 packer gate a lane | synth-1 |
-| Rule check: trunk wire off M5/M6, padding, reserved tracks | no exception | 0, 0, 0 | route-2 |
-| SRAM clock lead at FF | at least 50 ps | 57.7 to 64.5 ps | route-2 |
-| DRC | no class beyond a stock block's | 194 page buffer pin markers (check fault), 1 design marker | route-2 |
-| LVS, equivalence, crossings, gate simulation | pass | pass | route-2 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | route-2 |
-| Timing with reserved tracks filled | no negative slack | hold -90.4 ps (bound of x2 and x0 coupling) | route-2 |
+| Rule check: trunk wire off M5/M6, padding, reserved tracks | no exception | 0, 0, 0 | route-3 |
+| SRAM clock lead at FF | at least 50 ps | 50.2 to 57.4 ps | route-3 |
+| Hold buffers | fixed at their cause where one exists | 2,867 (route-2: 3,295), by class in the route-3 record | route-3 |
+| DRC | no class beyond a stock block's | 160 page buffer pin markers (check fault, `tool:` row), 0 design markers | route-3 |
+| LVS, equivalence, crossings, gate simulation | pass | pass | route-3 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85% (survivors 95, 99, 104); 100% and 100% | route-3 |
 
 The routed instance count falls short of the planned 50,000 even at the
-largest dictionary depth, 64. The specification (Size) gives the reason.
-
-## RTL freeze
-
-The RTL is frozen from commit 8829ac3. Later RTL changes need a reason from
-a report, a review or a failing test. At freeze the synthesized design holds
-32,199 standard cells (4,750 um2) and eight page buffers (11,236 um2); after
-routing the standard cells take 6,133 um2. The outline that 48% utilization
-over the L gives is:
-
-| Quantity | Value |
-|---|---|
-| Bounding box | 263.68 x 164.80 um (die_area_um2 43,454) |
-| Notch, north-east | 105.60 x 74.24 um, from (158.08, 90.56) |
-| Area of the L | 35,615 um2 |
+largest dictionary depth, 64, so the plan is corrected to the routed count.
+The specification (Size) gives the reason.
 
 ## What is open
 
 | Item | Figure | Cause |
 |---|---|---|
-| Rule deck M4.S.2 | 194 markers in 92 of 459 windows | the kit's page buffer abstract puts its M4 signal pins 24 nm from its own M4 supply pins; no design wire is involved, and `make macro-pin-markers` counts any marker outside those bands (0) |
-| Rule deck V0.M1.AUX.3 | 1 marker | a router patch of M1 over a cell's V0 |
-| Timing with filled reserved tracks | hold -90.4 ps | the clock root runs on M6 and couples 24 fF to the bus wires |
-| Surviving mutants 95, 99, 104 | 3 of 20 control mutants | none changes the ports in any reachable state within the interface specification; they are listed, not hidden |
+| Rule deck M4.S.2 (`tool:` row) | 160 markers in 92 of 459 windows (route-3) | the kit's page buffer abstract puts its M4 signal pins 24 nm from its own M4 supply pins, against a 40 nm rule, so no design can clear it; `make macro-pin-markers` (0 markers outside those bands) stands in, and the integration notes say so |
+| Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
+| Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
+
+## Closed since route-2
+
+| Item | Before (route-2) | After (route-3) | Record |
+|---|---|---|---|
+| Timing with reserved tracks filled | hold -90.4 ps in shift at SS (-51.4 ps with the ports' far ends held), setup -2.9 ps held | hold +12.4 ps, setup +30.7 ps held | [closure](runs/closure.rst) |
+| Rule deck V0.M1.AUX.3 | 1 marker (2 in the whole layout) | 0 (0 of 6,802 V0s beside routed M1, `make via0-check`) | [route-3](runs/route-3.rst) |
+| Hold buffers on scan links | 2,646 | 1,011 | [route-3](runs/route-3.rst) |
+| Pictures | grid over everything | placement by unit, clock trunks, congestion | [route-3](runs/route-3.rst) |
+
+## RTL freeze
+
+The RTL is frozen from commit 8829ac3. Later RTL changes need a reason from
+a report, a review or a failing test, and none was made. At freeze the
+synthesized design holds 32,199 standard cells (4,750 um2) and eight page
+buffers (11,236 um2). The outline that 48% utilization over the L gives is:
+
+| Quantity | Value |
+|---|---|
+| Bounding box | 263.68 x 164.80 um (die_area_um2 43,454.5) |
+| Notch, north-east | 105.60 x 74.24 um, from (158.08, 90.56) |
+| Area of the L | 35,615 um2 |
 
 ## Building
 
-You need the sign-off command `signoff`, OpenROAD, KLayout and the design
-tools listed in [tools/README.rst](tools/README.rst), which also says which
-tool runs each step. The ASAP7 platform is read where it is installed
-(`PLATFORM_DIR`, by default `/opt/orfs/flow/platforms/asap7`), and nothing of
-it is copied into this repository. Every result goes to `build/`, and nothing
-there is committed.
+You need the sign-off command `signoff`, OpenROAD, KLayout with its Python
+module (`PYTHON_EXE`, by default `python3`), ImageMagick for the pictures,
+and the design tools listed in [tools/README.rst](tools/README.rst), which
+also says which tool runs each step. The ASAP7 platform is read where it is
+installed (`PLATFORM_DIR`, by default `/opt/orfs/flow/platforms/asap7`), and
+nothing of it is copied into this repository. Every result goes to `build/`,
+and nothing there is committed.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement into `build/ocana_cmp/` |
 | `make final` | clock tree, routing, the routing ECO, fill, final DEF, netlist and GDS |
-| `make handoff` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC into `build/handoff/` |
-| `make signoff` | the above, then `signoff run` and the project's own checks |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC and the rule-check report into `build/handoff/`, then the integration check |
+| `make signoff` | the above, then `signoff run` (with `SIGNOFF_OPTIONS`, such as `--record`) and the project's own checks |
 | `make bench` | every testbench run of `design.json` in the simulator |
 | `make equivalence` | proves the synthesized netlist equal to the RTL (`NETLIST=build/ocana_cmp/4_place.v` for the placed one) |
 | `make checks` | the rule check and the floorplan check on the placed design |
-| `make own-checks` | scan shift, four-state simulation, clock lead, SLVT share and cell count on the routed design |
-| `make aggressor-timing` | timing with the reserved tracks filled |
+| `make own-checks` | scan shift, four-state simulation, clock lead, SLVT share, cell count, hold-buffer breakdown and the V0 check on the routed design |
+| `make aggressor-timing` | timing with the reserved tracks filled (`AGGRESSOR_DIAGNOSIS=20` splits the loss by net class) |
+| `make pictures` | the placement, clock and congestion pictures of the routed design |
+| `make test-own-checks` | each own check failing once on a bad input |
 | `make ci` | the test command: what CI runs |
 
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
@@ -103,9 +115,9 @@ on the placed DEF. `.ci/run` calls it.
 | `tb/` | the self-checking testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout stages, one Tcl script each, and the rule procedures |
-| `scripts/` | the rule, floorplan, abstract and own sign-off checks |
+| `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | inputs the project writes for its own checks |
+| `tests/` | inputs the project writes for its own checks, and the proofs of surviving mutants |
