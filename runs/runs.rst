@@ -21,6 +21,7 @@ closure-4  f0bba8b  routing ECO  +109.1   0      +13.8     0           0     17,
 closure-5  54d05c3  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
 closure-6  47f11c0  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
 closure-7  94a7259  routing ECO  +121.7   0      +14.3     0           0     17,515     `Filled-track closure`_
+route-3    c5f7f7a  sign-off     +123.1   0      +14.1     0           160   17,515     `Third sign-off`_
 ========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -30,10 +31,12 @@ that of the global route run inside the placement stage. From route-1 on,
 slack and the DRC count are sign-off's, on extracted parasitics, and hold is
 the worst at any corner. The closure runs give the routing ECO's own figures
 on extracted parasitics and the router's DRC count; their filled-track timing
-is in their record.
+is in their record. All 160 rule deck markers of route-3 are the page buffer
+pin markers of the M4.S.2 ``tool:`` row.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
 .. _First routed layout: route-1.rst
 .. _Routing ECO: route-2.rst
 .. _Filled-track closure: closure.rst
+.. _Third sign-off: route-3.rst
