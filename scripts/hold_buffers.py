@@ -217,28 +217,8 @@ class Netlist:
         instance, _ = point
         return instance == PORT or self.is_sequential(instance) or self.is_macro(instance)
 
-    def startpoints(self, point):
-        """Startpoints behind a driving pin, through the fewest logic cells."""
-        frontier = [point]
-        seen = {point}
-        for _ in range(MAX_DEPTH):
-            found = [each for each in frontier if self.is_boundary(each)]
-            if found:
-                return found
-            following = []
-            for instance, _ in frontier:
-                for pin in self.inputs(instance):
-                    driver = self.driver.get(self.pins[instance][pin])
-                    if driver is not None and driver not in seen:
-                        seen.add(driver)
-                        following.append(driver)
-            if not following:
-                break
-            frontier = following
-        return []
-
-    def endpoints(self, points):
-        """Endpoints after a set of load pins, through the fewest logic cells."""
+    def nearest_boundaries(self, points, neighbours):
+        """Registers, macros or ports nearest to some pins, one cell level at a time."""
         frontier = list(points)
         seen = set(frontier)
         for _ in range(MAX_DEPTH):
@@ -247,15 +227,24 @@ class Netlist:
                 return found
             following = []
             for instance, _ in frontier:
-                for pin in self.outputs(instance):
-                    for load in self.loads[self.pins[instance][pin]]:
-                        if load not in seen:
-                            seen.add(load)
-                            following.append(load)
+                for point in neighbours(instance):
+                    if point is not None and point not in seen:
+                        seen.add(point)
+                        following.append(point)
             if not following:
                 break
             frontier = following
         return []
+
+    def startpoints(self, point):
+        """Startpoints behind a driving pin, through the fewest logic cells."""
+        return self.nearest_boundaries([point], lambda instance: [
+            self.driver.get(self.pins[instance][pin]) for pin in self.inputs(instance)])
+
+    def endpoints(self, points):
+        """Endpoints after a set of load pins, through the fewest logic cells."""
+        return self.nearest_boundaries(points, lambda instance: [
+            load for pin in self.outputs(instance) for load in self.loads[self.pins[instance][pin]]])
 
     def clock(self, instance):
         """Clock port and the nets from it to the clock pin of a register or macro."""
