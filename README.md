@@ -63,6 +63,27 @@ The specification (Size) gives the reason.
 | Hold buffers on scan links | 2,646 | 1,011 | [route-3](runs/route-3.rst) |
 | Pictures | grid over everything | placement by unit, clock trunks, congestion | [route-3](runs/route-3.rst) |
 
+## Release 1.0
+
+Release 1.0 is commit c5f7f7a (tag `v1.0`), the design of route-3. From a
+clean checkout of it, `make signoff SIGNOFF_OPTIONS=--record` and then
+`signoff run signoff/ocana_cmp.toml --release` were run; the
+[release record](runs/release-1.0.rst) gives their last lines.
+
+The block is **not signed off**. The release run ends SIGNOFF FAIL, 27
+checks passed, on the one row that is open: the rule deck's M4.S.2 markers
+inside the page buffers (160), which the kit's abstract causes and no layout
+can clear. Timing in both modes at every corner, timing with the reserved
+tracks filled, LVS, equivalence, crossings, gate simulation, IR drop, power,
+scan and the manufacturability rule check are closed, with the figures of
+the targets table. Mutant 99 survives within the specification, and mutants
+95 and 104 are proven equal to the design (see What is open).
+
+`make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF
+abstract, Liberty and SPEF at SS, TT and FF, the netlist, the functional and
+shift SDC, and the rule-check report. It ends with the integration check,
+and [doc/integration.rst](doc/integration.rst) is the guide to the views.
+
 ## RTL freeze
 
 The RTL is frozen from commit 8829ac3. Later RTL changes need a reason from
