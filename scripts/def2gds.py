@@ -22,7 +22,9 @@ LEF_FILES = (
 TECHNOLOGY = "KLayout/asap7.lyt"
 CELL_LAYOUTS = "gds/asap7sc7p5t_28_*_220121a.gds"
 # The kit ships no layout of its SRAM abstracts, so they stay black boxes
-ALLOWED_EMPTY = re.compile(r"^fakeram")
+BLACK_BOXES = re.compile(r"^fakeram")
+# The technology's DIEAREA layer, on which the reader draws each cell's outline
+OUTLINE = (235, 0)
 VIA_LAYERS = ("V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8")
 
 
@@ -75,6 +77,37 @@ def shape_count(layout, top, name):
     return count
 
 
+def layer_counts(layout, cell):
+    """Shapes of one cell on each of its layers, as text."""
+    counts = []
+    for index in layout.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = layout.get_info(index)
+            counts.append(f"{info.layer}/{info.datatype} {count}")
+    return ", ".join(counts) or "no shapes"
+
+
+def clear_black_box(layout, cell):
+    """Remove every shape of a black box but its outline, and say what was there before and after."""
+    before = layer_counts(layout, cell)
+    if not cell.is_leaf():
+        raise SystemExit(f"def2gds: FAIL, black box {cell.name} holds instances")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) != OUTLINE:
+            cell.shapes(index).clear()
+    outline = [
+        shape
+        for index in layout.layer_indexes()
+        if (layout.get_info(index).layer, layout.get_info(index).datatype) == OUTLINE
+        for shape in cell.shapes(index).each()
+    ]
+    if len(outline) != 1 or not outline[0].is_box():
+        raise SystemExit(f"def2gds: FAIL, black box {cell.name} has {len(outline)} outline shapes, not one box")
+    return before, layer_counts(layout, cell)
+
+
 def main():
     def_file, gds_file, platform_dir = arguments()
     print(f"def2gds: reading {def_file}", flush=True)
@@ -101,11 +134,24 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
+    # Clear the black boxes down to their outlines
+    # The reader draws every macro from its LEF abstract (macro_resolution_mode 1 above), which the
+    # standard cells need until their layouts overwrite them. The page buffers have no layout, so
+    # their cells would keep the abstract's pin and label shapes, and a rule deck reads those pin
+    # shapes as drawn metal. Their cells are cleared here instead of reading them in another
+    # mode, since the one reading serves both kinds of cell. The chip merges the macro's own layout
+    # under the same cell name.
+    black_boxes = sorted(name for name in used if BLACK_BOXES.match(name))
+    for name in black_boxes:
+        cell = layout.cell(name)
+        before, after = clear_black_box(layout, cell)
+        print(f"def2gds: black box {name}: before {before}; after {after}", flush=True)
+
     # Every used cell needs a layout, but for the black boxes
     empty = []
     for name in sorted(used):
         cell = layout.cell(name)
-        if cell.is_empty() and not ALLOWED_EMPTY.match(name):
+        if cell.is_empty() and name not in black_boxes:
             empty.append(name)
     if empty:
         raise SystemExit(f"def2gds: FAIL, no layout for {', '.join(empty)}")
