@@ -353,21 +353,27 @@ $(HANDOFF_RULE_REPORT): $(RESULTS)/final.def scripts/rule_check.py
 # The block's own timing is read at each corner from the netlist and parasitics, in a session of
 # its own, and a top level then reads the technology, the abstract and the models. It reads the
 # views as they stand and never rebuilds them. INTEGRATION_CASE names a Tcl file that is sourced
-# in the top level before it reads the views.
+# in the top level before it reads the views. The GDS must carry each page buffer as an empty cell,
+# placed as in the layout, for the chip to merge the SRAM's own layout into.
 INTEGRATION_WORK ?= $(HANDOFF_WORK)/integration
+INTEGRATION_GDS ?= $(HANDOFF)/ocana_cmp.gds
 INTEGRATION_CORNERS ?= $(HANDOFF_CORNERS)
 INTEGRATION_CASE ?=
 
 integration-check:
 	mkdir -p $(INTEGRATION_WORK)
 	rm -f $(INTEGRATION_WORK)/block_*.tcl
+	status=0
+	$(PYTHON_EXE) scripts/integration_gds.py $(INTEGRATION_GDS) $(RESULTS)/final.def 2>&1 \
+	  | tee $(INTEGRATION_WORK)/integration_gds.log || status=1
 	for corner in $(INTEGRATION_CORNERS); do
 	  INTEGRATION_STEP=block CORNER=$$corner HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
 	    $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/block_$$corner.log
 	done
 	INTEGRATION_STEP=top INTEGRATION_CORNERS='$(INTEGRATION_CORNERS)' INTEGRATION_CASE='$(INTEGRATION_CASE)' \
 	  HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
-	  $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/integration_check.log
+	  $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/integration_check.log || status=1
+	exit $$status
 
 # Abstract against the outline, pin sides and reserved tracks, with the pin table of the
 # integration notes

@@ -75,6 +75,19 @@ expect_fail missing_routed_layout 'aggressor_timing: FAIL \(the timing could not
 echo "integration check of the hand-off views"
 expect_fail integration_typical_as_fast 'integration_check: model miss: FF s_axis inputs setup' integration-check \
   INTEGRATION_CASE="$cases/integration_typical_as_fast.tcl" INTEGRATION_WORK="$work/integration_typical_as_fast"
+# Bad copies of the hand-off GDS: the page buffer cell with its abstract's pins, one page buffer moved,
+# one left out
+for case in pins moved missing; do
+  mkdir -p "$work/integration_gds_$case"
+  ${PYTHON_EXE:-python3} "$cases/integration_gds_case.py" build/handoff/ocana_cmp.gds \
+    "$work/integration_gds_$case/ocana_cmp.gds" "$case" > "$work/integration_gds_${case}_case.log" 2>&1
+done
+expect_fail integration_gds_pins 'integration_gds: FAIL 1 of 2 checks missed \(page buffer cell empty\)' integration-check \
+  INTEGRATION_GDS="$work/integration_gds_pins/ocana_cmp.gds" INTEGRATION_WORK="$work/integration_gds_pins"
+expect_fail integration_gds_moved 'u_lane0.u_ibuf0.u_macro at \(58.962, 80.784\) N missing' integration-check \
+  INTEGRATION_GDS="$work/integration_gds_moved/ocana_cmp.gds" INTEGRATION_WORK="$work/integration_gds_moved"
+expect_fail integration_gds_missing 'u_lane1.u_obuf1.u_macro at \(246.960, 0.000\) N missing' integration-check \
+  INTEGRATION_GDS="$work/integration_gds_missing/ocana_cmp.gds" INTEGRATION_WORK="$work/integration_gds_missing"
 
 if [ "$failures" -ne 0 ]; then
   echo "test_own_checks: $failures case(s) failed, logs in $work"
