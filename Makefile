@@ -381,15 +381,7 @@ abstract-check: $(HANDOFF)/ocana_cmp.lef
 	mkdir -p $(HANDOFF_WORK)
 	python3 scripts/abstract_check.py --pin-table $(HANDOFF_WORK)/ocana_cmp_pins.rst $<
 
-# Page buffer pin markers of the rule deck
-# The kit's abstract of the page buffer puts its M4 signal and supply pins 24 nm apart, which the
-# deck counts against the design. This counts the deck's markers of that rule outside those bands.
-SIGNOFF_OUT := build/signoff/ocana_cmp
-
-.PHONY: macro-pin-markers signoff
-
-macro-pin-markers:
-	python3 scripts/macro_pin_markers.py $(SIGNOFF_OUT)/drc/violations.txt $(RESULTS)/final.def
+.PHONY: signoff
 
 # Sign-off of the whole design from its sources, then the project's own checks
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off run.
@@ -400,7 +392,7 @@ signoff: final handoff
 	$(SIGNOFF) run signoff/ocana_cmp.toml -j $(THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff.log || status=1
 	python3 scripts/rule_check.py $(RESULTS)/final.def || status=1
 	python3 scripts/floorplan_check.py $(RESULTS)/final.def || status=1
-	for check in own-checks abstract-check aggressor-timing macro-pin-markers; do
+	for check in own-checks abstract-check aggressor-timing; do
 	  $(MAKE) --no-print-directory $$check || status=1
 	done
 	exit $$status

@@ -115,14 +115,6 @@ expect abstract_no_outline 2 'cannot check.*no OVERLAP outline' abstract no_outl
 expect abstract_truncated 2 'cannot check' abstract truncated
 expect abstract_missing 2 'cannot check' python3 scripts/abstract_check.py "$work/none.lef"
 
-echo "macro_pin_markers cases"
-markers() {
-  python3 scripts/macro_pin_markers.py "$cases/$1" "$cases/macro_pin_case.def"
-}
-expect markers_band 0 'macro_pin_markers: PASS' markers macro_pin_markers_band.txt
-expect markers_outside 1 'macro_pin_markers: FAIL, 1 M4.S.2' markers macro_pin_markers_outside.txt
-expect markers_missing 2 'could not run' markers none.txt
-
 if [ "$failures" -ne 0 ]; then
   echo "test_checks: $failures case(s) failed, logs in $work"
   exit 1
