@@ -37,8 +37,12 @@ File                           Content
 ============================== ==================================================================
 
 The kit has no layout of the page buffer, so the GDS holds each of the
-eight ``fakeram_256x128`` instances as an empty cell of that name, to be
-filled by the chip's own copy. The kit has one set of extraction rules, so
+eight ``fakeram_256x128`` instances as an empty cell of that name, placed as
+in the layout. The cell holds its outline alone, on the DIEAREA layer
+(235/0): no metal, pin, label or via. Merge the SRAM's own layout under the
+cell name ``fakeram_256x128`` at assembly and leave the placements as they
+are. The integration check fails if that cell carries any other shape or an
+instance, or if a page buffer is missing, moved or turned. The kit has one set of extraction rules, so
 the three parasitic files hold the same wires. Each timing model is written
 in a session of its own, so that each corner's model carries its own
 delays.
@@ -370,14 +374,14 @@ Routing in the notch                                0                           
 Clock trunk on an M6 track beside a reserved one    0                            route-3
 =================================================== ======= ==================== ========
 
-Sign-off's rule deck also marks M4.S.2 (40 nm between M4 shapes) inside
-every page buffer: the kit's abstract of ``fakeram_256x128`` draws its M4
-signal pins from 0 to 0.024 um off its west edge and its own M4 supply pins
-from 0.048 um, 24 nm apart. No wire of the block is involved, so no layout
-can clear these markers, and the item stays open as a fault of the check.
-``make macro-pin-markers`` counts the deck's M4.S.2 markers outside those
-bands, 0 of 160 on route-3. Check the rule against the chip's own page
-buffer layout.
+Sign-off's rule deck reads the page buffers as black boxes: it checks the
+block's own metal against their LEF pins, and not the pins against each
+other. Up to release 1.0 the GDS still carried the abstract's pin shapes
+inside each page buffer cell, which the deck read as drawn metal, and it
+counted the abstract's own 24 nm between the M4 signal and supply pins as
+M4.S.2 markers (160 on route-3). From release 1.1 the cell is empty, and
+the rule deck's result is in the release 1.1 record. The spacing of the
+SRAM's own pins belongs to its layout, which the chip merges.
 
 Integration check
 -----------------
@@ -385,6 +389,9 @@ Integration check
 ``make integration-check`` reads the views as the chip will and fails on any
 miss. It runs at the end of ``make handoff``.
 
+* The GDS is read on its own: each page buffer cell must hold its outline
+  alone, and the eight page buffers must sit where the final DEF places
+  them, in the same orientation.
 * A top level reads the technology LEF, the abstract and the three models,
   instantiates the block at (19.20, 9.60) um in R0, and checks the origin
   rule, the reserved tracks against the chip's own tracks, the pin edges,
