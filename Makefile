@@ -373,6 +373,9 @@ integration-check:
 	INTEGRATION_STEP=top INTEGRATION_CORNERS='$(INTEGRATION_CORNERS)' INTEGRATION_CASE='$(INTEGRATION_CASE)' \
 	  HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
 	  $(PNR) scripts/integration_check.tcl 2>&1 | tee $(INTEGRATION_WORK)/integration_check.log || status=1
+	if [ $$status -ne 0 ]; then
+	  echo "integration-check: FAIL, see $(INTEGRATION_WORK)/integration_gds.log and integration_check.log"
+	fi
 	exit $$status
 
 # Abstract against the outline, pin sides and reserved tracks, with the pin table of the
