@@ -7,8 +7,9 @@ windows that each one ran on, their union, and each marker of the runs'
 violation lists, by rule, beside the drc items of each run's report. It
 judges nothing: the runs' own verdicts stand.
 
-A window is located from the centre of its clip's V1 to V8 shapes, on a grid
-of COLUMNS x ROWS over the die's bounding box; a clip without them is
+A window is located on a grid of COLUMNS x ROWS over the die's bounding box,
+as the grid cell that holds most of its clip's V1 to V8 shapes; a clip without
+them is
 located where the bounding boxes of its layers overlap, and one that has no
 such overlap is counted as unlocated.
 """
@@ -33,26 +34,28 @@ def window_index(path, width, height, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
-    region = db.Region()
+    step_x, step_y = width / columns, height / rows
+    votes = Counter()
     for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
-        if index is not None:
-            region += db.Region(top.begin_shapes_rec(index))
-    if region.is_empty():
-        # No logic: the window is where the bounding boxes of all its layers overlap
-        box = None
-        for index in layout.layer_indexes():
-            layer_box = db.Region(top.begin_shapes_rec(index)).bbox()
-            if not layer_box.empty():
-                box = layer_box if box is None else box & layer_box
-        if box is None or box.empty():
-            return None
-        box = box.to_dtype(layout.dbu)
-    else:
-        box = region.bbox().to_dtype(layout.dbu)
-    column = int(box.center().x // (width / columns))
-    row = int(box.center().y // (height / rows))
-    return column, row
+        if index is None:
+            continue
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            centre = polygon.bbox().to_dtype(layout.dbu).center()
+            votes[(int(centre.x // step_x), int(centre.y // step_y))] += 1
+    if votes:
+        # The clip holds the shapes that touch its window and a margin, so most vias lie inside it
+        return votes.most_common(1)[0][0]
+    # No vias: the window is where the bounding boxes of all its layers overlap
+    box = None
+    for index in layout.layer_indexes():
+        layer_box = db.Region(top.begin_shapes_rec(index)).bbox()
+        if not layer_box.empty():
+            box = layer_box if box is None else box & layer_box
+    if box is None or box.empty():
+        return None
+    centre = box.to_dtype(layout.dbu).center()
+    return int(centre.x // step_x), int(centre.y // step_y)
 
 
 def markers(folder):
@@ -95,17 +98,20 @@ def main():
             raise SystemExit(f"drc_windows: no window clips in {folder}/drc")
         located = set()
         unlocated = 0
+        repeated = 0
         for clip in clips:
             index = window_index(clip, width, height, columns, rows)
             if index is None:
                 unlocated += 1
+            elif index in located:
+                repeated += 1
             else:
                 located.add(index)
         union |= located
         found = markers(folder)
         by_rule = Counter(rule for rule, *_ in found)
         every.update(by_rule)
-        print(f"{folder}: {len(clips)} windows, {len(located)} located, {unlocated} unlocated")
+        print(f"{folder}: {len(clips)} windows, {len(located)} located, {repeated} located twice, {unlocated} unlocated")
         print("  windows (column,row): " + " ".join(f"{c},{r}" for c, r in sorted(located)))
         print("  markers: " + (", ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())) or "none"))
         items = verdict(folder)
