@@ -91,7 +91,7 @@ def main():
     columns, rows = arguments.grid
 
     union = set()
-    every = Counter()
+    every = set()
     for folder in arguments.folders:
         clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not clips:
@@ -110,14 +110,16 @@ def main():
         union |= located
         found = markers(folder)
         by_rule = Counter(rule for rule, *_ in found)
-        every.update(by_rule)
+        every.update(found)
         print(f"{folder}: {len(clips)} windows, {len(located)} located, {repeated} located twice, {unlocated} unlocated")
         print("  windows (column,row): " + " ".join(f"{c},{r}" for c, r in sorted(located)))
         print("  markers: " + (", ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())) or "none"))
         items = verdict(folder)
         print("  sign-off's drc items: " + ", ".join(f"{name} {status}" for name, status in items))
     print(f"union: {len(union)} of {columns * rows} windows located over {len(arguments.folders)} runs")
-    print("union markers: " + (", ".join(f"{rule} {count}" for rule, count in sorted(every.items())) or "none"))
+    distinct = Counter(rule for rule, *_ in every)
+    print(f"union markers, each place once ({len(every)}): "
+          + (", ".join(f"{rule} {count}" for rule, count in sorted(distinct.items())) or "none"))
     return 0
 
 
