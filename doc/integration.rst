@@ -9,8 +9,9 @@ ports and their behaviour are in the interface specification, and the design
 in the specification.
 
 Every figure here names the layout run that made it. The current layout is
-route-3, and the figures stand in the tables below, so that a later run can
-replace them in one place.
+route-3, which release 1.1 hands off unchanged (its final DEF is
+byte-identical), and the figures stand in the tables below, so that a later
+run can replace them in one place.
 
 Views
 -----
@@ -379,8 +380,10 @@ block's own metal against their LEF pins, and not the pins against each
 other. Up to release 1.0 the GDS still carried the abstract's pin shapes
 inside each page buffer cell, which the deck read as drawn metal, and it
 counted the abstract's own 24 nm between the M4 signal and supply pins as
-M4.S.2 markers (160 on route-3). From release 1.1 the cell is empty, and
-the rule deck's result is in the release 1.1 record. The spacing of the
+M4.S.2 markers (160 on route-3). From release 1.1 the cell is empty: the
+deck found no marker outside the rule classes that stock blocks break, in
+the 92 windows of the release 1.1 sign-off run and in 180 of the 459
+windows over four draws (release 1.1 record). The spacing of the
 SRAM's own pins belongs to its layout, which the chip merges.
 
 Integration check

@@ -11,12 +11,13 @@ rules.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block is **not signed off**. The last whole sign-off run (route-3, commit
-c5f7f7a, from a clean checkout) ends SIGNOFF OPEN with one open item: the
-rule deck counts the page buffers' own pin spacing against the design, a
-fault of the check that no layout can clear (see below). Every other check
-passes, and so does timing with the reserved tracks filled by switching bus
-wires. The open items stand in [signoff/pending](signoff/pending).
+The block is **signed off** as release 1.1 (commit 9194b7c, tag `v1.1`):
+from a clean clone, `make signoff SIGNOFF_OPTIONS=--record` and the
+`--release` run on the same build both end SIGNOFF PASS. The pending list
+[signoff/pending](signoff/pending) is empty. Timing with the reserved tracks
+filled by switching bus wires passes too. What still stands is listed under
+What is open: three control mutants, none of which a test from the
+specification can kill.
 
 ## Targets
 
@@ -38,9 +39,14 @@ wires. The open items stand in [signoff/pending](signoff/pending).
 | Rule check: trunk wire off M5/M6, padding, reserved tracks | no exception | 0, 0, 0 | route-3 |
 | SRAM clock lead at FF | at least 50 ps | 50.2 to 57.4 ps | route-3 |
 | Hold buffers | fixed at their cause where one exists | 2,867 (route-2: 3,295), by class in the route-3 record | route-3 |
-| DRC | no class beyond a stock block's | 160 page buffer pin markers (check fault, `tool:` row), 0 design markers | route-3 |
-| LVS, equivalence, crossings, gate simulation | pass | pass | route-3 |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes, in 92 windows and in 180 of 459 over four draws; page buffers read as black boxes | release 1.1, 9194b7c |
+| LVS, equivalence, crossings, gate simulation | pass | pass | route-3; release 1.1 |
 | Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85% (survivors 95, 99, 104); 100% and 100% | route-3 |
+
+Release 1.1 changed only the GDS stream: its final DEF is byte-identical to
+that of route-3 (sha256 in the release 1.1 record), so the route-3 figures
+above are release 1.1's, and its sign-off run gave the same recorded
+figures.
 
 The routed instance count falls short of the planned 50,000 even at the
 largest dictionary depth, 64, so the plan is corrected to the routed count.
@@ -50,9 +56,19 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Rule deck M4.S.2 (`tool:` row) | 160 markers in 92 of 459 windows (route-3) | the kit's page buffer abstract puts its M4 signal pins 24 nm from its own M4 supply pins, against a 40 nm rule, so no design can clear it; `make macro-pin-markers` (0 markers outside those bands) stands in, and the integration notes say so |
 | Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
 | Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
+
+## Closed since release 1.0
+
+| Item | Before (release 1.0) | After (release 1.1) | Record |
+|---|---|---|---|
+| Rule deck M4.S.2 | 160 markers, all between a page buffer's own M4 pins; listed as a `tool:` row | 0: the page buffer cells are streamed empty, and sign-off takes them as black boxes | [release 1.1](runs/release-1.1.rst) |
+
+The 160 markers were put down to the check until release 1.0. They came
+from the project's own GDS stream, which left the abstract's 486 pin shapes
+and 269 labels in each page buffer cell; the release 1.1 record corrects
+the earlier diagnosis.
 
 ## Closed since route-2
 
@@ -63,26 +79,37 @@ The specification (Size) gives the reason.
 | Hold buffers on scan links | 2,646 | 1,011 | [route-3](runs/route-3.rst) |
 | Pictures | grid over everything | placement by unit, clock trunks, congestion | [route-3](runs/route-3.rst) |
 
+## Release 1.1
+
+Release 1.1 is commit 9194b7c (tag `v1.1`), the layout of route-3 with the
+page buffers streamed as black boxes. The block is **signed off**: in one
+clean clone of it, with the locked originals beside it so that `lock` is
+judged, `make signoff SIGNOFF_OPTIONS=--record` and then `signoff run
+signoff/ocana_cmp.toml --release` both ended SIGNOFF PASS, and every own
+check passed. The [release record](runs/release-1.1.rst) gives their last
+lines, the final DEF's sha256 beside release 1.0's (equal), and the rule
+deck's coverage over four draws.
+
+Changed since 1.0: the GDS stream clears each `fakeram_256x128` cell down
+to its outline; the integration check fails if that cell carries any other
+shape or a page buffer is missing or moved; `make macro-pin-markers` is
+retired and the pending list is empty. The layout database is unchanged.
+
+`make handoff` builds the hand-off views into `build/handoff/`: GDS (each
+page buffer an empty cell named `fakeram_256x128`, for the chip to merge the
+SRAM's own layout into), LEF abstract, Liberty and SPEF at SS, TT and FF,
+the netlist, the functional and shift SDC, and the rule-check report. It
+ends with the integration check, and [doc/integration.rst](doc/integration.rst)
+is the guide to the views.
+
 ## Release 1.0
 
-Release 1.0 is commit c5f7f7a (tag `v1.0`), the design of route-3. From a
-clean checkout of it, `make signoff SIGNOFF_OPTIONS=--record` and then
-`signoff run signoff/ocana_cmp.toml --release` were run; the
-[release record](runs/release-1.0.rst) gives their last lines.
-
-The block is **not signed off**. The release run ends SIGNOFF FAIL, 27
-checks passed, on the one row that is open: the rule deck's M4.S.2 markers
-inside the page buffers (160), which the kit's abstract causes and no layout
-can clear. Timing in both modes at every corner, timing with the reserved
-tracks filled, LVS, equivalence, crossings, gate simulation, IR drop, power,
-scan and the manufacturability rule check are closed, with the figures of
-the targets table. Mutant 99 survives within the specification, and mutants
-95 and 104 are proven equal to the design (see What is open).
-
-`make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF
-abstract, Liberty and SPEF at SS, TT and FF, the netlist, the functional and
-shift SDC, and the rule-check report. It ends with the integration check,
-and [doc/integration.rst](doc/integration.rst) is the guide to the views.
+Release 1.0 is commit c5f7f7a (tag `v1.0`), the design of route-3. Its
+release run ended SIGNOFF FAIL, 27 checks passed, on the rule deck's 160
+M4.S.2 markers inside the page buffers, then listed as a fault of the
+check. They came from the page buffers' abstract pins that the project's
+stream left in the GDS, which release 1.1 fixes. The
+[release 1.0 record](runs/release-1.0.rst) keeps its history.
 
 ## RTL freeze
 
@@ -111,7 +138,7 @@ and nothing there is committed.
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement into `build/ocana_cmp/` |
 | `make final` | clock tree, routing, the routing ECO, fill, final DEF, netlist and GDS |
-| `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC and the rule-check report into `build/handoff/`, then the integration check |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC and the rule-check report into `build/handoff/`, then the integration check (with the GDS's page buffer cells) |
 | `make signoff` | the above, then `signoff run` (with `SIGNOFF_OPTIONS`, such as `--record`) and the project's own checks |
 | `make bench` | every testbench run of `design.json` in the simulator |
 | `make equivalence` | proves the synthesized netlist equal to the RTL (`NETLIST=build/ocana_cmp/4_place.v` for the placed one) |
