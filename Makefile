@@ -445,3 +445,52 @@ mutant-proofs:
 	  tclsh tests/proofs/mutate.tcl $$number $(PROOF_DIR)/mutant$$number proof
 	done
 	PROOF_DIR=$(PROOF_DIR) sby -f -j 3 --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby
+
+# Release 1.2: the raw limit, an ECO on release 1.1's layout
+# The frozen sources stay as they are. The ECO's patches are applied to a copy of rtl/, model/ and
+# tb/ under ECO_RESULTS, which its synthesis, bench and sign-off read.
+ECO := raw_limit
+ECO_DIR := eco/$(ECO)
+ECO_RESULTS := build/$(ECO)
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+ECO_SOURCE := $(ECO_RESULTS)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_FROZEN := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+
+.PHONY: eco-source eco-synth eco-bench
+
+eco-source: $(ECO_STAMPS)/source.sha
+
+$(ECO_STAMPS)/source.sha: FORCE
+	@mkdir -p $(@D)
+	sha256sum $(ECO_FROZEN) $(ECO_PATCHES) > $@.new
+	if cmp -s $@.new $@ && test -d $(ECO_SOURCE); then rm $@.new; exit 0; fi
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do
+	  echo "eco-source: $$patch"
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch
+	done
+	mv $@.new $@
+
+$(ECO_RTL): $(ECO_STAMPS)/source.sha ;
+
+# Synthesis of the patched copy with the frozen script
+eco-synth: $(ECO_RESULTS)/1_synth.v
+
+$(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/source.sha FORCE
+	@$(call stamp_inputs,$(ECO_RTL) constraints/func.sdc tools/synth.tcl,$(SYNTH_RUN) $(ECO_RTL))
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/1_synth.log
+	test -s $@
+
+# Testbench of the patched copy, every run that its design file lists
+eco-bench: eco-source
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_RESULTS)/bench

@@ -7,6 +7,12 @@ AXI4-Stream. An AHB-Lite slave gives you control, status, counters and an
 interrupt. This document states everything that you can see at the ports and
 registers, so that you can build a model or a testbench from it.
 
+This document describes release 1.2, the block that chip integration takes.
+Release 1.2 adds one register, RAW_LIMIT, to release 1.1 and changes no port.
+It is made as an engineering change on release 1.1's signed-off layout:
+``make`` alone rebuilds release 1.1, from which the change starts, and
+``make eco`` builds release 1.2 from it.
+
 Ports
 -----
 
@@ -118,8 +124,17 @@ LENGTH is the number of bytes that the string occupies, rounded up. A coded
 page has ``ceil(LENGTH / 16)`` payload beats.
 
 A page is sent raw when its code would take more than 32,768 bits (4,096
-bytes), or when ``CTRL.FORCE_RAW`` applied to it. A code of exactly 32,768
+bytes), when its coded length exceeds the raw limit that applied to it (see
+RAW_LIMIT), or when ``CTRL.FORCE_RAW`` applied to it. A code of exactly 32,768
 bits is sent coded with LENGTH 4,096.
+
+The coded length compared with the raw limit is the LENGTH that the page's
+coded packet would carry, the bytes of its code rounded up, and it must be
+strictly greater than the limit for the page to go raw. For example, with
+RAW_LIMIT at 2,000, a page whose code takes 16,000 bits (LENGTH 2,000) is
+sent coded, and a page whose code takes 16,001 bits (coded LENGTH 2,001) is
+sent raw with LENGTH 4,096. A raw page caused by the limit is counted in
+RAW_PAGES like any other raw page.
 
 Flow control
 ~~~~~~~~~~~~
@@ -216,6 +231,7 @@ Offset  Name            Access Reset         Function
 0x01C   RAW_PAGES       RO     0x00000000    Page packets sent raw
 0x020   FRAMING_ERRORS  RO     0x00000000    Pages framed with the framing flag
 0x024   BYTES_OUT       RO     0x00000000    Sum of LENGTH over the page packets sent, modulo 2^32
+0x028   RAW_LIMIT       RW     0x00001000    Largest coded length sent coded, see below
 ======= =============== ====== ============= =====================================================
 
 CTRL
@@ -227,13 +243,25 @@ Bit   Name        Function
 1     FORCE_RAW   Pages are sent raw while set
 ===== =========== ================================================================
 
+RAW_LIMIT
+
+======= =========== ================================================================
+Bits    Name        Function
+======= =========== ================================================================
+12:0    LIMIT       A page whose coded length in bytes exceeds LIMIT is sent raw
+======= =========== ================================================================
+
+Any value from 4,096 to 8,191 gives exactly the output of release 1.1, because
+no coded page is longer than 4,096 bytes. A coded page is never shorter than
+1,024 bytes, so any value below 1,024, 0 included, sends every page raw.
+
 STATUS
 
 ===== ============ ================================================================
 Bit   Name         Function
 ===== ============ ================================================================
 0     CORE_RESET   The core is in reset (synchronized to ``hclk``)
-1     CTRL_PENDING A CTRL value has not yet reached the core
+1     CTRL_PENDING A CTRL or RAW_LIMIT value has not yet reached the core
 2     BUSY         A page is in the core, or beats are being dropped (snapshot)
 ===== ============ ================================================================
 
@@ -268,14 +296,14 @@ a write to the same register returns the value before that write.
 Control crossing
 ~~~~~~~~~~~~~~~~
 
-The core uses a copy of CTRL that crosses from ``hclk`` to ``clk`` as one
-word, so the core never sees a mix of an old and a new CTRL value. A write to
-CTRL sets STATUS.CTRL_PENDING until the new value has reached the core; a
-later write during a transfer is sent after it, and only the last value
-counts. The core samples its copy when it takes the first beat of a page,
-and the page keeps that value: FORCE_RAW applies to the whole of each page
-whose first beat comes after the value arrived, and PAUSE stops the input at
-the next page boundary.
+The core uses a copy of CTRL and RAW_LIMIT that crosses from ``hclk`` to
+``clk`` as one word, so the core never sees a mix of old and new values. A
+write to CTRL or RAW_LIMIT sets STATUS.CTRL_PENDING until the new value has
+reached the core; a later write during a transfer is sent after it, and only
+the last value counts. The core samples its copy when it takes the first beat
+of a page, and the page keeps that value: FORCE_RAW and the raw limit apply to
+the whole of each page whose first beat comes after the value arrived, and
+PAUSE stops the input at the next page boundary.
 
 Counter crossing
 ~~~~~~~~~~~~~~~~
@@ -297,7 +325,7 @@ A write of 1 to an IRQ_STATUS bit and a new cause    The bit stays set: the caus
 for the same bit in one cycle
 A write to CTRL while an earlier value is in transit The later value is sent when the transfer ends;
                                                      CTRL_PENDING stays set until then
-A CTRL change in the middle of a page                Applies from the next page that starts after the value
+A CTRL or RAW_LIMIT change in the middle of a page  Applies from the next page that starts after the value
                                                      arrives; the current page keeps its value
 A counter update while a snapshot is in transit      Sent in the next snapshot
 Two lanes finishing pages in one cycle               Packets still leave in page order
@@ -316,7 +344,8 @@ Core reset
 ``clk`` edge after ``rst_n`` falls until the second edge after it rises. While
 it is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and every page
 in the core is lost. The counters and the sequence number return to 0, and
-the core's copy of CTRL returns to 0 until the current value arrives again.
+the core's copy of CTRL and RAW_LIMIT is cleared until the current values
+arrive again, and no page is taken before they do.
 
 After a core reset:
 
@@ -326,7 +355,8 @@ After a core reset:
   packet was cut. If you are inside a packet when it comes, drop that packet.
   ``m_axis_tuser`` is low on every other beat, so the abort beat can never be
   taken as payload.
-* ``s_axis_tready`` stays low until the core holds the current CTRL value.
+* ``s_axis_tready`` stays low until the core holds the current CTRL and
+  RAW_LIMIT values.
 * An input packet that the reset cut continues as a new page from the first
   beat taken after the reset. Where fewer than 256 of its beats remain, that
   page ends on its ``s_axis_tlast`` as a short, flagged page.
@@ -342,8 +372,8 @@ transfer and drives ``hreadyout`` high and ``hresp`` low. It returns the
 registers to their reset values, including the counter copies, which read 0
 until the next snapshot arrives (at most 8 ``clk`` plus 8 ``hclk`` cycles
 after ``hresetn`` rises). Pages in the core are untouched, and the core
-receives the reset CTRL value (0) as an ordinary update and applies it at its
-next page boundary. A transfer in the first ``hclk`` cycle after ``hresetn``
+receives the reset values of CTRL (0) and RAW_LIMIT (4,096) as an ordinary
+update and applies them from the next page framed. A transfer in the first ``hclk`` cycle after ``hresetn``
 rises is taken normally.
 
 A handshake that a reset of one side interrupts is completed as follows: a

@@ -740,3 +740,112 @@ SLVT cells are at most 28% of all cells, and LVT is unrestricted.
 Measured figures, among them the cell count and area, the outline at RTL
 freeze, utilization, slack, the hold-buffer count, IR drop and the measured
 throughput, are kept in the run records and not in this document.
+
+Release 1.2: raw limit
+----------------------
+
+Release 1.2 adds the RAW_LIMIT register of *Ocana-CMP interface*, a largest
+coded length that firmware will store coded. It is made as an engineering
+change (ECO) on release 1.1's signed-off layout. ``make`` alone still
+rebuilds release 1.1 from the frozen sources in ``rtl/``, ``model/`` and
+``tb/``. The change to them is kept as patches in ``eco/raw_limit/``, which
+``make eco-source`` applies to a copy, and ``make eco`` runs the ECO stage on
+release 1.1's final database.
+
+Logic
+~~~~~
+
+============================================ ============================================================
+Unit                                         Change
+============================================ ============================================================
+``u_regs``                                   ``raw_limit`` (13 bits, reset 4,096) at word index 10, and
+                                             ``previous_raw_limit`` for a read that meets a write; the
+                                             address decode accepts index 10 and the read mux returns it
+``u_ctrl_cdc``                               Word width 2 to 15: ``{raw_limit, CTRL}``, so the limit
+                                             crosses with CTRL and CTRL_PENDING covers it
+``u_distributor``                            ``raw_limit_seen`` and ``raw_limit``, sampled exactly as
+                                             ``force_raw_seen`` and ``force_raw`` at a page's first beat
+``u_lane0`` and ``u_lane1`` (``u_control``)  ``raw_limit`` for each buffer slot, taken at the end of the
+                                             fill with ``force_raw``; the compare
+                                             ``done_length > raw_limit[done_slot]`` joins ``done_raw``
+============================================ ============================================================
+
+The compared length is the packer's ``done_length``, the coded length in
+bytes rounded up, which is the LENGTH that the coded packet would carry. It
+never exceeds 4,096 unless ``done_over`` is set, which already sends the page
+raw, so a limit of 4,096 or more changes nothing. A page over its limit
+follows the path of a page over 4,096 bytes: ``done_raw`` sets the raw flag,
+a LENGTH of 4,096 and the hold of the input buffer, and the gather and
+RAW_PAGES are unchanged.
+
+The compare sits in the cycle in which ``page_done`` is seen, between the
+packer's ``done_length`` flops and the ``result_length``, ``result_raw`` and
+``input_state`` flops of the lane control. It adds a 13-bit magnitude compare
+(about five gate levels) and a 2:1 select of the slot's limit in front of the
+existing OR into ``done_raw``. Both ends are ``clk`` flops of the same lane,
+placed within about 10 um of each other, so the path keeps several hundred
+picoseconds of the 1,176 ps period at the slow corner. The raw limit flops of
+the lanes load only at the end of a fill, some 250 cycles before the page can
+finish coding, so their paths into the compare are not critical in function,
+although they are timed as ordinary single-cycle paths.
+
+Synthesis of the patched copy with the frozen script gives 32,573 standard
+cells against release 1.1's 32,199, a delta of 374 cells, of which 130 are
+flops. That delta is the plan's cell estimate for the ECO.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The frozen synthesis renames most internal nets of a changed netlist, so the
+change is not taken from a comparison of the two netlists. It is written
+instead as a patch netlist against names that synthesis keeps: register
+instances, ports and the pins of named registers. The patch holds the 130 new
+flops with their input logic, and logic that gives each changed register or
+port its new function from its old input net:
+
+* ``read_phase``, ``write_phase``, ``read_previous``, ``hreadyout`` and
+  ``hresp`` of ``u_regs`` also accept word index 10.
+* ``hrdata[12:0]`` also carries RAW_LIMIT, and ``hrdata[1]`` also carries a
+  changed raw limit as CTRL_PENDING during a STATUS read.
+* ``held[1:0]``, ``request`` and ``resend`` of ``u_ctrl_cdc`` also start a
+  transfer when only the raw limit has changed.
+* The loads of each lane's ``done_over`` flop, which feed nothing but
+  ``done_raw``, read ``done_over | over_limit`` instead. The scan input fed by
+  that flop keeps the flop's own output.
+
+Sign-off's equivalence check then compares the ECO netlist, register by
+register, with the synthesized patched copy.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell of release 1.1 moves. Each new cell is placed on free sites near the
+pins that it connects to, in place of the fill cells there, with the one-site
+padding of scan flops and of cells of five or more signal pins kept. The new
+flops sit beside the registers of their unit: ``u_regs`` at the west edge,
+the crossing near ``u_ctrl_cdc``, the distributor's near ``force_raw`` and
+each lane's near its ``force_raw`` flops.
+
+Each new flop is clocked from a leaf buffer of its own branch, the one that
+clocks the register it copies (``ctrl`` and ``held`` on ``hclk``, the
+crossing's ``dst_word``, the distributor and the lane control on the free
+``clk``), so its clock arrives as that register's does and port skew and the
+page buffer clock lead are unchanged.
+
+The new flops are swapped to ``SDFH`` and stitched into the eight chains so
+that the lengths still differ by one flop at most (16 or 17 new flops in each
+chain). Each group is inserted after a chain flop of its own clock near its
+place. The ``hclk`` flops that chain 0's ``hclk`` section cannot take open
+chains 1 and 2, each behind a ``DLLx1`` lockup latch into ``clk``. No chain
+end changes, so none ends on a synchronizer's first stage.
+
+Hold and routing
+~~~~~~~~~~~~~~~~
+
+Hold is repaired at the fast corner on the new and changed nets alone, with
+the margins of release 1.1's routing ECO, and again with the reserved tracks
+filled. The crossing's new ``held`` to ``dst_word`` paths keep the maximum
+delay exception of the CTRL word and get no hold check. Only the new and
+changed nets are routed, incrementally, with the M6 and M7 reserved tracks and
+the M5 and M6 clock trunks kept, and fill is put back in the gaps that the
+new cells leave.
