@@ -5,6 +5,7 @@ THREADS := 8
 # Synthesis
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+ECO_PATCH_SYNTH_RUN = $(SYNTH) tools/eco_patch_synth.tcl
 
 # Place and route, one stage script at a time, with the hooks that the
 # layout scripts call for the tool's own commands
