@@ -246,8 +246,10 @@ scan-shift:
 	  --liberty $(CELL_FUNCTIONS) --model model/fakeram_256x128.sv --work $(OWN)/scan \
 	  --simulator '$(call sim_run,{top},{sources},,,1ns/1ps,)' $(SCAN_SHIFT_OPTIONS)
 
+FOURSTATE_MODEL ?= model/cmp_model_pkg.sv
+
 fourstate:
-	python3 scripts/fourstate_sim.py --sources $(SIM_MODELS) model/cmp_model_pkg.sv $(call json_field,files) \
+	python3 scripts/fourstate_sim.py --sources $(SIM_MODELS) $(FOURSTATE_MODEL) $(call json_field,files) \
 	  --work $(OWN)/fourstate --simulator '$(call sim_run,{top},{sources},,,1ns/1ps,)' $(FOURSTATE_OPTIONS)
 
 port-skew:
@@ -297,20 +299,21 @@ aggressor-timing:
 # loaded every model takes the slow corner's clock-to-output. The slow session also writes the
 # views that have no corner. The rule check of the final layout is handed off as a report, and
 # the integration check then reads the views as the chip will.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_CORNER_FREE := $(addprefix $(HANDOFF)/ocana_cmp,.lef .v _func.sdc _shift.sdc)
 HANDOFF_RULE_REPORT := $(HANDOFF)/ocana_cmp_rule_check.rpt
 HANDOFF_VIEWS := $(HANDOFF)/ocana_cmp.gds $(HANDOFF_CORNER_FREE) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocana_cmp_$(corner).lib $(HANDOFF)/ocana_cmp_$(corner).spef) \
   $(HANDOFF_RULE_REPORT)
-HANDOFF_INPUTS := $(RESULTS)/final.odb flow/handoff.tcl flow/rules.tcl $(SDC)
+HANDOFF_INPUTS := $(HANDOFF_RESULTS)/final.odb flow/handoff.tcl flow/rules.tcl $(SDC)
 
 # $(1) corner, $(2) files that the session writes
 define handoff_session
 mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-CORNER=$(1) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/handoff_$(1).log
+RESULTS=$(HANDOFF_RESULTS) CORNER=$(1) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/handoff_$(1).log
 for view in $(2); do test -s $$view; done
 endef
 
@@ -335,13 +338,13 @@ $(HANDOFF)/ocana_cmp_typical.lib $(HANDOFF)/ocana_cmp_typical.spef &: $(HANDOFF_
 $(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef &: $(HANDOFF_INPUTS)
 	$(call handoff_session,fast,$(HANDOFF)/ocana_cmp_fast.lib $(HANDOFF)/ocana_cmp_fast.spef)
 
-$(HANDOFF)/ocana_cmp.gds: $(RESULTS)/final.gds
+$(HANDOFF)/ocana_cmp.gds: $(HANDOFF_RESULTS)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # The report is kept when the check finds a miss, and make handoff fails on it at the end. A check
 # that could not run fails here.
-$(HANDOFF_RULE_REPORT): $(RESULTS)/final.def scripts/rule_check.py
+$(HANDOFF_RULE_REPORT): $(HANDOFF_RESULTS)/final.def scripts/rule_check.py
 	mkdir -p $(@D)
 	status=0
 	python3 scripts/rule_check.py $< > $@.new 2>&1 || status=$$?
@@ -364,7 +367,7 @@ integration-check:
 	mkdir -p $(INTEGRATION_WORK)
 	rm -f $(INTEGRATION_WORK)/block_*.tcl
 	status=0
-	$(PYTHON_EXE) scripts/integration_gds.py $(INTEGRATION_GDS) $(RESULTS)/final.def 2>&1 \
+	$(PYTHON_EXE) scripts/integration_gds.py $(INTEGRATION_GDS) $(HANDOFF_RESULTS)/final.def 2>&1 \
 	  | tee $(INTEGRATION_WORK)/integration_gds.log || status=1
 	for corner in $(INTEGRATION_CORNERS); do
 	  INTEGRATION_STEP=block CORNER=$$corner HANDOFF=$(HANDOFF) INTEGRATION_WORK=$(INTEGRATION_WORK) \
@@ -494,3 +497,83 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
 # Testbench of the patched copy, every run that its design file lists
 eco-bench: eco-source
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_RESULTS)/bench
+
+# Patch logic of the ECO, synthesized on its own, and its netlist change
+# The change names each new cell and net and the objects of the start layout that they connect to.
+ECO_PATCH_NETLIST := $(ECO_RESULTS)/patch.v
+ECO_CHANGE := $(ECO_RESULTS)/change.txt
+
+$(ECO_STAMPS)/patch.sha: FORCE
+	@$(call stamp_inputs,$(ECO_DIR)/patch.sv $(ECO_DIR)/patch.sdc tools/eco_patch_synth.tcl,$(ECO_PATCH_SYNTH_RUN))
+
+$(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch.sha
+	mkdir -p $(ECO_LOGS)
+	$(ECO_PATCH_SYNTH_RUN) $(ECO_DIR)/patch.sv $(ECO_DIR)/patch.sdc $@ 2>&1 | tee $(ECO_LOGS)/patch_synth.log
+	test -s $@
+
+$(ECO_CHANGE): $(ECO_PATCH_NETLIST) $(ECO_DIR)/bindings.tsv $(ECO_RESULTS)/1_synth.v scripts/eco_change.py
+	python3 scripts/eco_change.py $(ECO_PATCH_NETLIST) $(ECO_DIR)/bindings.tsv $(ECO_RESULTS)/1_synth.v \
+	  --prefix eco_$(ECO)_ --output $@
+
+# The ECO stage on release 1.1's final database
+# It saves a database after each step (netlist, placement, scan and clock, routing, repair, hold with the
+# reserved tracks filled) and writes the final layout, its DEF and netlist.
+ECO_START := $(RESULTS)/final.odb
+ECO_CHAINS := $(REPORTS)/scan_chains.txt
+ECO_STAGE := flow/eco_raw_limit.tcl
+
+.PHONY: eco eco-final
+
+eco: $(ECO_RESULTS)/final.gds
+
+$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHANGE) FORCE
+	@$(call stamp_inputs,$(ECO_START) $(ECO_CHANGE) $(ECO_CHAINS) $(ECO_STAGE) flow/aggressors.tcl $(FLOW_COMMON) $(SDC),$(PNR) $(ECO_STAGE))
+
+$(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/eco.sha
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE) ECO_CHAINS=$(ECO_CHAINS) ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_REPORTS=$(ECO_REPORTS) $(PNR) $(ECO_STAGE) 2>&1 | tee $(ECO_LOGS)/eco.log
+	test -s $@
+
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v: $(ECO_RESULTS)/final.odb ;
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/def2gds.py
+	$(call gds_merge,$(ECO_RESULTS)/final.def,$@) 2>&1 | tee $(ECO_LOGS)/gds.log
+	test -s $@
+	PICTURE_STAGE=final RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) PICTURE=$(ECO_REPORTS)/final.png PICTURE_WIDTH=800 \
+	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(ECO_LOGS)/picture.log
+
+# Own checks of the ECO layout
+# The checks of release 1.1 run on the ECO's layout, netlist, chains and patched sources. Hold
+# buffers are split into those of release 1.1 and those that the ECO added.
+ECO_OWN := $(ECO_RESULTS)/own
+ECO_CHECK_VARIABLES = OWN=$(ECO_OWN) DESIGN_JSON=$(ECO_DESIGN_JSON) FOURSTATE_MODEL=$(ECO_SOURCE)/model/cmp_model_pkg.sv \
+  SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+  PORT_SKEW_LAYOUT=$(ECO_RESULTS)/final.odb VT_MIX_INPUT=$(ECO_RESULTS)/final.v CELL_COUNT_INPUT=$(ECO_RESULTS)/final.def \
+  HOLD_BUFFERS_INPUT=$(ECO_RESULTS)/final.def \
+  HOLD_BUFFERS_OPTIONS='--before $(RESULTS)/final.def --expect-min 1 --report $(ECO_REPORTS)/hold_buffers.rpt' \
+  VIA0_CHECK_INPUT=$(ECO_RESULTS)/final.gds AGGRESSOR_LAYOUT=$(ECO_RESULTS)/final.odb AGGRESSOR_WORK=$(ECO_RESULTS)/aggressor
+
+.PHONY: eco-checks eco-handoff eco-signoff
+
+eco-checks: eco-source
+	status=0
+	python3 scripts/rule_check.py $(ECO_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(ECO_RESULTS)/final.def || status=1
+	for check in own-checks aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "eco-checks: FAIL"; exit 1; fi
+	echo "eco-checks: PASS"
+
+# Hand-off views of the ECO layout, with the integration check
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_RESULTS)/handoff \
+	  HANDOFF_WORK=$(ECO_RESULTS)/handoff_work
+
+# Sign-off of the ECO from its sources, then the project's own checks of its layout
+eco-signoff: eco eco-source eco-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_raw_limit.toml -j $(THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_raw_limit.log || status=1
+	$(MAKE) --no-print-directory eco-checks || status=1
+	exit $$status
