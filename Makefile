@@ -554,7 +554,7 @@ ECO_CHECK_VARIABLES = OWN=$(ECO_OWN) DESIGN_JSON=$(ECO_DESIGN_JSON) FOURSTATE_MO
   HOLD_BUFFERS_OPTIONS='--before $(RESULTS)/final.def --expect-min 1 --report $(ECO_REPORTS)/hold_buffers.rpt' \
   VIA0_CHECK_INPUT=$(ECO_RESULTS)/final.gds AGGRESSOR_LAYOUT=$(ECO_RESULTS)/final.odb AGGRESSOR_WORK=$(ECO_RESULTS)/aggressor
 
-.PHONY: eco-checks eco-handoff eco-signoff
+.PHONY: eco-checks eco-handoff eco-signoff eco-picture
 
 eco-checks: eco-source
 	status=0
@@ -577,3 +577,11 @@ eco-signoff: eco eco-source eco-handoff
 	$(SIGNOFF) run signoff/ocana_cmp_raw_limit.toml -j $(THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_raw_limit.log || status=1
 	$(MAKE) --no-print-directory eco-checks || status=1
 	exit $$status
+
+# Picture of the cells that the ECO added, at full size in the reports and 960 pixels wide in runs/
+eco-picture: $(ECO_RESULTS)/final.def
+	mkdir -p runs
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) PICTURE=$(ECO_REPORTS)/eco_cells.png \
+	  $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/eco_picture.tcl 2>&1 | tee $(ECO_LOGS)/eco_picture.log
+	$(IMAGEMAGICK) $(ECO_REPORTS)/eco_cells.png -resize 960x -dither None -colors 256 PNG8:runs/raw_limit_cells.png
+	ls -l runs/raw_limit_cells.png

@@ -260,3 +260,120 @@ compared, and run by ``make mutant-proofs``.
      - Induction of depth 1 on the miter, with invariants of the lanes,
        the gather and the distributor: passed (base case and step). The
        equivalence checker gave no answer.
+
+Release 1.2: raw limit
+----------------------
+
+The ECO plan of release 1.2 (the register, the crossing, the compare and its
+timing, the cell estimate, placement, clock and scan hook-up and hold), now
+in the specification's section on release 1.2, was reviewed before the patch
+was written by a reviewer who had no part in it and had only the
+requirements and the plan. Rows E1 to E7 are the faults that the reviewer
+showed, and rows E8 to E10 are cases that the reviewer found untested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - high
+     - Chains 1 and 2 hold only ``clk`` flops. The 22 ``hclk`` flops that
+       chain 0 cannot take, inserted in their middle after a flop of their
+       own clock, would need a latch at the entry (``clk`` to ``hclk``) as
+       well as the one planned at the exit, and without it shift fails once
+       the two trees are skewed by the half cycle that the plan allows.
+     - The ``hclk`` flops open chains 1 and 2, right after ``scan_in``, and
+       one ``DLLx1`` lockup latch clocked by ``hclk`` follows them in each
+       chain.
+     - The scan shift simulation of the ECO netlist through all eight
+       chains (``make eco-checks``), and sign-off's timing of shift.
+   * - E2
+     - medium
+     - New flops placed near ``u_ctrl_cdc`` are likely to be inserted after
+       a synchronizer stage. Behind a first stage, that stage would drive a
+       scan input besides its second stage, which sign-off's crossing check
+       rejects.
+     - No group is inserted after a synchronizer's first stage, at any
+       point of a chain.
+     - Sign-off's crossing check on the ECO netlist.
+   * - E3
+     - medium
+     - Thirteen or 26 more clock pins on one leaf change that leaf's delay
+       for every sink it has, port registers and page buffer inputs among
+       them, so port skew and the 50 ps page buffer lead move.
+     - The new flops spread over the nearest leaves of their branch, at most
+       four on a leaf and no leaf more than three sinks above the fullest of
+       its clock. Port skew and the lead are checked again on the ECO
+       layout.
+     - ``make eco-checks`` (port skew at both corners), sign-off's clock and
+       slack checks.
+   * - E4
+     - medium
+     - A path into a sink of a slower leaf, with a few picoseconds of hold
+       slack and a net that the ECO did not change, is outside a repair held
+       to the new and changed nets. Timing with the reserved tracks filled
+       must also be checked on the ECO layout.
+     - The data nets into the sinks of every leaf that took new flops are
+       repaired too. The ECO stage repairs hold with the reserved tracks
+       filled, and the filled-track timing check runs on its layout.
+     - The ECO stage's report, ``make eco-checks`` (timing with the reserved
+       tracks filled).
+   * - E5
+     - medium
+     - The 374-cell estimate is the difference of two syntheses that share
+       logic. A patch that shares nothing with release 1.1 takes about 430
+       cells before any hold buffer, which leaves about 320 of the 748
+       allowed for hold buffers and lockup latches.
+     - None to the estimate, which is the synthesized delta by definition.
+       The patch was synthesized on its own (450 cells) and the count of
+       each kind of added cell is recorded against the bound.
+     - Sign-off's goal on ``cells_added``, and the ECO's run record.
+   * - E6
+     - medium
+     - Nothing proves the synthesized patched copy equal to the patched RTL,
+       register matching needs the new flops to carry synthesis's names, and
+       ``SDFH`` has only QN, so a patch on ``done_over`` written for Q would
+       invert the lane's raw decision.
+     - Sign-off's rtl check compares the ECO netlist with the patched RTL,
+       and its equivalence check with the resynthesized copy. The new flops
+       take the names of the resynthesized netlist, and the patch reads and
+       drives QN.
+     - Sign-off's equiv and rtl checks on the ECO netlist.
+   * - E7
+     - low
+     - The word crossing table still gave ``u_ctrl_cdc`` 2 bits, the plan
+       said the lane limits load some 250 cycles before coding ends (at
+       least 1,024), and the chain order in the integration notes goes stale.
+     - The specification and the integration notes were updated with the
+       ECO.
+     - None (documents).
+   * - E8
+     - medium
+     - Untested: two pages in one lane with limits 4,096 and 1,500 where the
+       first codes to 2,000 bytes. The first must go coded, so the compare
+       must use the limit of the slot that the finishing page came from.
+     - The compare selects the limit by the packer's ``write_slot``, the
+       slot of the finishing page.
+     - test=raw_limit, a change in mid-traffic checked page by page against
+       the model.
+   * - E9
+     - medium
+     - Untested: a RAW_LIMIT write alone must set CTRL_PENDING until the core
+       holds the value, and a change around a page boundary must reach only
+       pages framed after it arrives.
+     - None needed in the plan. The crossing starts a transfer on any change
+       of its 15-bit word.
+     - test=raw_limit (mid-traffic change and pending flag).
+   * - E10
+     - medium
+     - Untested: reads of RAW_LIMIT right after each reset, and that no page
+       is taken after a core reset with the core's cleared limit of 0.
+     - None needed in the plan. The core takes no page until the crossing
+       delivers the current word.
+     - test=raw_limit (accesses in the first cycle after each reset, core
+       and fabric resets in mid-traffic).

@@ -343,7 +343,7 @@ handshake in its own ``cmp_word_cdc``.
 =============== ======= ============== =====================================================
 Instance        Width   Direction      Word
 =============== ======= ============== =====================================================
-``u_ctrl_cdc``  2       hclk to clk    CTRL (PAUSE, FORCE_RAW)
+``u_ctrl_cdc``  15      hclk to clk    RAW_LIMIT and CTRL (PAUSE, FORCE_RAW); 2 bits before release 1.2
 ``u_stat_cdc``  161     clk to hclk    BUSY and the five counters of ``u_stats``
 =============== ======= ============== =====================================================
 
@@ -365,7 +365,7 @@ synchronized request differ from its acknowledge, it copies the held word,
 sets its valid flag and flips the acknowledge. The held copy changes only
 while the source is idle, so it is stable whenever the destination captures
 it. The source reports a pending transfer until the destination holds its
-current word, and this is STATUS.CTRL_PENDING for the CTRL word. The
+current word, and this is STATUS.CTRL_PENDING for the control word. The
 synchronized reset state of the CTRL crossing's destination is
 STATUS.CORE_RESET.
 
@@ -664,7 +664,8 @@ Clock trunks are kept off the M6 tracks next to a reserved track
 (k mod 5 = 1 or 4). Setup and hold of the routed design are also checked at
 both corners with parasitics extracted from a copy of the layout whose
 reserved M6 and M7 tracks are filled with wires, against the same limits.
-This second check is planned for the routed design and is not built yet.
+This second check is ``make aggressor-timing``, and its results are kept in
+the run records.
 
 Timing budgets
 --------------
@@ -785,13 +786,16 @@ packer's ``done_length`` flops and the ``result_length``, ``result_raw`` and
 existing OR into ``done_raw``. Both ends are ``clk`` flops of the same lane,
 placed within about 10 um of each other, so the path keeps several hundred
 picoseconds of the 1,176 ps period at the slow corner. The raw limit flops of
-the lanes load only at the end of a fill, some 250 cycles before the page can
+the lanes load only at the end of a fill, at least 1,024 cycles before the page can
 finish coding, so their paths into the compare are not critical in function,
 although they are timed as ordinary single-cycle paths.
 
 Synthesis of the patched copy with the frozen script gives 32,573 standard
 cells against release 1.1's 32,199, a delta of 374 cells, of which 130 are
-flops. That delta is the plan's cell estimate for the ECO.
+flops. That delta is the plan's cell estimate for the ECO, so the ECO may add
+at most 748 cells. The patch logic written against the frozen names (see
+below) shares no logic with release 1.1 and takes 458 cells, which leaves
+about 290 for hold buffers and lockup latches.
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -826,25 +830,36 @@ flops sit beside the registers of their unit: ``u_regs`` at the west edge,
 the crossing near ``u_ctrl_cdc``, the distributor's near ``force_raw`` and
 each lane's near its ``force_raw`` flops.
 
-Each new flop is clocked from a leaf buffer of its own branch, the one that
-clocks the register it copies (``ctrl`` and ``held`` on ``hclk``, the
-crossing's ``dst_word``, the distributor and the lane control on the free
-``clk``), so its clock arrives as that register's does and port skew and the
-page buffer clock lead are unchanged.
+Each new flop is clocked from a nearby leaf buffer of its own branch
+(``u_regs`` and ``held`` on the free-running ``hclk``, the crossing's
+``dst_word``, the distributor and the lane control on the free-running
+``clk``). The tree builder filled each leaf to about 21 sinks, so no leaf
+takes more than four new sinks or ends more than three above the fullest
+leaf of its clock, and the new flops spread over many leaves. The added load
+moves the delay of each such leaf a little for the sinks that it has, so the
+data nets into those sinks are repaired for hold with the new nets, and
+port skew and the page buffer clock lead are checked again on the ECO
+layout.
 
 The new flops are swapped to ``SDFH`` and stitched into the eight chains so
 that the lengths still differ by one flop at most (16 or 17 new flops in each
 chain). Each group is inserted after a chain flop of its own clock near its
-place. The ``hclk`` flops that chain 0's ``hclk`` section cannot take open
-chains 1 and 2, each behind a ``DLLx1`` lockup latch into ``clk``. No chain
-end changes, so none ends on a synchronizer's first stage.
+place, never after a synchronizer's first stage, whose only load must stay
+its second stage. The ``hclk`` flops that chain 0's ``hclk`` section cannot
+take open chains 1 and 2, right after ``scan_in``, each followed by a
+``DLLx1`` lockup latch into ``clk``. No chain end changes, so none ends on a
+synchronizer's first stage.
 
 Hold and routing
 ~~~~~~~~~~~~~~~~
 
-Hold is repaired at the fast corner on the new and changed nets alone, with
-the margins of release 1.1's routing ECO, and again with the reserved tracks
-filled. The crossing's new ``held`` to ``dst_word`` paths keep the maximum
+Setup and hold are repaired on the new and changed nets alone, and on the
+data nets into the sinks of a leaf that took new flops, with every cell of
+release 1.1 held as it is. Hold takes the 12 ps margin of release 1.1's
+routing ECO, and is repaired again with the reserved tracks filled, to 4 ps.
+The fill cells are taken out while the ECO works, because the repair finds
+no room in filled rows, and are put back under their own names and places
+except where a new cell covers them. The crossing's new ``held`` to ``dst_word`` paths keep the maximum
 delay exception of the CTRL word and get no hold check. Only the new and
 changed nets are routed, incrementally, with the M6 and M7 reserved tracks and
 the M5 and M6 clock trunks kept, and fill is put back in the gaps that the

@@ -103,6 +103,27 @@ proc is_buffer {inst} {
   expr {$cell ne "" && [get_property $cell is_buffer]}
 }
 
+# Whether a net's combinational cone, to a depth of cells, reads a net
+proc net_cone_holds {net wanted depth} {
+  if {$net eq $wanted} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return 0
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
+    if {[net_cone_holds [$input getNet] $wanted [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Net that a patch input reads
 # A port is read behind its input buffer, so that the port keeps one load.
 proc input_net {kind target} {
@@ -123,6 +144,38 @@ proc input_net {kind target} {
         }
       }
       return $net
+    }
+    reset {
+      # Take the first net forward from the synchronizer's output whose cone
+      # also holds the raw reset port: there the test bypass joins, and the
+      # core's reset fans out
+      lassign [split $target ,] sync_name port_name
+      set port_net [[$block findBTerm $port_name] getNet]
+      set pending [list [[[register $sync_name] findITerm QN] getNet]]
+      set seen {}
+      for {set depth 0} {$depth < 6 && [llength $pending]} {incr depth} {
+        set next {}
+        foreach net $pending {
+          if {[dict exists $seen $net]} continue
+          dict set seen $net 1
+          if {[net_cone_holds $net $port_net 6]} {
+            puts "eco: $sync_name and $port_name give the reset on [$net getName]"
+            return $net
+          }
+          foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SI"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} continue
+            foreach output [$inst getITerms] {
+              if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+        set pending $next
+      }
+      error "eco: no reset net joins $sync_name and $port_name"
     }
     qn - d {
       set pin [expr {$kind eq "qn" ? "QN" : "D"}]
@@ -150,7 +203,7 @@ foreach change $changes {
   lassign $change word
   if {$word eq "pin"} {
     lassign $change word cell pin kind target
-    if {$kind in {port qn d} && ![dict exists $bound "$kind $target"]} {
+    if {$kind in {port qn d reset} && ![dict exists $bound "$kind $target"]} {
       dict set bound "$kind $target" [input_net $kind $target]
     }
   }
@@ -254,10 +307,33 @@ foreach change $changes {
       set flop [register $target]
       set old [[$flop findITerm QN] getNet]
       set net [$block findNet $net_name]
+
+      # Keep the flop's own hold path on its output: the gates behind its D
+      # pin, back to the first register, read the stored value and not the
+      # new one
+      set feedback {}
+      set pending [list [[$flop findITerm D] getNet]]
+      while {[llength $pending]} {
+        set next {}
+        foreach data $pending {
+          set driver [$data getFirstOutput]
+          if {$driver eq "NULL"} continue
+          set gate [$driver getInst]
+          if {[[$gate getMaster] isSequential] || [dict exists $feedback $gate]} continue
+          dict set feedback $gate 1
+          foreach input [$gate getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+        set pending $next
+      }
+
       foreach iterm [$old getITerms] {
         set inst [$iterm getInst]
         if {[$iterm getIoType] ne "INPUT" || $inst in $new_cells} continue
-        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        if {[[$iterm getMTerm] getName] eq "SI" || [dict exists $feedback $inst]} continue
         if {[is_buffer $inst]} {
           error "eco: $target/QN feeds buffer [$inst getName], whose loads can not be told apart"
         }

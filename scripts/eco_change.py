@@ -9,7 +9,7 @@ CELL = re.compile(r'^\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)', re.S)
 PORT = re.compile(r'^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);', re.M)
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'CON', 'SN'}
-INPUT_KINDS = {'port', 'qn', 'd', 'old_port', 'clock'}
+INPUT_KINDS = {'port', 'qn', 'd', 'reset', 'old_port', 'clock'}
 OUTPUT_KINDS = {'set_d', 'drive_port', 'replace_qn'}
 
 

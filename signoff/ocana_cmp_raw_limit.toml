@@ -67,9 +67,48 @@ text = ["default: hrdata = '0;"]
 reason = "read_phase is set only by an accepted transfer, and an accepted address has a word index of at most 10 (RAW_LIMIT), so the read mux never meets another index while read_phase is high"
 
 # The ECO keeps release 1.1's layout
+# The clock tree gains sinks and nothing else: the 130 new flops of the raw limit and the lockup
+# latches that open scan chains 1 and 2, each hung on a leaf of release 1.1's tree. No cell of
+# release 1.1 is removed.
 [frozen]
 start = "build/ocana_cmp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_regs.raw_limit*",
+  "u_regs.previous_raw_limit*",
+  "u_ctrl_cdc.held[2]*",
+  "u_ctrl_cdc.held[3]*",
+  "u_ctrl_cdc.held[4]*",
+  "u_ctrl_cdc.held[5]*",
+  "u_ctrl_cdc.held[6]*",
+  "u_ctrl_cdc.held[7]*",
+  "u_ctrl_cdc.held[8]*",
+  "u_ctrl_cdc.held[9]*",
+  "u_ctrl_cdc.held[10]*",
+  "u_ctrl_cdc.held[11]*",
+  "u_ctrl_cdc.held[12]*",
+  "u_ctrl_cdc.held[13]*",
+  "u_ctrl_cdc.held[14]*",
+  "u_ctrl_cdc.dst_word[2]*",
+  "u_ctrl_cdc.dst_word[3]*",
+  "u_ctrl_cdc.dst_word[4]*",
+  "u_ctrl_cdc.dst_word[5]*",
+  "u_ctrl_cdc.dst_word[6]*",
+  "u_ctrl_cdc.dst_word[7]*",
+  "u_ctrl_cdc.dst_word[8]*",
+  "u_ctrl_cdc.dst_word[9]*",
+  "u_ctrl_cdc.dst_word[10]*",
+  "u_ctrl_cdc.dst_word[11]*",
+  "u_ctrl_cdc.dst_word[12]*",
+  "u_ctrl_cdc.dst_word[13]*",
+  "u_ctrl_cdc.dst_word[14]*",
+  "u_distributor.raw_limit*",
+  "u_lane0.u_control.raw_limit*",
+  "u_lane1.u_control.raw_limit*",
+  "scan_lockup_1_eco",
+  "scan_lockup_2_eco"
+]
+reason = "new clock sinks of the ECO: the raw limit registers of u_regs, u_ctrl_cdc bits 14 to 2, u_distributor and the lane controls, and the two lockup latches of scan chains 1 and 2"
 
 # The ECO's own targets
 [[goal]]

@@ -1,5 +1,6 @@
 # Objects of release 1.1 that the raw limit patch connects to
 # columns: patch port, kind, object (a bus binds bit by bit)
+# A reset is the net where a synchronizer's output and its raw port join, as the core takes it.
 hclk	clock	hclk
 clk	clock	clk
 hresetn	port	hresetn
@@ -10,8 +11,6 @@ hwrite	port	hwrite
 hsize	port	hsize
 haddr	port	haddr
 hwdata	port	hwdata
-rst_n	port	rst_n
-test_mode	port	test_mode
 s_axis_tvalid	port	s_axis_tvalid
 read_phase_qn	qn	u_regs.read_phase
 write_phase_qn	qn	u_regs.write_phase
@@ -38,7 +37,7 @@ valid_sync_qn	qn	u_ctrl_cdc.u_valid_sync.stage2
 held_qn	qn	u_ctrl_cdc.held
 request_sync_qn	qn	u_ctrl_cdc.u_request_sync.stage2
 acknowledge_qn	qn	u_ctrl_cdc.acknowledge
-core_reset_sync_qn	qn	u_core_reset.u_sync.stage2
+core_reset	reset	u_core_reset.u_sync.stage2,rst_n
 held_d	d	u_ctrl_cdc.held
 request_d	d	u_ctrl_cdc.request
 resend_d	d	u_ctrl_cdc.resend

@@ -20,6 +20,6 @@ set_false_path -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to [get_clocks hclk]
 
 # Core side
-set_input_delay 50 -clock clk [get_ports {rst_n test_mode request_sync_qn acknowledge_qn core_reset_sync_qn ready_qn beat_qn* padding_qn dropping_qn write0_qn write1_qn last_qn lane0_fill_slot_qn lane0_write_slot_qn lane0_done_length_qn* lane0_done_over_qn lane1_fill_slot_qn lane1_write_slot_qn lane1_done_length_qn* lane1_done_over_qn}]
+set_input_delay 50 -clock clk [get_ports {core_reset request_sync_qn acknowledge_qn ready_qn beat_qn* padding_qn dropping_qn write0_qn write1_qn last_qn lane0_fill_slot_qn lane0_write_slot_qn lane0_done_length_qn* lane0_done_over_qn lane1_fill_slot_qn lane1_write_slot_qn lane1_done_length_qn* lane1_done_over_qn}]
 set_input_delay 470 -clock clk [get_ports s_axis_tvalid]
 set_output_delay 0 -clock clk [get_ports {lane0_done_over_next_qn lane1_done_over_next_qn}]

@@ -13,9 +13,8 @@ module raw_limit_patch (
   input  logic [2:0]  hsize,
   input  logic [11:0] haddr,
   input  logic [12:0] hwdata,
-  input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        s_axis_tvalid,
+  input  logic        core_reset,
 
   // Register slave
   input  logic        read_phase_qn,
@@ -45,7 +44,6 @@ module raw_limit_patch (
   input  logic [1:0]  held_qn,
   input  logic        request_sync_qn,
   input  logic        acknowledge_qn,
-  input  logic        core_reset_sync_qn,
   input  logic [1:0]  held_d,
   input  logic        request_d,
   input  logic        resend_d,
@@ -104,7 +102,6 @@ module raw_limit_patch (
   logic [1:0]  held;
   logic        request_sync;
   logic        acknowledge;
-  logic        core_reset_sync;
   logic        ready;
   logic [7:0]  beat;
   logic        padding;
@@ -132,7 +129,6 @@ module raw_limit_patch (
   assign held = ~held_qn;
   assign request_sync = !request_sync_qn;
   assign acknowledge = !acknowledge_qn;
-  assign core_reset_sync = !core_reset_sync_qn;
   assign ready = !ready_qn;
   assign beat = ~beat_qn;
   assign padding = !padding_qn;
@@ -215,10 +211,8 @@ module raw_limit_patch (
   end
 
   // Capture the limit in the core
-  logic core_reset;
   logic arrived;
 
-  assign core_reset = test_mode ? !rst_n : !core_reset_sync;
   assign arrived = request_sync != acknowledge;
 
   always_ff @(posedge clk) begin
