@@ -192,9 +192,9 @@ checks: $(RESULTS)/4_place.def
 	python3 scripts/floorplan_check.py $<
 
 # Continuous integration
-# The function checks run beside the flow. The flow stops on an illegal macro, an unconnected supply
-# or a failed placement check, and the early sign-off on an unconstrained endpoint or a constraint that
-# matches nothing.
+# The function checks of release 1.1 and of the raw-limit ECO's patched copy run beside the flow.
+# The flow stops on an illegal macro, an unconnected supply or a failed placement check, and the early
+# sign-off on an unconstrained endpoint or a constraint that matches nothing.
 CI_DIR := build/ci
 
 ci:
@@ -202,6 +202,9 @@ ci:
 	sh scripts/test_checks.sh
 	$(SIGNOFF) run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1 &
 	function_job=$$!
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/ocana_cmp_raw_limit.toml --only lock,design,bench -j 2 --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1 &
+	eco_function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -211,6 +214,9 @@ ci:
 	wait $$function_job || status=$$?
 	cat $(CI_DIR)/function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/function.log && [ $$status -eq 0 ]
+	wait $$eco_function_job || status=$$?
+	cat $(CI_DIR)/eco_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/eco_function.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.
@@ -559,7 +565,7 @@ ECO_CHECK_VARIABLES = OWN=$(ECO_OWN) DESIGN_JSON=$(ECO_DESIGN_JSON) FOURSTATE_MO
 eco-checks: eco-source
 	status=0
 	python3 scripts/rule_check.py $(ECO_RESULTS)/final.def || status=1
-	python3 scripts/floorplan_check.py $(ECO_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(ECO_RESULTS)/final.def --scan-report $(ECO_REPORTS)/scan_chains.txt || status=1
 	for check in own-checks aggressor-timing; do
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || status=1
 	done

@@ -863,4 +863,6 @@ except where a new cell covers them. The crossing's new ``held`` to ``dst_word``
 delay exception of the CTRL word and get no hold check. Only the new and
 changed nets are routed, incrementally, with the M6 and M7 reserved tracks and
 the M5 and M6 clock trunks kept, and fill is put back in the gaps that the
-new cells leave.
+new cells leave. The plan's figure for nets routed again is about 900, the
+nets that the change list and the repair touch. The router may also move the
+wires of neighbouring nets where it makes room, which sign-off counts too.

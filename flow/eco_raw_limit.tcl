@@ -131,10 +131,14 @@ proc input_net {kind target} {
   switch -- $kind {
     port {
       set bterm [$block findBTerm $target]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "eco: no net on port $target"
+      if {$bterm eq "NULL"} {
+        error "eco: no port $target"
       }
       set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $target]
+        $bterm connect $net
+      }
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
         foreach iterm [[[lindex $loads 0] getInst] getITerms] {
@@ -142,8 +146,25 @@ proc input_net {kind target} {
             set net [$iterm getNet]
           }
         }
+        return $net
       }
-      return $net
+      if {[llength $loads] > 0} {
+        error "eco: port $target feeds [llength $loads] loads without an input buffer"
+      }
+
+      # Give a port that release 1.1 left unread its own input buffer, as the
+      # other ports have
+      set name ${::prefix}input_[string map {[ _ ] ""} $target]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      set output [odb::dbNet_create $block ${name}_y]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lappend ::new_cells $buffer
+      dict set ::touched [$net getName] 1
+      dict set ::touched [$output getName] 1
+      log_change add cell $name BUFx2_ASAP7_75t_L
+      log_change add net [$output getName]
+      return $output
     }
     reset {
       # Take the first net forward from the synchronizer's output whose cone
@@ -199,6 +220,8 @@ close $file
 # through the output buffer where the port has one.
 set bound {}
 set port_inputs {}
+set touched {}
+set new_cells {}
 foreach change $changes {
   lassign $change word
   if {$word eq "pin"} {
@@ -231,8 +254,6 @@ foreach change $changes {
 # Add the patch's nets and cells
 # The new registers are scan flops from the start, with scan_en on the enable
 # net of the nearest scan flop, which is set once they are placed.
-set touched {}
-set new_cells {}
 set new_flops {}
 set clocked {}
 foreach change $changes {
