@@ -121,3 +121,10 @@ max = 748
 
 [[goal]]
 figure = "nets_rerouted"
+
+# A page whose coded length equals its raw limit must go coded. With the compare made
+# "at or over" in the patched copy, the bench's raw-limit run must fail.
+[[fault]]
+name = "raw_limit_at_or_over"
+build = "sed -i 's/done_length > raw_limit/done_length >= raw_limit/' build/raw_limit/src/rtl/cmp_lane_control.sv"
+fails = "bench"

@@ -45,7 +45,8 @@
       "+test=core_reset",
       "+test=short_reset",
       "+test=fabric_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=raw_limit"
     ]
   },
   "spec": "doc/interface.rst",
