@@ -535,6 +535,8 @@ eco: $(ECO_RESULTS)/final.gds
 $(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHANGE) FORCE
 	@$(call stamp_inputs,$(ECO_START) $(ECO_CHANGE) $(ECO_CHAINS) $(ECO_STAGE) flow/aggressors.tcl $(FLOW_COMMON) $(SDC),$(PNR) $(ECO_STAGE))
 
+# The stage is pinned to four threads, at which its layout repeats exactly.
+$(ECO_RESULTS)/final.odb: THREADS := 4
 $(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/eco.sha
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE) ECO_CHAINS=$(ECO_CHAINS) ECO_RESULTS=$(ECO_RESULTS) \

@@ -666,11 +666,11 @@ proc flop_root {inst} {
 }
 
 # Hang each new flop on the nearest free-running leaf of its clock
-# A leaf is a clock net named by the tree builder that drives flops and
-# comes from the port through buffers alone. The tree builder filled each
-# leaf to about 21 sinks, so a leaf may end at most three sinks above the
-# fullest leaf of its clock, and takes at most four new ones, so that no
-# leaf's delay moves much for the sinks it has.
+# A leaf is a clock net named by the tree builder that drives flops and no
+# page buffer, and comes from the port through buffers alone. The tree
+# builder filled each leaf to about 21 sinks, so a leaf may end at most three
+# sinks above the fullest leaf of its clock, and takes at most four new ones,
+# so that no leaf's delay moves much for the sinks it has.
 set leaf_new_limit 4
 set leaf_over_fullest 3
 set leaves {}
@@ -681,17 +681,36 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set sinks 0
+  set macro 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
       incr sinks
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
     }
   }
+  if {$macro} continue
   lassign [cell_center [$driver getInst]] x y
   dict lappend leaves $root [list $net $x $y $sinks 0]
   if {![dict exists $fullest $root] || $sinks > [dict get $fullest $root]} {
     dict set fullest $root $sinks
   }
 }
+# Leave out the small leaves, which the tree builder may have timed apart
+# from the rest, such as those next to the page buffers' early branches
+dict for {root list} $leaves {
+  set kept {}
+  foreach leaf $list {
+    if {[lindex $leaf 3] * 2 >= [dict get $fullest $root]} {
+      lappend kept $leaf
+    } else {
+      puts "eco: leaf [[lindex $leaf 0] getName] with [lindex $leaf 3] sinks takes no new flop"
+    }
+  }
+  dict set leaves $root $kept
+}
+
 proc hang_on_leaf {inst root} {
   set best ""
   set best_distance ""
