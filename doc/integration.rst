@@ -8,10 +8,12 @@ on M9 straps. This note tells you how to place, power, clock and time it. The
 ports and their behaviour are in the interface specification, and the design
 in the specification.
 
-Every figure here names the layout run that made it. The current layout is
-route-3, which release 1.1 hands off unchanged (its final DEF is
-byte-identical), and the figures stand in the tables below, so that a later
-run can replace them in one place.
+Every figure here names the layout run that made it. The tables below give
+release 1.1, the layout of route-3 (its final DEF is byte-identical), so that
+a later run can replace them in one place. Release 1.2, the block that you
+take, is release 1.1 with the RAW_LIMIT register added by an engineering
+change on that layout. It has the same ports, pins, outline, page buffers
+and power grid, and its own figures are in `Release 1.2`_.
 
 Views
 -----
@@ -421,3 +423,46 @@ FF                14 of 14, 4 of 4       ``m_axis_tready`` setup, -1.7 ps       
 
 Every other figure of route-3 agrees within 0.4 ps. The check's report is
 ``build/handoff_work/integration/integration_check.rpt``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one register, RAW_LIMIT at 0x028, and no port. It is
+built by ``make eco`` on release 1.1's final database: no cell of release
+1.1 moves, and the new cells sit on free sites beside the register slave,
+the control word crossing, the distributor and each lane's control (see the
+ECO's run record). ``make eco-handoff`` builds its views, the same files as
+`Views`_, into ``build/raw_limit/handoff/``, and ends with the same
+integration check. Use these views, not those of ``make handoff``, which
+are release 1.1's.
+
+What changes for you:
+
+* The pins, the abstract's outline and obstructions, the reserved tracks
+  and the supply straps are those of release 1.1.
+* The timing models gain the arcs of the new register path: ``hwdata[12:3]``
+  now have setup and hold to ``hclk`` (each behind its own input buffer, as
+  the other ports), and ``hrdata[12:0]`` carry the RAW_LIMIT read.
+* The scan chains hold 1,077 or 1,078 flops each (8,617 in all) and pass
+  between the clock domains through three lockup latches. Chains 1 and 2
+  now open with ``hclk`` flops. The order is in
+  ``build/raw_limit/reports/scan_chains.txt``.
+
+The clock figures below are those of ``make port-skew``, on each layout as
+built: the mean insertion delay of the registers with the 5% derate, and
+the farthest port register from that mean.
+
+============================================ ================ ================ ==========================
+Figure                                       Release 1.1      Release 1.2      Run
+============================================ ================ ================ ==========================
+Page buffer clock lead at FF                 50.2 to 57.4 ps  50.5 to 57.9 ps  route-3; eco-raw-limit
+``clk`` mean insertion, SS and FF            267.0, 168.9 ps  268.4, 169.7 ps  route-3; eco-raw-limit
+``hclk`` mean insertion, SS and FF           97.2, 59.0 ps    100.2, 60.6 ps   route-3; eco-raw-limit
+``clk`` port registers from the mean, SS     11.9 ps          12.4 ps          route-3; eco-raw-limit
+``hclk`` port registers from the mean, SS    1.5 ps           3.1 ps           route-3; eco-raw-limit
+Standard cells without taps and fill         37,621           38,202           route-3; eco-raw-limit
+============================================ ================ ================ ==========================
+
+The timing models of release 1.2 carry their own clock tree delays, and the
+integration check compares them with the block's own timing as for release
+1.1.

@@ -7,23 +7,24 @@ specification's uncertainty. Before the clock tree, clocks are ideal. Area
 counts standard cells, taps and macros. The record of each run gives the
 paths, the diagnosis and what followed.
 
-=========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
-Run         Commit   Stage        WNS      TNS    Hold      Overflow    DRC   Area um2   Record
-=========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
-synth-1     882d4c4  synthesis    -4.1     -4.1   n/a       n/a         n/a   15,986     `First synthesis`_
-place-1     882d4c4  placement    0 (+174) 0      +16.9     0           n/a   17,216     `First placement`_
-route-1     fa11c65  sign-off     +129.5   0      +1.0      0           195   17,388     `First routed layout`_
-route-2     8829ac3  sign-off     +129.5   0      +12.8     0           195   17,555     `Routing ECO`_
-closure-1   befcd72  routing ECO  +126.3   0      +12.9     0           0     17,555     `Filled-track closure`_
-closure-2   297efa9  routing ECO  +113.3   0      +12.8     0           0     17,858     `Filled-track closure`_
-closure-3   458ce0c  routing ECO  +124.8   0      +11.0     0           0     17,689     `Filled-track closure`_
-closure-4   f0bba8b  routing ECO  +109.1   0      +13.8     0           0     17,730     `Filled-track closure`_
-closure-5   54d05c3  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
-closure-6   47f11c0  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
-closure-7   94a7259  routing ECO  +121.7   0      +14.3     0           0     17,515     `Filled-track closure`_
-route-3     c5f7f7a  sign-off     +123.1   0      +14.1     0           160   17,515     `Third sign-off`_
-release-1.1 9194b7c  sign-off     +123.1   0      +14.1     0           0     17,515     `Release 1.1`_
-=========== ======== ============ ======== ====== ========= =========== ===== ========== ======================
+============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
+Run           Commit   Stage        WNS      TNS    Hold      Overflow    DRC   Area um2   Record
+============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
+synth-1       882d4c4  synthesis    -4.1     -4.1   n/a       n/a         n/a   15,986     `First synthesis`_
+place-1       882d4c4  placement    0 (+174) 0      +16.9     0           n/a   17,216     `First placement`_
+route-1       fa11c65  sign-off     +129.5   0      +1.0      0           195   17,388     `First routed layout`_
+route-2       8829ac3  sign-off     +129.5   0      +12.8     0           195   17,555     `Routing ECO`_
+closure-1     befcd72  routing ECO  +126.3   0      +12.9     0           0     17,555     `Filled-track closure`_
+closure-2     297efa9  routing ECO  +113.3   0      +12.8     0           0     17,858     `Filled-track closure`_
+closure-3     458ce0c  routing ECO  +124.8   0      +11.0     0           0     17,689     `Filled-track closure`_
+closure-4     f0bba8b  routing ECO  +109.1   0      +13.8     0           0     17,730     `Filled-track closure`_
+closure-5     54d05c3  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
+closure-6     47f11c0  routing ECO  +127.6   0      +13.8     0           0     17,523     `Filled-track closure`_
+closure-7     94a7259  routing ECO  +121.7   0      +14.3     0           0     17,515     `Filled-track closure`_
+route-3       c5f7f7a  sign-off     +123.1   0      +14.1     0           160   17,515     `Third sign-off`_
+release-1.1   9194b7c  sign-off     +123.1   0      +14.1     0           0     17,515     `Release 1.1`_
+eco-raw-limit 92af11e  sign-off     +121.8   0      +14.1     0           0     17,608     `Raw limit ECO`_
+============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
 repair. A WNS of 0 with the worst slack in brackets means that every
@@ -35,9 +36,10 @@ on extracted parasitics and the router's DRC count; their filled-track timing
 is in their record. The DRC column counts markers outside the rule classes
 that stock blocks break. All 160 of route-3 lay between a page buffer's own
 M4 pins, whose shapes the GDS stream left in the page buffer cells;
-release-1.1 streams those cells empty, from the same final DEF as route-3
+release-1.1   streams those cells empty, from the same final DEF as route-3
 (the release 1.1 record corrects the earlier diagnosis of a fault of the
-check).
+check). eco-raw-limit is the ECO of release 1.2 on release 1.1's final
+database, with no cell of release 1.1 moved.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
@@ -46,3 +48,4 @@ check).
 .. _Filled-track closure: closure.rst
 .. _Third sign-off: route-3.rst
 .. _Release 1.1: release-1.1.rst
+.. _Raw limit ECO: eco-raw-limit.rst

@@ -14,3 +14,18 @@ ocana_cmp,setup_slack_ns,0.123094
 ocana_cmp,synth_cells,32199
 ocana_cmp,timed_endpoints,36763
 ocana_cmp,wire_length_um,308513
+ocana_cmp_raw_limit,bench_cycles,12945
+ocana_cmp_raw_limit,bench_throughput_bytes_per_cycle,8
+ocana_cmp_raw_limit,cell_area_um2,6186.7
+ocana_cmp_raw_limit,core_area_um2,43348.4
+ocana_cmp_raw_limit,die_area_um2,43454.5
+ocana_cmp_raw_limit,excepted_endpoints,770
+ocana_cmp_raw_limit,exceptions,16
+ocana_cmp_raw_limit,hold_slack_ns,0.014089
+ocana_cmp_raw_limit,max_delays_ns,13.676
+ocana_cmp_raw_limit,period_ns,1.176
+ocana_cmp_raw_limit,power_mw,69.6374
+ocana_cmp_raw_limit,setup_slack_ns,0.121823
+ocana_cmp_raw_limit,synth_cells,32573
+ocana_cmp_raw_limit,timed_endpoints,37285
+ocana_cmp_raw_limit,wire_length_um,317253
