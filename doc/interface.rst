@@ -325,7 +325,7 @@ A write of 1 to an IRQ_STATUS bit and a new cause    The bit stays set: the caus
 for the same bit in one cycle
 A write to CTRL while an earlier value is in transit The later value is sent when the transfer ends;
                                                      CTRL_PENDING stays set until then
-A CTRL or RAW_LIMIT change in the middle of a page  Applies from the next page that starts after the value
+A CTRL or RAW_LIMIT change in the middle of a page   Applies from the next page that starts after the value
                                                      arrives; the current page keeps its value
 A counter update while a snapshot is in transit      Sent in the next snapshot
 Two lanes finishing pages in one cycle               Packets still leave in page order
