@@ -4,22 +4,54 @@ Ocana-CMP is a two-lane page compressor for an enterprise SSD controller. It
 takes 4 KiB pages on a 128-bit AXI4-Stream, codes each page with a 64-entry
 partial-match, move-to-front dictionary, and returns every page as one packet
 with its length, CRC-32 and a raw flag on a second 128-bit AXI4-Stream. A page
-whose code would exceed 4 KiB is sent raw. Registers sit on a 32-bit AHB-Lite
-port. The block is closed flat in ASAP7 at 850 MHz with eight 256 x 128 SRAM
-macros, on an L-shaped outline, under the yield team's manufacturability
-rules.
+whose code would exceed 4 KiB, or the firmware's programmable raw limit, is
+sent raw. Registers sit on a 32-bit AHB-Lite port. The block is closed flat
+in ASAP7 at 850 MHz with eight 256 x 128 SRAM macros, on an L-shaped
+outline, under the yield team's manufacturability rules.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block is **signed off** as release 1.1 (commit 9194b7c, tag `v1.1`):
-from a clean clone, `make signoff SIGNOFF_OPTIONS=--record` and the
-`--release` run on the same build both end SIGNOFF PASS. The pending list
-[signoff/pending](signoff/pending) is empty. Timing with the reserved tracks
-filled by switching bus wires passes too. What still stands is listed under
-What is open: three control mutants, none of which a test from the
-specification can kill.
+The block that chip integration takes is release 1.2 (commit 2e4efa3, tag
+`v1.2`): release 1.1 with the RAW_LIMIT register, made as an engineering
+change (ECO) on release 1.1's signed-off layout. Both are **signed off**: in
+one clean clone, `make signoff` of release 1.1 and, on the ECO's layout,
+`make eco-signoff SIGNOFF_OPTIONS=--record` and the `--release` run all end
+SIGNOFF PASS, and every own check passes. The pending list
+[signoff/pending](signoff/pending) is empty. What still stands is listed
+under What is open: control mutants that no test from the specification can
+kill.
 
 ## Targets
+
+### Release 1.2 (raw-limit ECO) beside release 1.1
+
+Release 1.2's figures are those of sign-off on the ECO's layout (run
+eco-raw-limit, the ECO stage at 92af11e in the release clone) and of the
+ECO's own checks; release 1.1's are those of `make signoff` in the same
+clone (route-3 layout, final DEF sha256 `74d076dc...9dd3`).
+
+| Target | Specification | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack | +123.1 ps, +1,021.2 ps | +121.8 ps, +1,002.1 ps |
+| Hold at FF and at SS | no negative slack | +14.1 ps, +38.9 ps | +14.1 ps, +38.9 ps |
+| Timing with reserved tracks filled, hold at FF and SS | no negative slack | +12.4 ps, +30.2 ps | +11.4 ps, +26.2 ps |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +83.3 ps (+30.7 ps) | +85.4 ps (+32.3 ps) |
+| Cells moved (ECO goal) | 0 | n/a | 0 |
+| Cells added (ECO goal) | at most 748, twice the plan's 374 | n/a | 581 (130 flops, 334 logic, input buffer and lockup cells, 117 hold buffers) |
+| Nets rerouted (ECO figure) | plan: about 900 | n/a | 4,061 by sign-off (810 changed by the ECO, the rest moved by the router) |
+| Routed standard cells | corrected to the routed count | 37,621 | 38,202 |
+| Synthesized cells | at most 100,000 | 32,199 | 32,573 (the patched copy) |
+| Static IR drop, VDD | within 3% | 0.58% (4.06 mV) | 0.58% (4.06 mV) |
+| Power, sustained workload | reported | 69.4 mW | 69.6 mW |
+| SRAM clock lead at FF | at least 50 ps | 50.2 to 57.4 ps | 50.5 to 57.9 ps |
+| Scan | eight chains, within one flop | 1,060 and 1,061 flops, 1 lockup latch | 1,077 and 1,078 flops, 3 lockup latches |
+| DRC | no class beyond a stock block's | 0 beyond the stock classes (30,046 stock markers) | 0 beyond the stock classes (30,491 stock markers) |
+| Rule check: trunks, padding, reserved tracks | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | 100% and 90%; 100% and 100% |
+| Equivalence, RTL, crossings, LVS, gate simulation, frozen items | pass | pass | pass |
+
+### Release 1.1 in detail
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -56,8 +88,49 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
+| Mutants 99 and 95 of release 1.2's draw | 2 of 20 control mutants survive (90% against 70%) | the same two mutants as in release 1.1's draw, below; the proof for 95 was run again on the patched RTL and passed |
 | Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
 | Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
+
+Weak points, none of which fails a check: the page buffer clock lead at FF
+clears 50 ps by 0.5 ps in release 1.2 (0.2 ps in release 1.1); the router
+moved the wires of about 3,250 nets that the ECO did not change, beyond the
+plan's figure of about 900 rerouted nets; the testbench tracks the CTRL
+values and raw limits that the core may hold as two sets, not as pairs.
+
+## Release 1.2
+
+Release 1.2 is commit 2e4efa3 (tag `v1.2`). It adds RAW_LIMIT
+(offset 0x028, bits 12:0, reset 4,096): a page whose coded LENGTH exceeds it
+is sent raw, and a limit of 4,096 or more gives release 1.1's output bit for
+bit. The register crosses into the core with CTRL, and a page takes the
+limit in force when it is framed. No port changes. The
+[interface](doc/interface.rst) specifies it, and the
+[specification](doc/specification.rst) holds the ECO plan, which was
+reviewed first (rows E1 to E10 of the [design review](doc/design_review.rst)).
+
+It is made as an ECO, so the frozen sources stay as they are and `make`
+alone still rebuilds release 1.1. The change lives in
+[eco/raw_limit](eco/raw_limit): patches to `rtl/`, `model/` and `tb/`, which
+`make eco-source` applies to a copy under `build/raw_limit/src`, the design
+file of that copy, and the patch logic that the ECO places
+(`patch.sv`, written against release 1.1's register and port names, with
+`bindings.tsv`). `make eco` runs the ECO stage on release 1.1's final
+database: the patch logic synthesized on its own and turned into a change
+list, placed on free sites near its loads with no start cell moved, the new
+flops stitched into the eight chains and hung on nearby leaves of their
+clock, the changed nets routed, hold repaired on them with the reserved
+tracks empty and filled, and fill put back. It saves a database after each
+step. [signoff/ocana_cmp_raw_limit.toml](signoff/ocana_cmp_raw_limit.toml)
+signs it off with the same limits, a `[frozen]` table and the ECO's own
+goals, and `make eco-checks` and `make eco-handoff` run the own checks and
+build the hand-off views (in `build/raw_limit/handoff/`, see the
+[integration notes](doc/integration.rst), Release 1.2). The
+[ECO record](runs/eco-raw-limit.rst) gives what changed, the timing before
+and after and how the faults of the first ECO layouts were found, and the
+[release record](runs/release-1.2.rst) gives the release runs.
+
+<img src="runs/raw_limit_cells.png" alt="Cells added by the raw-limit ECO over release 1.1" width="480">
 
 ## Closed since release 1.0
 
@@ -147,10 +220,15 @@ and nothing there is committed.
 | `make aggressor-timing` | timing with the reserved tracks filled (`AGGRESSOR_DIAGNOSIS=20` splits the loss by net class) |
 | `make pictures` | the placement, clock and congestion pictures of the routed design |
 | `make test-own-checks` | each own check failing once on a bad input |
+| `make eco-source`, `make eco-bench` | the patched copy of release 1.2 under `build/raw_limit/src`, and its testbench runs |
+| `make eco` | the raw-limit ECO on release 1.1's final database, into `build/raw_limit/` |
+| `make eco-checks`, `make eco-handoff`, `make eco-picture` | the own checks, the hand-off views and the picture of the ECO layout |
+| `make eco-signoff` | the ECO, its views, `signoff run signoff/ocana_cmp_raw_limit.toml` (with `SIGNOFF_OPTIONS`) and its own checks |
 | `make ci` | the test command: what CI runs |
 
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
-beside the flow through placement, the layout checks and their own bad-input
+and the lock, design and bench checks of release 1.2's patched copy beside
+the flow through placement, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -165,7 +243,8 @@ on the placed DEF. `.ci/run` calls it.
 | `flow/` | the layout stages, one Tcl script each, and the rule procedures |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.1 and of the raw-limit ECO, the locked limits and the open items |
+| `eco/` | the raw-limit ECO: patches to the frozen sources, the design file of the patched copy, and the patch logic with its bindings |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs the project writes for its own checks, and the proofs of surviving mutants |
