@@ -52,9 +52,10 @@ set_design_rules -same_polarity
 set_clock_gating -off
 set_reset_inputs {rst_n hresetn}
 
-# Read the design and the functional constraints
+# Read the design and the functional constraints, the block's or those that FUNC_SDC names
 read_rtl -top ocana_cmp {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Leave room for placement
 # A late derate 5% over the layout's, in synthesis only, gives the placer slack to spend on wires
