@@ -30,7 +30,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc read_constraints {} {
   foreach mode {func shift} {
     set_mode $mode
-    read_sdc constraints/$mode.sdc
+    read_sdc [flow_sdc $mode]
   }
   set_mode func
 }
@@ -69,7 +69,7 @@ puts "cts: [llength $macro_clock_pins] page buffer clock pins taken off [$core_c
 
 # Build the trees in LVT
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-flow_build_clock_tree 30 -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+flow_build_clock_tree [flow_setting cts_max_skew 30] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
 estimate_parasitics -placement
 
 # Clock arrival at a pin on its rising edge, midway between early and late
@@ -190,8 +190,8 @@ proc swap_input {inst_name from to} {
 # macro a buffer at its pin whose size trims its own lead. The macro's 50 ps
 # hold must hold at the fast corner, where the tree shrinks to about 0.6 of
 # its slow delay, so the lead is measured there too.
-set lead_slow 95.0
-set lead_fast 55.0
+set lead_slow [flow_setting lead_slow_ps 95.0]
+set lead_fast [flow_setting lead_fast_ps 55.0]
 set driver_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set branch_delay 100.0
@@ -481,9 +481,10 @@ foreach scene {func_slow func_fast} {
 }
 
 # Repair setup, then hold, in every mode and corner
-set setup_margin 10
-set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin
+set setup_margin [flow_setting cts_setup_margin 10]
+set hold_margin [flow_setting cts_hold_margin 10]
+flow_step cts_repair
+repair_timing -setup -setup_margin $setup_margin {*}[flow_setting setup_repair_options {}]
 set block [ord::get_db_block]
 set before_hold {}
 foreach inst [$block getInsts] {
@@ -528,6 +529,7 @@ estimate_parasitics -placement
 report_clock_stage "after repair and legalization" $cts_report
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_limits.rpt
+flow_step cts_end
 
 write_db $results/5_cts.odb
 write_def $results/5_cts.def

@@ -11,7 +11,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 read_db $results/6_route.odb
-read_sdc constraints/func.sdc
+read_sdc [flow_sdc func]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -128,9 +128,10 @@ puts "eco: [llength $cells_before] cells, $jogged_before trunk nets with wire of
 # touched nets in detail. The repair aims 2 ps past the target to cover the
 # detailed route and the trunk fix below. The target itself leaves room for
 # sign-off, which read hold 2 to 3 ps worse than this extraction.
-set hold_target 10
-set hold_margin 12
+set hold_target [flow_setting eco_hold_target 10]
+set hold_margin [flow_setting eco_hold_margin 12]
 global_route -start_incremental
+flow_step eco_repair
 repair_timing -hold -hold_margin $hold_margin
 rules_padding
 detailed_placement
@@ -145,7 +146,7 @@ detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 # in the layout only while it is extracted.
 set filled_late_factor 2.0
 set filled_early_factor 0.0
-set filled_hold_margin 4
+set filled_hold_margin [flow_setting eco_filled_hold_margin 4]
 set filled_spef $results/6_eco_filled.spef
 
 proc read_filled_parasitics {} {

@@ -9,8 +9,8 @@ file mkdir $results $reports
 # Read the synthesized netlist
 read_verilog $results/1_synth.v
 link_design ocana_cmp
-if {[file exists constraints/func.sdc]} {
-  read_sdc constraints/func.sdc
+if {[file exists [flow_sdc func]]} {
+  read_sdc [flow_sdc func]
 }
 
 set db [ord::get_db]
@@ -64,6 +64,14 @@ set die_width [expr {$die_height * $aspect}]
 # Put the notch corner on the same 0.32 um step, so the notch is never smaller than asked
 set notch_x [snap_down [expr {$die_width * (1 - $notch_width_share)}] $bus_step]
 set notch_y [snap_down [expr {$die_height * (1 - $notch_height_share)}] $bus_step]
+
+# An implementation that keeps a released outline gives its box and notch corner instead
+set fixed_outline [flow_setting outline_um {}]
+if {[llength $fixed_outline]} {
+  lassign $fixed_outline die_width die_height notch_x notch_y
+  puts [format "Outline: kept from the settings, box %.3f x %.3f um, notch from (%.3f, %.3f)" \
+    $die_width $die_height $notch_x $notch_y]
+}
 set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, L needed %.1f um2" $cell_area $macro_area $l_area_needed]
@@ -299,6 +307,7 @@ puts $report [format "rows_without_tap %d" $rows_without_tap]
 puts $report [format "farthest_site_from_tap_um %.2f" [um $worst_tap_distance]]
 close $report
 puts [format "Utilization: %.2f%% of the L" [expr {100 * $placed_area / $l_area}]]
+flow_step floorplan_end
 
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

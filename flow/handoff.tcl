@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/rules.tcl
+source flow/settings.tcl
 
 set corner $::env(CORNER)
 set results $::env(RESULTS)
@@ -54,12 +55,12 @@ say "parasitics written to $spef"
 # Drop the input drivers from the functional constraints
 # The model writer counts the clock port's driving cell into every arc, and the top level drives
 # the ports with its own cells, so the models are written without set_driving_cell.
-set source [open constraints/func.sdc r]
+set source [open [flow_sdc func] r]
 set constraints [read $source]
 close $source
 set dropped [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $constraints "" undriven]
 if {$dropped == 0} {
-  error "handoff: constraints/func.sdc sets no driving cell"
+  error "handoff: [flow_sdc func] sets no driving cell"
 }
 set model_sdc $work/func_undriven_$corner.sdc
 set target [open $model_sdc w]
@@ -230,7 +231,7 @@ say "netlist written to $handoff/ocana_cmp.v"
 # The first mode replaces the one of the timing model, whose constraints are no longer needed.
 foreach mode {func shift} {
   set_mode $mode
-  read_sdc constraints/$mode.sdc
+  read_sdc [flow_sdc $mode]
   write_sdc $handoff/ocana_cmp_$mode.sdc
   say "$mode constraints written to $handoff/ocana_cmp_$mode.sdc"
 }

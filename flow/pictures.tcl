@@ -39,7 +39,8 @@ foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*]] {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_def $results/$stage.def
-read_sdc constraints/func.sdc
+source flow/settings.tcl
+read_sdc [flow_sdc func]
 source flow/rules.tcl
 puts "pictures: $picture from $results/$stage.def"
 

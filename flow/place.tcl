@@ -10,7 +10,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 read_db $results/3_pdn.odb
-read_sdc constraints/func.sdc
+read_sdc [flow_sdc func]
 
 # Route signals on M2 to M7, leaving M1 to the cells' pins
 set_routing_layers -signal M2-M7
@@ -19,7 +19,8 @@ set_routing_layers -signal M2-M7
 rules_padding
 
 # Place once for the chain order
-set density 0.62
+set density [flow_setting place_density 0.62]
+flow_step place_start
 global_placement -skip_io -density $density
 
 # Stitch the scan chains
@@ -44,6 +45,7 @@ global_placement -timing_driven -routability_driven -density $density
 # analysis are repaired too.
 estimate_parasitics -placement
 flow_repair_design_with_case_ports
+flow_step place_repair
 
 # Legalize with the padding kept
 detailed_placement
@@ -109,6 +111,7 @@ dict for {flavor count} $flavors {
 close $file
 
 # Save the stage
+flow_step place_end
 write_db $results/4_place.odb
 write_def $results/4_place.def
 

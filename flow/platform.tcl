@@ -9,6 +9,7 @@ if {![file isfile $::env(FLOW_HOOKS)]} {
   error "platform: no hooks file $::env(FLOW_HOOKS)"
 }
 source $::env(FLOW_HOOKS)
+source flow/settings.tcl
 
 if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
   set platform_dir $::env(PLATFORM_DIR)

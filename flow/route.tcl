@@ -9,7 +9,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 read_db $results/5_cts.odb
-read_sdc constraints/func.sdc
+read_sdc [flow_sdc func]
 
 # Keep signals on M1 to M7 and the clock trunks on M5 and M6
 set_routing_layers -signal M1-M7
@@ -27,6 +27,7 @@ set_dont_use {ICG*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 source flow/scenes.tcl
 read_scenes
 flow_set_extraction_rules $rcx_rules_file
+flow_step route_start
 
 proc report_scenes {label file_name} {
   set file [open $file_name a]
@@ -64,11 +65,12 @@ proc timing_misses {} {
 }
 
 # Repair setup and hold inside a session of incremental global routing
-set setup_margin 10
-set hold_margin 10
+set setup_margin [flow_setting route_setup_margin 10]
+set hold_margin [flow_setting route_hold_margin 10]
 proc repair_routes {congestion_report} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_margin
+  flow_step route_repair
+  repair_timing -setup -setup_margin $::setup_margin {*}[flow_setting setup_repair_options {}]
   flow_repair_hold_missed $::hold_margin
   detailed_placement
   check_placement

@@ -19,7 +19,7 @@ proc read_scenes {} {
   set ::clock_tree_built 1
   foreach mode {func shift} {
     set_mode $mode
-    read_sdc constraints/$mode.sdc
+    read_sdc [flow_sdc $mode]
   }
   set_mode func
   define_scene func_slow -mode func -liberty $slow_libraries

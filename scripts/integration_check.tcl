@@ -117,6 +117,22 @@ if {![info exists ::env(PLATFORM_DIR)] || ![file isdirectory $::env(PLATFORM_DIR
 set platform_dir $::env(PLATFORM_DIR)
 file mkdir $work
 
+# The implementation's functional constraints and its clock periods
+source flow/settings.tcl
+set func_sdc [flow_sdc func]
+if {![file isfile $func_sdc]} {
+  cannot_check "missing $func_sdc"
+}
+proc sdc_clock_period {name} {
+  set source [open $::func_sdc r]
+  set text [read $source]
+  close $source
+  if {![regexp -line "^\\s*create_clock -name $name -period (\\S+) " $text -> period]} {
+    cannot_check "$::func_sdc creates no clock $name with a period"
+  }
+  return $period
+}
+
 if {$step eq "block"} {
 
   # Read the corner's libraries, the netlist and its parasitics
@@ -155,7 +171,7 @@ if {$step eq "block"} {
   # Time the functional mode as the models were written, without input drivers
   # or clock uncertainty. The port delays are dropped too, because their
   # reference pins bring a clock reconvergence credit that the models lack.
-  set source [open constraints/func.sdc r]
+  set source [open $func_sdc r]
   set constraints [read $source]
   close $source
   regsub -all -line {^[ \t]*set_driving_cell\M.*$} $constraints "" undriven
@@ -572,15 +588,15 @@ foreach edge $notch_edges {
 result "no pin or open track on the notch edges" $misses [join $nearest ", "]
 
 # Time the model at each corner against the block's own figures
-create_clock -name clk -period 1176 [get_ports clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name clk -period [sdc_clock_period clk] [get_ports clk]
+create_clock -name hclk -period [sdc_clock_period hclk] [get_ports hclk]
 set_propagated_clock [all_clocks]
 constrain_ports
 
 # Load the outputs and derate the cells as the block's constraints do. The
 # models give their clock to output arcs without the derate and their setup
 # and hold with it, so the derate counts once.
-set source [open constraints/func.sdc r]
+set source [open $func_sdc r]
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*set_load\M} $line] || ([regexp {^\s*set_timing_derate\M} $line] && ![string match {*\[*} $line])} {
     eval $line

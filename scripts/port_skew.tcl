@@ -56,6 +56,7 @@ if {[catch {
     cannot_check "FLOW_HOOKS names no hooks file"
   }
   source $::env(FLOW_HOOKS)
+  source flow/settings.tcl
   set lib_dir $platform_dir/lib/NLDM
 
   # Read the corner's libraries and the routed layout
@@ -84,7 +85,7 @@ if {[catch {
 
   # Time the functional mode on extracted parasitics
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc [flow_sdc func]
   flow_extract_for_timing $platform_dir/rcx_patterns.rules
   say "parasitics extracted"
 
