@@ -16,8 +16,15 @@ include tools/tools.mk
 export THREADS
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := constraints/func.sdc constraints/shift.sdc
-FLOW_COMMON := flow/platform.tcl flow/rules.tcl flow/scan.tcl flow/scenes.tcl $(PNR_HOOKS)
+
+# Constraint files and layout settings
+# The block's own by default. A speed grade's build names its own, and the stages read them through
+# these variables (flow/settings.tcl).
+export FUNC_SDC ?= constraints/func.sdc
+export SHIFT_SDC ?= constraints/shift.sdc
+export FLOW_SETTINGS ?=
+SDC := $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_COMMON := flow/platform.tcl flow/settings.tcl flow/rules.tcl flow/scan.tcl flow/scenes.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
 STAMPS := $(RESULTS)/stamps
 
 .PHONY: all synth floorplan pdn place cts route eco final bench equivalence early checks ci clean FORCE
@@ -57,7 +64,7 @@ endef
 SYNTH_COMMAND = $(SYNTH_RUN) $(RTL)
 
 $(STAMPS)/synth.sha: FORCE
-	@$(call stamp_inputs,$(RTL) constraints/func.sdc tools/synth.tcl,$(SYNTH_COMMAND))
+	@$(call stamp_inputs,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_COMMAND))
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS) $(REPORTS)
 	$(SYNTH_COMMAND) 2>&1 | tee $(LOGS)/1_synth.log
@@ -280,6 +287,17 @@ via0-check:
 	mkdir -p $(OWN)
 	$(PYTHON_EXE) scripts/via0_check.py $(VIA0_CHECK_INPUT) --positions $(OWN)/via0_positions.txt
 
+# Worst setup paths by class of one stage's layout, 4_place to final
+PATH_GROUPS_STAGE ?= final
+
+.PHONY: path-groups
+
+path-groups:
+	LAYOUT=$(RESULTS)/$(PATH_GROUPS_STAGE).odb REPORT=$(REPORTS)/path_groups_$(PATH_GROUPS_STAGE).rpt \
+	  PARASITICS=$(if $(filter 4_place 5_cts,$(PATH_GROUPS_STAGE)),placement,extracted) \
+	  $(PNR) scripts/path_groups.tcl 2>&1 | tee $(LOGS)/path_groups_$(PATH_GROUPS_STAGE).log
+	cat $(REPORTS)/path_groups_$(PATH_GROUPS_STAGE).rpt
+
 # Each own check failing once on a bad input
 test-own-checks:
 	sh scripts/test_own_checks.sh $(OWN)/test
@@ -474,18 +492,24 @@ ECO_DESIGN_JSON := $(ECO_DIR)/design.json
 
 eco-source: $(ECO_STAMPS)/source.sha
 
+# A patched copy of rtl/, model/ and tb/, made again when a frozen source or a patch changes
+# $(1) folder of the copy, $(2) patches in the order applied
+define patched_copy
+@mkdir -p $(@D)
+sha256sum $(ECO_FROZEN) $(2) > $@.new
+if cmp -s $@.new $@ && test -d $(1); then rm $@.new; exit 0; fi
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl model tb $(1)/
+for patch in $(2); do
+  echo "$(notdir $(1)): $$patch"
+  patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch
+done
+mv $@.new $@
+endef
+
 $(ECO_STAMPS)/source.sha: FORCE
-	@mkdir -p $(@D)
-	sha256sum $(ECO_FROZEN) $(ECO_PATCHES) > $@.new
-	if cmp -s $@.new $@ && test -d $(ECO_SOURCE); then rm $@.new; exit 0; fi
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do
-	  echo "eco-source: $$patch"
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch
-	done
-	mv $@.new $@
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 $(ECO_RTL): $(ECO_STAMPS)/source.sha ;
 
@@ -497,7 +521,7 @@ $(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/source.sha FORCE
 
 $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/1_synth.log
+	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FUNC_SDC=constraints/func.sdc $(SYNTH_RUN) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/1_synth.log
 	test -s $@
 
 # Testbench of the patched copy, every run that its design file lists
@@ -593,3 +617,56 @@ eco-picture: $(ECO_RESULTS)/final.def
 	  $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/eco_picture.tcl 2>&1 | tee $(ECO_LOGS)/eco_picture.log
 	$(IMAGEMAGICK) $(ECO_REPORTS)/eco_cells.png -resize 960x -dither None -colors 256 PNG8:runs/raw_limit_cells.png
 	ls -l runs/raw_limit_cells.png
+
+# Release 1.3: the 1 GHz grade of release 1.2, a second implementation beside the released one
+# Its source is release 1.2's patched copy, with the grade's own patches after the raw limit's. Its
+# stages are the block's, run in a make of their own on the grade's constraints, settings and build
+# folder, and pinned to GRADE_THREADS threads.
+GRADE := 1ghz
+GRADE_DIR := grade/$(GRADE)
+GRADE_RESULTS := build/ocana_cmp_$(GRADE)
+GRADE_REPORTS := $(GRADE_RESULTS)/reports
+GRADE_SOURCE := $(GRADE_RESULTS)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+GRADE_DESIGN_JSON := $(GRADE_DIR)/design.json
+GRADE_THREADS := 8
+GRADE_VARIABLES = RESULTS=$(GRADE_RESULTS) RTL='$(addprefix $(GRADE_SOURCE)/,$(RTL))' \
+  FUNC_SDC=$(GRADE_DIR)/func.sdc SHIFT_SDC=$(GRADE_DIR)/shift.sdc FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl \
+  THREADS=$(GRADE_THREADS) DESIGN_JSON=$(GRADE_DESIGN_JSON) BENCH_DIR=$(GRADE_RESULTS)/bench \
+  OWN=$(GRADE_RESULTS)/own FOURSTATE_MODEL=$(GRADE_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(GRADE_RESULTS)/handoff HANDOFF_WORK=$(GRADE_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(GRADE_RESULTS)/aggressor PROOF_DIR=$(GRADE_RESULTS)/proofs
+GRADE_STAGES := synth floorplan pdn place cts route eco final bench equivalence handoff own-checks \
+  abstract-check aggressor-timing pictures path-groups
+GRADE_TARGETS := $(addprefix grade-,$(GRADE_STAGES))
+
+.PHONY: grade-source grade grade-checks grade-signoff $(GRADE_TARGETS)
+
+grade-source: $(GRADE_RESULTS)/stamps/source.sha
+
+$(GRADE_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(GRADE_SOURCE),$(GRADE_PATCHES))
+
+# Each block target on the grade, such as grade-place or grade-handoff
+$(GRADE_TARGETS): grade-%: grade-source
+	$(MAKE) --no-print-directory $* $(GRADE_VARIABLES)
+
+grade: grade-final
+
+# Layout checks of the grade's final layout, as the block's sign-off runs them
+grade-checks: grade-source
+	status=0
+	python3 scripts/rule_check.py $(GRADE_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(GRADE_RESULTS)/final.def --scan-report $(GRADE_REPORTS)/scan_chains.txt || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(GRADE_VARIABLES) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "grade-checks: FAIL"; exit 1; fi
+	echo "grade-checks: PASS"
+
+# Sign-off of the grade from its sources, then the project's own checks of its layout
+grade-signoff: grade-final grade-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE).toml -j $(GRADE_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_$(GRADE).log || status=1
+	$(MAKE) --no-print-directory grade-checks || status=1
+	exit $$status
