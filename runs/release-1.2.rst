@@ -62,7 +62,7 @@ Release 1.2, ``make eco-signoff SIGNOFF_OPTIONS=--record``
 Release 1.2, ``--release``
 --------------------------
 
-Run at commit 2e4efa3, which the tag ``v1.2`` names (``--out
+Run at commit 2e4efa3, the release commit (``--out
 build/signoff_release_raw_limit``)::
 
   PASS  drc          3 of 3 items passed, 2412 s

@@ -11,8 +11,7 @@ outline, under the yield team's manufacturability rules.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block that chip integration takes is release 1.2 (commit 2e4efa3, tag
-`v1.2`): release 1.1 with the RAW_LIMIT register, made as an engineering
+The block that chip integration takes is release 1.2 (commit 2e4efa3): release 1.1 with the RAW_LIMIT register, made as an engineering
 change (ECO) on release 1.1's signed-off layout. Both are **signed off**: in
 one clean clone, `make signoff` of release 1.1 and, on the ECO's layout,
 `make eco-signoff SIGNOFF_OPTIONS=--record` and the `--release` run all end
@@ -100,7 +99,7 @@ values and raw limits that the core may hold as two sets, not as pairs.
 
 ## Release 1.2
 
-Release 1.2 is commit 2e4efa3 (tag `v1.2`). It adds RAW_LIMIT
+Release 1.2 is commit 2e4efa3. It adds RAW_LIMIT
 (offset 0x028, bits 12:0, reset 4,096): a page whose coded LENGTH exceeds it
 is sent raw, and a limit of 4,096 or more gives release 1.1's output bit for
 bit. The register crosses into the core with CTRL, and a page takes the
@@ -154,7 +153,7 @@ the earlier diagnosis.
 
 ## Release 1.1
 
-Release 1.1 is commit 9194b7c (tag `v1.1`), the layout of route-3 with the
+Release 1.1 is commit 9194b7c, the layout of route-3 with the
 page buffers streamed as black boxes. The block is **signed off**: in one
 clean clone of it, with the locked originals beside it so that `lock` is
 judged, `make signoff SIGNOFF_OPTIONS=--record` and then `signoff run
@@ -177,7 +176,7 @@ is the guide to the views.
 
 ## Release 1.0
 
-Release 1.0 is commit c5f7f7a (tag `v1.0`), the design of route-3. Its
+Release 1.0 is commit c5f7f7a, the design of route-3. Its
 release run ended SIGNOFF FAIL, 27 checks passed, on the rule deck's 160
 M4.S.2 markers inside the page buffers, then listed as a fault of the
 check. They came from the page buffers' abstract pins that the project's
