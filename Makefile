@@ -199,7 +199,8 @@ checks: $(RESULTS)/4_place.def
 	python3 scripts/floorplan_check.py $<
 
 # Continuous integration
-# The function checks of release 1.1 and of the raw-limit ECO's patched copy run beside the flow.
+# The function checks of release 1.1, of the raw-limit ECO's patched copy and of the 1 GHz grade's
+# copy run beside the flow.
 # The flow stops on an illegal macro, an unconnected supply or a failed placement check, and the early
 # sign-off on an unconstrained endpoint or a constraint that matches nothing.
 CI_DIR := build/ci
@@ -212,6 +213,9 @@ ci:
 	$(MAKE) --no-print-directory eco-source
 	$(SIGNOFF) run signoff/ocana_cmp_raw_limit.toml --only lock,design,bench -j 2 --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1 &
 	eco_function_job=$$!
+	$(MAKE) --no-print-directory grade-source
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE).toml --only lock,design,bench -j 2 --out $(CI_DIR)/grade_function > $(CI_DIR)/grade_function.log 2>&1 &
+	grade_function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -224,6 +228,9 @@ ci:
 	wait $$eco_function_job || status=$$?
 	cat $(CI_DIR)/eco_function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/eco_function.log && [ $$status -eq 0 ]
+	wait $$grade_function_job || status=$$?
+	cat $(CI_DIR)/grade_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_function.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.

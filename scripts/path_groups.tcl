@@ -1,12 +1,7 @@
 # Worst setup paths by class
-# Reads a layout of the flow, times the functional mode at the slow corner and sorts every endpoint
-# into the path classes of the specification's section on the 1 GHz grade. For each class it writes
-# the endpoint count, the worst slack, the worst path's ends and the ends below a share of the
-# period. A placed layout is timed with ideal clocks on estimated wires, a later one with its tree,
-# and a routed one on extracted parasitics.
-#
-# Environment: LAYOUT (.odb), PARASITICS (placement, or extracted), REPORT (file written),
-# THREADS, and FUNC_SDC and FLOW_SETTINGS as for the stages.
+# A placed layout is timed with ideal clocks on estimated wires, a later one with its tree, and
+# PARASITICS=extracted times a routed one on extracted wires. The classes are those of the
+# specification's 1 GHz grade section.
 
 proc say {text} {
   puts "path_groups: $text"
