@@ -377,3 +377,121 @@ showed, and rows E8 to E10 are cases that the reviewer found untested.
        delivers the current word.
      - test=raw_limit (accesses in the first cycle after each reset, core
        and fabric resets in mid-traffic).
+
+Release 1.3: 1 GHz grade
+------------------------
+
+The grade's plan, the specification's section on the 1 GHz grade, was
+reviewed after the placed trial and before closure by a reviewer who had no
+part in it and had only the requirements, the specification and the kit's
+Liberty. The reviewer worked path budgets at SS and FF, the SLVT share and
+its leakage, hold at FF, the page buffer lead, port skew and the reserved
+tracks through it. Rows G1 to G10 are the faults that the reviewer showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - high
+     - With the tracks filled, a port path loses the whole coupling of its
+       register's clock, since the far end keeps its routed time. The trial
+       lost 136 ps on ``s_axis_tready``. A 70 ps margin sized on register
+       paths leaves such a path near -66 ps.
+     - The port paths are timed as the check times them, with their far
+       ends held. With the 70 ps tree margin every output port met with the
+       tracks filled in every later run (``s_axis_tready`` then had 530 ps
+       inside, see G8). No separate fix was needed for them.
+     - Filled-track timing check, func at SS, on the grade's final layout
+   * - G2
+     - high
+     - Input ports lose hold with the tracks filled, because the capture
+       clock is slowed and the chip's launch is not. Each picosecond of hold
+       padding at FF costs about 1.85 ps of setup at SS, so a pad sized
+       without a measurement can break setup.
+     - The pad is sized from the filled check of the second trial: the
+       worst port end missed hold by 7.8 ps at FF, and only ends behind the
+       stream inputs missed. The ECO pads those 341 registers alone, by
+       32 ps through their hold uncertainty during its repair; padding every
+       input register by 40 ps instead cost 41 ps of setup and 3,000 cells,
+       and was dropped.
+     - Filled-track timing check, hold at FF and SS
+   * - G3
+     - medium
+     - Hold into the page buffers at FF is tighter than the bare lead
+       suggests: 50 ps of hold, 55 ps with the derate and 63 ps with the
+       uncertainty, against the lead plus a clock-to-Q of about 26 ps. The
+       plan also gave the lead at SS as 85 ps in one place and 95 ps in
+       another.
+     - The 55 ps target at FF is kept, and hold into the page buffers is
+       repaired and checked at FF on its own (the routing ECO's repair and
+       sign-off). 95 ps is the tree stage's target at SS; 85 ps was a
+       release 1.1 figure and is not part of the grade's plan.
+     - Port skew check (lead at FF at least 50 ps) and sign-off hold at FF
+   * - G4
+     - medium
+     - The plan said the port registers sit within a few picoseconds of the
+       mean clock arrival, with no limit, while the input stream's class
+       lost 75 ps from placement to the tree.
+     - The class's loss is the tree's insertion into the registers'
+       clock-to-output and OCV, not an offset from the mean: the tree report
+       put the port registers within 2.8 ps of the mean at SS and 4.6 ps at
+       FF. The port skew check reports the offset on the final layout; no
+       limit is added, because the port budgets themselves are signed off.
+     - Port skew check at SS and FF; sign-off port budgets
+   * - G5
+     - medium
+     - The 70 ps margin is applied at the tree stage, before routing, and
+       nothing keeps it through routing and the hold repairs.
+     - The routing ECO repairs setup again on the routed layout's extracted
+       parasitics, to 65 ps, before its hold repair. Routing had taken up to
+       25 ps of the tree stage's margin from one run to the next.
+     - Routed WNS with the tracks empty in the run table
+   * - G6
+     - medium
+     - The dictionary loop budget does not match the trial: the logic is
+       about 150 ps over the 585 ps of the release budget, and the tree took
+       137 ps from the loop, not 20 ps. A full SLVT swap of the compare cone
+       would take about 5,400 cells, over the 4,000-cell budget.
+     - The plan's table is corrected to the measured figures. The repair
+       swaps only the cells on failing paths, and the loop met with the
+       margin in every run, so no class needed the full cone.
+     - Path classes report of the final layout; Vt mix check
+   * - G7
+     - medium
+     - The plan gave 16.0 GB/s for one block; the block takes 8 bytes a
+       cycle, so 8.0 GB/s at 1 GHz, and 16.0 GB/s is the pair of engines.
+     - Corrected in the specification. Throughput is a cycle count and does
+       not change with the clock.
+     - Bench workload run (8.000 bytes a cycle)
+   * - G8
+     - low
+     - The plan listed ``s_axis_tready`` with the output stream's 410 ps,
+       while it goes to the host DMA, whose budget leaves 530 ps.
+     - The constraints already give it the input stream's 470 ps; the
+       plan's table was wrong and is corrected.
+     - Sign-off port budgets on the grade's constraints
+   * - G9
+     - low
+     - The plan's leakage figures were wrong (12.3 nW against 77.6 nW for a
+       NAND2x1 at SS, not 15 nW), and its 82 mW was the release figure
+       scaled by the clock, holding none of the grade's changes.
+     - Corrected. Power and IR are taken from sign-off on the grade's
+       routed layout at 1 GHz.
+     - Sign-off power and IR on the grade's layout
+   * - G10
+     - low
+     - A second grade needs its own sign-off configuration, views that say
+       which grade they are, the grade's clock insertion at SS and FF, and
+       its port minimum delays.
+     - The grade has its own sign-off configuration and limits, and builds
+       its views into its own folder. The cell keeps the name ``ocana_cmp``,
+       because the function and ports are release 1.2's; the integration
+       notes tell the two grades' views apart by folder and give the grade's
+       insertion delays and minimum delays.
+     - Grade sign-off; integration check on the grade's views

@@ -866,3 +866,173 @@ the M5 and M6 clock trunks kept, and fill is put back in the gaps that the
 new cells leave. The plan's figure for nets routed again is about 900, the
 nets that the change list and the repair touch. The router may also move the
 wires of neighbouring nets where it makes room, which sign-off counts too.
+
+Release 1.3: 1 GHz grade
+------------------------
+
+Release 1.3 is a faster speed grade of release 1.2, named ``ocana_cmp_1ghz``:
+the same function with the core clock ``clk`` at 1 GHz. The block's two
+lanes together take 8 bytes a cycle, so it carries 8.0 GB/s, and the
+controller's two engines 16.0 GB/s, against 13.6 GB/s at 850 MHz. The
+grade keeps the outline, the L and its notch, the eight page buffers and
+their places, the pins and their sides, the manufacturability rules, the
+reserved tracks, the M5 and M6 trunks, the padding and every other target
+of the block. It is a new implementation, not an ECO: synthesis, scan,
+floorplan, power grid, placement, clock tree, routing, the routing ECO, fill
+and extraction all run again, on the grade's own constraints and settings in
+``grade/1ghz/`` and in its own build folder. Releases 1.1 and 1.2 keep their
+inputs and their layouts.
+
+Source
+~~~~~~
+
+The grade's source is release 1.2's: release 1.1's ``rtl/``, ``model/`` and
+``tb/`` with the raw-limit patches applied to a copy of its own. No RTL change
+is planned. A change would be made only where a path report shows that no
+physical fix closes a path class, as a patch applied after the raw-limit
+patches, and would pass the testbench unchanged.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's functional constraints are the block's with ``clk`` at 1,000 ps.
+Port budgets stay absolute delays, so the input stream keeps
+1,000 - 470 = 530 ps inside the block (495 ps after the setup uncertainty)
+and the output stream 1,000 - 590 = 410 ps (375 ps). Two more numbers change,
+each for the same reason: the core reset into its first synchronizer stage
+and the fabric to core crossings are each bounded to one core period (see
+`Word crossings`_), which is now 1,000 ps, in the functional constraints and,
+for the crossings, in the shift constraints too. Nothing else differs.
+
+Path classes at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+Figures are slack at SS in ``func``, with 5% OCV and 35 ps of setup
+uncertainty, against the 1,000 ps period. A trial placed on the release
+floorplan with the block's flow (run grade-trial-1 in the run records) met
+every class with ideal clocks; after the clock tree, with the tree's
+insertion delay at each clock gate, the classes below read as the middle
+column. The last column is the plan for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Class
+     - Budget at 1 GHz
+     - Trial, placed / tree
+     - Planned fix
+   * - Output stream: ``m_axis_tready`` into the gather, and the gather to
+       ``m_axis_*``
+     - 410 ps inside the block, 375 ps after uncertainty, from or to a
+       register near the south pins
+     - +12.1 / +34.5
+     - The placer already keeps the gather beside the south pins and no path
+       report gives a reason to move a pin or a macro. Sizing and SLVT on the
+       cone of ``m_axis_tready`` through the tree stage's repair, to the
+       repair margin below.
+   * - Input stream: ``s_axis_*`` into the distributor, and ``s_axis_tready``
+     - 530 ps inside, 495 ps after uncertainty
+     - +135.5 / +60.4
+     - None beyond the repair. Hold: see below.
+   * - Dictionary loop: search tuple through the compares and the prefix OR
+       into the 128 entry clock gates
+     - 965 ps after uncertainty. The placed trial shows about 735 ps of
+       logic, over the release budget of 585 ps, and the tree takes another
+       137 ps from it, because each entry's clock gate stands above its leaf
+       buffers and checks its enable that much before the flops' edge
+     - +183.6 / +46.9
+     - Sizing and SLVT in the compare and prefix-OR cone; the gates stay LVT.
+   * - Counters: the 32-bit counters of ``u_stats``
+     - One 32-bit increment and its enable in a cycle
+     - +101.7 / +30.6
+     - Sizing and SLVT on the carry chain.
+   * - CRC-32: the remainder update of each lane
+     - 128 bits into 32 in a cycle, through the reader's select
+     - +75.2 / +47.1
+     - Sizing and SLVT on the XOR tree.
+   * - Match coder and packer
+     - Priority pick of the match location and the packer's shift
+     - +84.7 / +33.6
+     - Sizing and SLVT.
+   * - Page buffer access: registers into the page buffers and the page
+       buffers' read data into the R1 registers
+     - Clock-to-Q 240 ps with the macro's 10% derate, wire and setup; the
+       page buffer's early clock (about 85 ps at SS) helps the read and
+       costs the writes
+     - +273.3 / +163.3
+     - None. The lead is kept for hold (see below).
+   * - Word crossings
+     - Bounds of one core period (1,000 ps) into the core and one fabric
+       period (2,500 ps) into the fabric, without clock latency
+     - +258.1 / +265.0
+     - None.
+   * - AHB-Lite register port (``hclk``, 2.5 ns)
+     - 1,250 ps outside, about 1,215 ps inside
+     - +744.7 / +802.8
+     - None.
+
+With the reserved tracks filled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing with a bus wire on every reserved M6 and M7 track is a target of the
+grade as of the block, and it binds first at 1 GHz. The trunks, held to M5
+and M6, run under every reserved M7 track and across every reserved M6
+track, so the bus wires' coupling, doubled on late paths, slows the clock of
+every register. Between two of the block's registers the shared part of the
+tree cancels much of it; on a port path the far end is the chip's register,
+whose clock the bus wires do not reach, and nothing cancels. On the first
+routed trial (grade-trial-1, the block's flow with its repair margin of
+10 ps) setup lost 53 to 58 ps on register paths and up to 136 ps on
+``s_axis_tready`` with the tracks filled, and the worst end missed by
+23.3 ps. The plan answers each part at its cause:
+
+- Setup of register paths: the tree stage's setup repair aims at 70 ps on
+  the routed layout's own parasitics instead of 10, which is the measured
+  loss of register paths plus the uncertainty of the estimate. This is a
+  repair margin, not a constraint: sign-off still times at 1,000 ps.
+- Hold of the input stream: the capture clock is slowed and the launch at
+  the chip's register is not, so the routing ECO pads the registers behind
+  ``s_axis_*`` and ``m_axis_tready`` by 16 ps of hold beyond its 12 ps
+  margin, through their hold uncertainty during that repair alone. With the
+  70 ps setup margin the repair has room to add it.
+- The routing ECO's second hold repair on filled parasitics stays as in the
+  block.
+
+The first-level clock net carries the feeds of both lanes' page buffers
+(about 280 um of M5 and M6 in grade-trial-1), which is the single largest
+coupling on every register's clock. Moving the feeds deeper in the tree
+would shorten it but take the page buffers' lead at FF below 50 ps, so it is
+kept and listed as the first step if the margins above fall short.
+
+Vt budget
+~~~~~~~~~
+
+Flops, latches, clock gates, lockup latches and the tree's buffers stay LVT
+from placement on, so the clock network is LVT throughout. SLVT goes only to
+logic, by the repair's threshold swaps on the setup-critical cones of the
+classes above. The budget is 10% of the standard cells, about 4,000 of the
+39,000 that the trials route, against the specification's limit of 28%.
+SLVT leaks about six times as much as LVT at SS (a NAND2x1 with both inputs
+high: 77.6 nW against 12.3 nW in the kit's Liberty) and about ten times at
+TT, so 4,000 SLVT cells would add about 0.26 mW at SS. Sign-off's power and IR
+figures come from the grade's own routed netlist at 1 GHz, so they hold this
+leakage, the upsizing and the added hold cells. The trials took 2 to 3% (run
+records).
+
+Hold, clock lead, ports and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF: the upsizing makes data faster at FF. The routing ECO repairs
+  hold to 12 ps at FF (target 10 ps), and again to 4 ps with the tracks
+  filled, as in the block.
+- Page buffer clock lead: the page buffers keep the block's feed choice and
+  its lead targets, 95 ps at SS and 55 ps at FF, so that the lead at FF stays
+  at least 50 ps over the macro's 50 ps hold time.
+- Port skew: the tree builder's balance keeps the port registers within a
+  few picoseconds of the mean clock arrival, from which the port budgets
+  count; the own check reports it on the routed layout.
+- Power and IR: dynamic power scales with the clock, so the estimate is
+  about 82 mW at 1 GHz (69.6 mW x 1,000/850) before the grade's larger cells,
+  and the static drop (0.58% in release 1.2) about 0.7%, well within 3% per
+  rail. Sign-off measures both on the grade's layout.

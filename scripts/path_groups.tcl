@@ -114,6 +114,33 @@ foreach {name patterns} $classes {
   set near_count [expr {[dict exists $near $name] ? [dict get $near $name] : 0}]
   puts $file [format "%-24s %6d %6d %9.1f  %s -> %s" $name [dict get $count $name] $near_count $slack $start $end]
 }
+
+# Count the SLVT cells by the class of the worst path through each
+set slvt {}
+set slvt_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+  incr slvt_total
+  set class "no timed path"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set through [find_timing_paths {*}$scene_option -path_delay max -through $pin -group_path_count 1]
+    if {[llength $through]} {
+      set path [lindex $through 0]
+      set class [class_of [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    break
+  }
+  dict incr slvt $class
+}
+puts $file ""
+puts $file "SLVT cells by the class of the worst path through each: $slvt_total in all"
+foreach name [concat [dict keys $classes] {{no timed path}}] {
+  if {[dict exists $slvt $name]} {
+    puts $file [format "  %-24s %6d" $name [dict get $slvt $name]]
+  }
+}
 close $file
 say "[llength $paths] ends sorted into classes, written to $report"
 say "PASS"
