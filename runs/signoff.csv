@@ -14,6 +14,21 @@ ocana_cmp,setup_slack_ns,0.123094
 ocana_cmp,synth_cells,32199
 ocana_cmp,timed_endpoints,36763
 ocana_cmp,wire_length_um,308513
+ocana_cmp_1ghz,bench_cycles,12945
+ocana_cmp_1ghz,bench_throughput_bytes_per_cycle,8
+ocana_cmp_1ghz,cell_area_um2,6317.44
+ocana_cmp_1ghz,core_area_um2,43348.4
+ocana_cmp_1ghz,die_area_um2,43454.5
+ocana_cmp_1ghz,excepted_endpoints,770
+ocana_cmp_1ghz,exceptions,16
+ocana_cmp_1ghz,hold_slack_ns,0.014089
+ocana_cmp_1ghz,max_delays_ns,13.5
+ocana_cmp_1ghz,period_ns,1
+ocana_cmp_1ghz,power_mw,76.3115
+ocana_cmp_1ghz,setup_slack_ns,0.071804
+ocana_cmp_1ghz,synth_cells,32713
+ocana_cmp_1ghz,timed_endpoints,37283
+ocana_cmp_1ghz,wire_length_um,322663
 ocana_cmp_raw_limit,bench_cycles,12945
 ocana_cmp_raw_limit,bench_throughput_bytes_per_cycle,8
 ocana_cmp_raw_limit,cell_area_um2,6186.7

@@ -119,7 +119,8 @@ foreach {name patterns} $classes {
 set slvt {}
 set slvt_total 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isFiller] || ![string match *_ASAP7_75t_SL [$master getName]]} continue
   incr slvt_total
   set class "no timed path"
   foreach iterm [$inst getITerms] {
