@@ -466,3 +466,58 @@ Standard cells without taps and fill         37,621           38,202           r
 The timing models of release 1.2 carry their own clock tree delays, and the
 integration check compares them with the block's own timing as for release
 1.1.
+
+Release 1.3: the 1 GHz grade
+----------------------------
+
+Release 1.3 is a second speed grade of release 1.2, ``ocana_cmp_1ghz``:
+the same function, ports and registers with ``clk`` at 1 GHz. It is a layout
+of its own, built by ``make grade-final`` into ``build/ocana_cmp_1ghz/``
+from release 1.2's source and the grade's constraints and settings in
+``grade/1ghz/``. ``make grade-handoff`` builds its views, the same files as
+`Views`_, into ``build/ocana_cmp_1ghz/handoff/``, and ends with the same
+integration check. Take the views of one grade only.
+
+===================== ================================= ==========================================
+Grade                 Views                             Constraints
+===================== ================================= ==========================================
+Release 1.2, 850 MHz  ``build/raw_limit/handoff/``      ``constraints/func.sdc``, ``shift.sdc``
+Release 1.3, 1 GHz    ``build/ocana_cmp_1ghz/handoff/`` ``grade/1ghz/func.sdc``, ``shift.sdc``
+===================== ================================= ==========================================
+
+Both grades' files carry the cell name ``ocana_cmp``, so the folder tells
+them apart. What is the same: the outline and notch, the pins and their
+places, the page buffers and their places, the power grid and its straps,
+the reserved tracks and the abstract's obstructions. What differs:
+
+* ``clk`` is 1,000 ps. The port budgets outside the block are unchanged
+  (470, 590 and 1,250 ps), so the block keeps 530 ps inside for the input
+  stream and 410 ps for the output stream. The bounds on the core reset and
+  the fabric to core crossings are one core period, 1,000 ps.
+* The clock tree, the placement and the wiring are the grade's own, so the
+  insertion delays, the timing models and the parasitics differ, and the
+  scan chains hold the same flops in another order
+  (``build/ocana_cmp_1ghz/reports/scan_chains.txt``).
+* The grade misses one reading of timing with the reserved tracks filled:
+  setup with the shared clock path held to its routed credit, by 46.7 ps
+  (the grade's run record). Every other reading passes. If the chip runs
+  bus wires on the reserved tracks over this grade, allow for it.
+
+The grade's clock figures, by ``make grade-own-checks`` (port skew) on
+grade-final, beside release 1.2's. The port budgets count from the mean
+insertion delay at each corner, and the minimum input and output delays are
+0 ps in both grades.
+
+============================================ ================ ================ ===========================
+Figure                                       Release 1.2      Release 1.3      Run
+============================================ ================ ================ ===========================
+Page buffer clock lead at FF                 50.5 to 57.9 ps  56.3 to 64.1 ps  eco-raw-limit; grade-final
+``clk`` mean insertion, SS and FF            268.4, 169.7 ps  272.9, 171.4 ps  eco-raw-limit; grade-final
+``hclk`` mean insertion, SS and FF           100.2, 60.6 ps   100.6, 61.1 ps   eco-raw-limit; grade-final
+``clk`` port registers from the mean, SS     12.4 ps          5.8 ps           eco-raw-limit; grade-final
+``hclk`` port registers from the mean, SS    3.1 ps           1.3 ps           eco-raw-limit; grade-final
+Standard cells without taps and fill         38,202           39,766           eco-raw-limit; grade-final
+============================================ ================ ================ ===========================
+
+The grade's integration check passed on its views (60 timing rows at slow,
+typical and fast, within 2% or 3 ps of the block's own timing).

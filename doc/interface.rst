@@ -19,7 +19,7 @@ Ports
 =================== ===== ===== ======================================================
 Port                Dir   Width Function
 =================== ===== ===== ======================================================
-``clk``             in    1     Core clock, 1.176 ns
+``clk``             in    1     Core clock, 1.176 ns (1.000 ns in the 1 GHz grade)
 ``rst_n``           in    1     Core reset, active low, asynchronous
 ``s_axis_tdata``    in    128   Input page data
 ``s_axis_tvalid``   in    1     Input beat valid

@@ -987,23 +987,28 @@ routed trial (grade-trial-1, the block's flow with its repair margin of
 ``s_axis_tready`` with the tracks filled, and the worst end missed by
 23.3 ps. The plan answers each part at its cause:
 
-- Setup of register paths: the tree stage's setup repair aims at 70 ps on
-  the routed layout's own parasitics instead of 10, which is the measured
-  loss of register paths plus the uncertainty of the estimate. This is a
-  repair margin, not a constraint: sign-off still times at 1,000 ps.
+- Setup of register paths: the tree stage's setup repair aims at 70 ps
+  instead of 10, the measured loss of register paths plus the uncertainty
+  of the estimate, and the routing ECO repairs setup again to 65 ps before
+  its hold repair, because routing takes back up to 25 ps of the tree
+  stage's margin. These are repair margins, not constraints: sign-off still
+  times at 1,000 ps.
 - Hold of the input stream: the capture clock is slowed and the launch at
   the chip's register is not, so the routing ECO pads the registers behind
-  ``s_axis_*`` and ``m_axis_tready`` by 16 ps of hold beyond its 12 ps
-  margin, through their hold uncertainty during that repair alone. With the
-  70 ps setup margin the repair has room to add it.
+  ``s_axis_*`` and ``m_axis_tready`` (341 of them) by 32 ps of hold beyond
+  its 12 ps margin, through their hold uncertainty during that repair
+  alone. The worst such end missed by 7.8 ps at FF without it.
 - The routing ECO's second hold repair on filled parasitics stays as in the
   block.
 
-The first-level clock net carries the feeds of both lanes' page buffers
-(about 280 um of M5 and M6 in grade-trial-1), which is the single largest
-coupling on every register's clock. Moving the feeds deeper in the tree
-would shorten it but take the page buffers' lead at FF below 50 ps, so it is
-kept and listed as the first step if the margins above fall short.
+The check's strictest reading, setup with the shared clock path held to its
+routed credit, is not met by these margins: the trunks' coupling costs a
+register path 95 to 115 ps in that reading, about half of it on the
+first-level clock net, which also carries the feeds of both lanes' page
+buffers (about 280 um of M5 and M6). Moving the feeds off that net cut its
+share from about 59 to 33 ps but left lane 1's page buffers under the
+50 ps lead at FF. The grade's run record gives the attempts, and the miss
+is listed as open.
 
 Vt budget
 ~~~~~~~~~
