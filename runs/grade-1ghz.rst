@@ -53,7 +53,7 @@ were 26 to 32 ps and 42 to 48 ps in lane 1, under the 50 ps needed. Trial 9's
 lane 1 leads were 45.0 to 48.9 ps, also under. Trial 12, a tree with its
 buffers at most 50 um apart and the separated feeds, gave leads of 55.0 to
 62.1 ps and +49.1 ps after routing, but its ECO stopped when extraction
-found a fault in the layout (RCX-0577), and it was not taken further. The
+reported a fault in the layout and kept no parasitics, and it was not taken further. The
 grade's settings are those of trial 4.
 
 Cause and fix by path class
@@ -179,4 +179,6 @@ What was not checked
 
 The trials other than 1, 2 and 4 were judged by the filled-track check and
 the ECO's report alone, not by sign-off. The settings of the scratch trials
-are described above and were not committed.
+are described above and were not committed; trial 12 also passed a buffer
+spacing to the tree builder through a copy of the tree stage, which was not
+committed either, because its layout fault was not diagnosed.
