@@ -24,6 +24,10 @@ closure-7     94a7259  routing ECO  +121.7   0      +14.3     0           0     
 route-3       c5f7f7a  sign-off     +123.1   0      +14.1     0           160   17,515     `Third sign-off`_
 release-1.1   9194b7c  sign-off     +123.1   0      +14.1     0           0     17,515     `Release 1.1`_
 eco-raw-limit 92af11e  sign-off     +121.8   0      +14.1     0           0     17,608     `Raw limit ECO`_
+grade-trial-1 7947353  routing ECO  +34.7    0      +14.2     0           0     n/a        `1 GHz grade`_
+grade-trial-2 scratch  routing ECO  +63.2    0      +14.2     0           0     n/a        `1 GHz grade`_
+grade-final   504710e  sign-off     +71.8    0      +14.1     0           0     17,739     `1 GHz grade`_
+release-1.3   f9f0522  sign-off     +71.8    0      +14.1     0           0     17,739     `Release 1.3`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -39,7 +43,11 @@ M4 pins, whose shapes the GDS stream left in the page buffer cells;
 release-1.1   streams those cells empty, from the same final DEF as route-3
 (the release 1.1 record corrects the earlier diagnosis of a fault of the
 check). eco-raw-limit is the ECO of release 1.2 on release 1.1's final
-database, with no cell of release 1.1 moved.
+database, with no cell of release 1.1 moved. The grade rows time the 1 GHz
+grade against its 1,000 ps period; grade-trial-2 ran the flow with one
+setting changed by hand (the grade record lists each trial and its
+settings), and grade-final is the release clone's build of the committed
+settings.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
@@ -49,3 +57,5 @@ database, with no cell of release 1.1 moved.
 .. _Third sign-off: route-3.rst
 .. _Release 1.1: release-1.1.rst
 .. _Raw limit ECO: eco-raw-limit.rst
+.. _1 GHz grade: grade-1ghz.rst
+.. _Release 1.3: release-1.3.rst

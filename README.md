@@ -7,20 +7,54 @@ with its length, CRC-32 and a raw flag on a second 128-bit AXI4-Stream. A page
 whose code would exceed 4 KiB, or the firmware's programmable raw limit, is
 sent raw. Registers sit on a 32-bit AHB-Lite port. The block is closed flat
 in ASAP7 at 850 MHz with eight 256 x 128 SRAM macros, on an L-shaped
-outline, under the yield team's manufacturability rules.
+outline, under the yield team's manufacturability rules, and a second
+speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block that chip integration takes is release 1.2 (commit 2e4efa3): release 1.1 with the RAW_LIMIT register, made as an engineering
+The block that chip integration takes at 850 MHz is release 1.2 (commit
+2e4efa3): release 1.1 with the RAW_LIMIT register, made as an engineering
 change (ECO) on release 1.1's signed-off layout. Both are **signed off**: in
-one clean clone, `make signoff` of release 1.1 and, on the ECO's layout,
-`make eco-signoff SIGNOFF_OPTIONS=--record` and the `--release` run all end
-SIGNOFF PASS, and every own check passes. The pending list
-[signoff/pending](signoff/pending) is empty. What still stands is listed
-under What is open: control mutants that no test from the specification can
-kill.
+one clean clone at 3f8e88f, `make signoff` of release 1.1 and
+`make eco-signoff` of the ECO ended SIGNOFF PASS with every own check
+passing, and their final DEFs kept their sha256 (release 1.3 record).
+
+Release 1.3 (commit f9f0522) is the 1 GHz grade of release 1.2, a layout
+of its own in the same outline. Sign-off passes on it, and every own check
+but one: with the reserved tracks filled, setup misses by 46.7 ps in the
+check's strictest reading. That miss stands in
+[signoff/pending](signoff/pending) and under What is open, with the control
+mutants that no test from the specification can kill.
 
 ## Targets
+
+### Release 1.3 (1 GHz grade) beside release 1.2
+
+Release 1.3's figures are those of sign-off on the grade's layout
+(grade-final, `make grade-signoff SIGNOFF_OPTIONS=--record` at 504710e in
+the release clone) and of the grade's own checks in the same run; release
+1.2's are those of its release (eco-raw-limit, below).
+
+| Target | Specification | Release 1.2 (850 MHz) | Release 1.3 (1 GHz) |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack at 1.176 ns, and at 1.000 ns for the grade; shift at 10 ns | +121.8 ps, +1,002.1 ps | +71.8 ps, +829.3 ps |
+| Hold at FF and at SS | no negative slack | +14.1 ps, +38.9 ps | +14.1 ps, +38.7 ps |
+| Timing with reserved tracks filled, hold at FF and SS | no negative slack | +11.4 ps, +26.2 ps | +9.8 ps, +22.1 ps |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +85.4 ps (+32.3 ps) | +12.5 ps (**-46.7 ps, open**) |
+| SLVT share | at most 28% | 0.1% | 2.4% (945 cells, none in the clock network) |
+| Routed standard cells | corrected to the routed count | 38,202 | 39,766 |
+| Synthesized cells | at most 100,000 | 32,573 | 32,713 |
+| Outline | die at most 43,454.5 um2 | 43,454.5 um2 | 43,454.5 um2, the same L, pins and page buffers |
+| Static IR drop, VDD | within 3% | 0.58% (4.06 mV) | 0.75% (5.25 mV), at 1 GHz |
+| Power, sustained workload | reported | 69.6 mW | 76.3 mW, at 1 GHz |
+| SRAM clock lead at FF | at least 50 ps | 50.5 to 57.9 ps | 56.3 to 64.1 ps |
+| Scan | eight chains, within one flop | 1,077 and 1,078 flops, 3 lockup latches | 1,077 and 1,078 flops, all shifted |
+| Hold buffers | by class in the run record | 2,984 | 4,312 |
+| DRC | no class beyond a stock block's | 0 beyond the stock classes | 0 beyond the stock classes (29,756 stock markers) |
+| Rule check: trunks, padding, reserved tracks | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 90%; 100% and 100% | 100% and 90%; 100% and 100% |
+| Equivalence, RTL, crossings, LVS, gate simulation | pass | pass | pass |
 
 ### Release 1.2 (raw-limit ECO) beside release 1.1
 
@@ -87,6 +121,7 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
+| Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
 | Mutants 99 and 95 of release 1.2's draw | 2 of 20 control mutants survive (90% against 70%) | the same two mutants as in release 1.1's draw, below; the proof for 95 was run again on the patched RTL and passed |
 | Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
 | Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
@@ -95,7 +130,11 @@ Weak points, none of which fails a check: the page buffer clock lead at FF
 clears 50 ps by 0.5 ps in release 1.2 (0.2 ps in release 1.1); the router
 moved the wires of about 3,250 nets that the ECO did not change, beyond the
 plan's figure of about 900 rerouted nets; the testbench tracks the CTRL
-values and raw limits that the core may hold as two sets, not as pairs.
+values and raw limits that the core may hold as two sets, not as pairs. In
+release 1.3 the thinnest met figures are setup with the tracks filled
+(+12.5 ps) and hold at FF with them filled (+9.8 ps); the tree stage's
+repair reached 62 to 65 ps of its 70 ps aim in the trials, and routing moved
+setup by up to 25 ps between runs, which the ECO's second repair made up.
 
 ## Release 1.2
 
@@ -130,6 +169,39 @@ and after and how the faults of the first ECO layouts were found, and the
 [release record](runs/release-1.2.rst) gives the release runs.
 
 <img src="runs/raw_limit_cells.png" alt="Cells added by the raw-limit ECO over release 1.1" width="480">
+
+## Release 1.3
+
+Release 1.3 is a 1 GHz speed grade of release 1.2, `ocana_cmp_1ghz`, at
+commit f9f0522: the same function, ports, registers, outline, page
+buffers, pins and rules, with `clk` at 1,000 ps. It is not an ECO but a
+layout of its own, from synthesis to fill, built by `make grade-final` from
+release 1.2's source (the raw-limit patches applied to a copy of its own)
+on the grade's constraints and settings in [grade/1ghz](grade/1ghz), into
+`build/ocana_cmp_1ghz/`. The stage scripts are the block's and read the
+grade's files through variables; with none set they build release 1.1 as
+before, and its final DEF and the ECO's kept their sha256 (the release 1.3
+record). The [specification](doc/specification.rst) holds the grade's plan,
+path budgets and Vt budget, reviewed in rows G1 to G10 of the
+[design review](doc/design_review.rst);
+[signoff/ocana_cmp_1ghz.toml](signoff/ocana_cmp_1ghz.toml) signs it off on
+the grade's locked limits, and `make grade-handoff` builds its views (see
+the [integration notes](doc/integration.rst), Release 1.3). The
+[grade record](runs/grade-1ghz.rst) gives the trials, the cause and fix of
+each path class, the SLVT cells and hold buffers by class, and the
+[release record](runs/release-1.3.rst) the release runs.
+
+In the release clone, `signoff run signoff/ocana_cmp_1ghz.toml --record`
+ended SIGNOFF PASS (28 passed), and the `--release` run at f9f0522 ended
+SIGNOFF PASS (29 passed, record 17 of 17). Every
+own check of the grade's layout passed but one reading of the filled-track
+timing: setup with the shared clock path held to its routed credit misses
+by 46.7 ps. That item stands in `signoff/pending` and under What is open,
+so release 1.3 is **signed off by sign-off but not closed**: the
+filled-track target is met in every other reading (setup +12.5 ps, hold
++9.8 ps at FF).
+
+<img src="runs/grade_1ghz.png" alt="Layout of the 1 GHz grade" width="480">
 
 ## Closed since release 1.0
 
@@ -223,11 +295,16 @@ and nothing there is committed.
 | `make eco` | the raw-limit ECO on release 1.1's final database, into `build/raw_limit/` |
 | `make eco-checks`, `make eco-handoff`, `make eco-picture` | the own checks, the hand-off views and the picture of the ECO layout |
 | `make eco-signoff` | the ECO, its views, `signoff run signoff/ocana_cmp_raw_limit.toml` (with `SIGNOFF_OPTIONS`) and its own checks |
+| `make grade-source` | the 1 GHz grade's patched copy under `build/ocana_cmp_1ghz/src` |
+| `make grade-final`, `make grade-STAGE` | the 1 GHz grade from synthesis to the GDS into `build/ocana_cmp_1ghz/`, or any block target of that name (such as `grade-place`, `grade-bench`, `grade-handoff`) on the grade's constraints and settings |
+| `make grade-checks` | the rule, floorplan and own checks, the abstract check and the filled-track timing of the grade's layout |
+| `make grade-signoff` | the grade, its views, `signoff run signoff/ocana_cmp_1ghz.toml` (with `SIGNOFF_OPTIONS`) and `make grade-checks` |
+| `make path-groups` | the worst setup path of each path class, and the SLVT cells by class (`PATH_GROUPS_STAGE`, such as `4_place` or `final`) |
 | `make ci` | the test command: what CI runs |
 
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
-and the lock, design and bench checks of release 1.2's patched copy beside
-the flow through placement, the layout checks and their own bad-input
+and the lock, design and bench checks of release 1.2's and the 1 GHz
+grade's patched copies beside the flow through placement, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -239,10 +316,11 @@ on the placed DEF. `.ci/run` calls it.
 | `model/` | the reference model and the simulation models of the SRAM and clock gate cell |
 | `tb/` | the self-checking testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout stages, one Tcl script each, and the rule procedures |
+| `grade/1ghz/` | the 1 GHz grade's constraints, design file and layout settings |
+| `flow/` | the layout stages, one Tcl script each, the rule procedures and the settings that a grade overrides |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configurations of release 1.1 and of the raw-limit ECO, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO and of the 1 GHz grade, the locked limits and the open items |
 | `eco/` | the raw-limit ECO: patches to the frozen sources, the design file of the patched copy, and the patch logic with its bindings |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
