@@ -19,12 +19,15 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 # Constraint files and layout settings
 # The block's own by default. A speed grade's build names its own, and the stages read them through
-# these variables (flow/settings.tcl).
+# these variables (flow/settings.tcl). FLOW_SETTINGS_SOURCES lists the scripts that a settings file
+# sources, so that a change to them runs the stages again.
 export FUNC_SDC ?= constraints/func.sdc
 export SHIFT_SDC ?= constraints/shift.sdc
 export FLOW_SETTINGS ?=
+FLOW_SETTINGS_SOURCES ?=
 SDC := $(FUNC_SDC) $(SHIFT_SDC)
-FLOW_COMMON := flow/platform.tcl flow/settings.tcl flow/rules.tcl flow/scan.tcl flow/scenes.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
+FLOW_COMMON := flow/platform.tcl flow/settings.tcl flow/rules.tcl flow/scan.tcl flow/scenes.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) \
+  $(FLOW_SETTINGS_SOURCES)
 STAMPS := $(RESULTS)/stamps
 
 .PHONY: all synth floorplan pdn place cts route eco final bench equivalence early checks ci clean FORCE
@@ -676,4 +679,59 @@ grade-signoff: grade-final grade-handoff
 	status=0
 	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE).toml -j $(GRADE_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_$(GRADE).log || status=1
 	$(MAKE) --no-print-directory grade-checks || status=1
+	exit $$status
+
+# Release 1.4: the low-power layout of release 1.2, a new implementation beside the released ones
+# Its source is release 1.2's patched copy with the page buffer clock gates patched in after the
+# raw limit. Its stages are the block's, run in a make of their own on release 1.2's constraints,
+# with its own settings and build folder, and pinned to LOW_POWER_THREADS threads.
+LOW_POWER_DIR := low_power
+LOW_POWER_RESULTS := build/ocana_cmp_low_power
+LOW_POWER_REPORTS := $(LOW_POWER_RESULTS)/reports
+LOW_POWER_SOURCE := $(LOW_POWER_RESULTS)/src
+LOW_POWER_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(LOW_POWER_DIR)/*.patch))
+LOW_POWER_DESIGN_JSON := $(LOW_POWER_DIR)/design.json
+LOW_POWER_THREADS := 8
+LOW_POWER_SOURCES := flow/port_branch.tcl flow/scan_tree.tcl
+LOW_POWER_VARIABLES = RESULTS=$(LOW_POWER_RESULTS) RTL='$(addprefix $(LOW_POWER_SOURCE)/,$(RTL))' \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(LOW_POWER_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(LOW_POWER_SOURCES)' \
+  THREADS=$(LOW_POWER_THREADS) DESIGN_JSON=$(LOW_POWER_DESIGN_JSON) BENCH_DIR=$(LOW_POWER_RESULTS)/bench \
+  OWN=$(LOW_POWER_RESULTS)/own FOURSTATE_MODEL=$(LOW_POWER_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(LOW_POWER_RESULTS)/handoff HANDOFF_WORK=$(LOW_POWER_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(LOW_POWER_RESULTS)/aggressor PROOF_DIR=$(LOW_POWER_RESULTS)/proofs
+LOW_POWER_STAGES := synth floorplan pdn place cts route eco final bench equivalence handoff own-checks \
+  abstract-check aggressor-timing pictures path-groups
+LOW_POWER_TARGETS := $(addprefix low-power-,$(LOW_POWER_STAGES))
+
+.PHONY: low-power-source low-power low-power-checks low-power-signoff $(LOW_POWER_TARGETS)
+
+low-power-source: $(LOW_POWER_RESULTS)/stamps/source.sha
+
+$(LOW_POWER_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(LOW_POWER_SOURCE),$(LOW_POWER_PATCHES))
+
+# Each block target on the low-power layout, such as low-power-place or low-power-handoff
+$(LOW_POWER_TARGETS): low-power-%: low-power-source
+	$(MAKE) --no-print-directory $* $(LOW_POWER_VARIABLES)
+
+low-power: low-power-final
+
+# Layout checks of the low-power layout, as the block's sign-off runs them
+low-power-checks: low-power-source
+	status=0
+	python3 scripts/rule_check.py $(LOW_POWER_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(LOW_POWER_RESULTS)/final.def --scan-report $(LOW_POWER_REPORTS)/scan_chains.txt \
+	  --settings $(LOW_POWER_DIR)/settings.tcl || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(LOW_POWER_VARIABLES) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "low-power-checks: FAIL"; exit 1; fi
+	echo "low-power-checks: PASS"
+
+# Sign-off of the low-power layout from its sources, then the project's own checks of its layout
+low-power-signoff: low-power-final low-power-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_low_power.toml -j $(LOW_POWER_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_low_power.log || status=1
+	$(MAKE) --no-print-directory low-power-checks || status=1
 	exit $$status
