@@ -61,8 +61,34 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] eq $core_clock_net} {
       lappend macro_clock_pins $iterm
       dict set macro_clock_names [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
+      dict set macro_front_names [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
       $iterm disconnect
     }
+  }
+}
+
+# A page buffer behind a clock gate of its own is hung by the gate's clock
+# pin instead, with the gate set just outside the macro's clock pin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne $core_clock_net || [llength [[$iterm getNet] getITerms]] != 2} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x - [$macro_box xMin] / double($dbu) < [$macro_box xMax] / double($dbu) - $pin_x ? -1 : 1}]
+    $gate setLocation [expr {round(($pin_x + 1.5 * $side) * $dbu)}] [expr {round(($pin_y - 4.0) * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend macro_clock_pins $gate_clock
+    dict set macro_clock_names [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
+    dict set macro_front_names [$inst getName] [$gate getName]/CLK
+    $gate_clock disconnect
   }
 }
 puts "cts: [llength $macro_clock_pins] page buffer clock pins taken off [$core_clock_net getName]"
@@ -194,13 +220,13 @@ set lead_slow [flow_setting lead_slow_ps 95.0]
 set lead_fast [flow_setting lead_fast_ps 55.0]
 set driver_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set branch_delay 100.0
 
 # Group the page buffers by lane and find the registers around each
 set macro_groups {}
 set neighbours {}
-foreach iterm $macro_clock_pins {
-  set name [[$iterm getInst] getName]
+foreach name [dict keys $macro_clock_names] {
   dict lappend macro_groups [regsub {\..*$} $name ""] $name
   dict set neighbours $name [neighbour_clock_pins $name]
 }
@@ -224,7 +250,7 @@ dict for {group names} $macro_groups {
   set sum_y 0.0
   set mean_slow 0.0
   foreach name $names {
-    set pin_name [dict get $macro_clock_names $name]
+    set pin_name [dict get $macro_front_names $name]
     lassign [center [[$block findITerm $pin_name] getBBox]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -252,10 +278,16 @@ dict for {group names} $macro_groups {
     lassign [center [$iterm getBBox]] pin_x pin_y
     set macro_box [[$iterm getInst] getBBox]
     set side [expr {$pin_x - [$macro_box xMin] / double($dbu) < [$macro_box xMax] / double($dbu) - $pin_x ? -1 : 1}]
-    insert_buffer -buffer_cell [lindex $buffer_cells 1] -load_pins [list [sta::find_pin [dict get $macro_clock_names $name]]] \
+    set front [$block findITerm [dict get $macro_front_names $name]]
+    if {$front ne $iterm} {
+      replace_cell [[$front getInst] getName] [lindex $gate_cells 2]
+      dict set macro_buffers $name [[$front getInst] getName]
+      continue
+    }
+    insert_buffer -buffer_cell [lindex $buffer_cells 1] -load_pins [list [sta::find_pin [dict get $macro_front_names $name]]] \
       -location [list [expr {$pin_x + 3.0 * $side}] [expr {$pin_y - 1.0}]] \
       -buffer_name macro_clock_buffer -net_name macro_clock
-    dict set macro_buffers $name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    dict set macro_buffers $name [[[[$front getNet] getFirstOutput] getInst] getName]
   }
 
   # Try the best feeds with each driver size, judged by the group's worst lead
@@ -281,12 +313,13 @@ dict for {group names} $macro_groups {
   puts [format "cts: %s page buffers fed from %s by %s" $group $best_feed $cell]
 }
 
-# Trim each macro's lead by its buffer's size, once both groups stand
+# Trim each macro's lead by its buffer's size, or its clock gate's, once both groups stand
 dict for {group names} $macro_groups {
   foreach name $names {
     set buffer [dict get $macro_buffers $name]
     set best ""
-    foreach cell $buffer_cells {
+    set cells [expr {[string match ICG* [[[$block findInst $buffer] getMaster] getName]] ? $gate_cells : $buffer_cells}]
+    foreach cell $cells {
       replace_cell $buffer $cell
       estimate_parasitics -placement
       set lead [dict get [group_leads $group] $name]

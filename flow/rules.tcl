@@ -193,7 +193,7 @@ proc rules_clock_trunk_nets {} {
 proc rules_clock_layers {} {
   # Keep the leaf nets below M6, because on M6 and M7 they run beside the
   # reserved tracks, whose bus wires add up to 17 fF to a leaf net
-  set_routing_layers -clock M2-M5
+  set_routing_layers -clock [flow_setting clock_leaf_layers M2-M5]
 
   # Give the trunks 0.036 um of spacing on M5 and M6. The M6 track beside a
   # reserved one lies 0.032 um from the reserved track's obstruction, so the

@@ -308,11 +308,25 @@ def check_chains(design, report, check):
     check.add("scan chains", misses, f"lengths {' '.join(str(length) for length in lengths)}, {latches} lockup latches")
 
 
-def read_settings(flow_dir):
-    """Routing and supply layer settings from the flow's scripts, with simple variables resolved."""
+def read_knobs(settings_file):
+    """Knobs that a layout's settings file sets with dict set flow_settings"""
+    knobs = {}
+    if settings_file:
+        if not os.path.isfile(settings_file):
+            raise ParseError(f"no settings file {settings_file}")
+        for line in open(settings_file, encoding="utf-8"):
+            match = re.match(r"^\s*dict\s+set\s+flow_settings\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                knobs[match.group(1)] = match.group(2).strip('"{}')
+    return knobs
+
+
+def read_settings(flow_dir, settings_file=None):
+    """Routing and supply layer settings from the flow's scripts, with simple variables and knobs resolved."""
     scripts = sorted(glob.glob(os.path.join(flow_dir, "*.tcl")))
     if not scripts:
         raise ParseError(f"no flow scripts in {flow_dir}")
+    knobs = read_knobs(settings_file)
     variables = {}
     commands = []
     for path in scripts:
@@ -328,6 +342,7 @@ def read_settings(flow_dir):
                 commands.append((os.path.basename(path), line))
     resolved = []
     for path, line in commands:
+        line = re.sub(r"\[flow_setting\s+(\w+)\s+([^\]\s]+)\]", lambda match: knobs.get(match.group(1), match.group(2)), line)
         line = re.sub(r"\$\{?(\w+)\}?", lambda match: variables.get(match.group(1), match.group(0)), line)
         resolved.append((path, line))
     return resolved
@@ -338,7 +353,7 @@ def layer_range(text):
     return [f"M{number}" for number in range(int(low.lstrip("M")), int(high.lstrip("M")) + 1)]
 
 
-def check_layers(design, flow_dir, check):
+def check_layers(design, flow_dir, check, settings_file=None):
     misses = []
     notes = []
     signal = None
@@ -346,7 +361,7 @@ def check_layers(design, flow_dir, check):
     trunks = []
     straps = []
     macro_grids = set()
-    for path, line in read_settings(flow_dir):
+    for path, line in read_settings(flow_dir, settings_file):
         words = line.split()
         if words[0] == "set_routing_layers":
             for option, value in zip(words, words[1:]):
@@ -425,6 +440,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--scan-report", default=os.path.join(os.environ.get("REPORTS", "build/ocana_cmp/reports"), "scan_chains.txt"))
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--settings", default=os.environ.get("FLOW_SETTINGS") or None, help="settings file of the layout")
     parser.add_argument("--lef", action="append", help="technology LEF first, then cell and macro LEFs")
     arguments = parser.parse_args()
 
@@ -440,7 +456,7 @@ def main():
         check_pins(design, check)
         check_macros(design, check)
         check_chains(design, report, check)
-        check_layers(design, arguments.flow, check)
+        check_layers(design, arguments.flow, check, arguments.settings)
     except (ParseError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"floorplan_check: FAIL, cannot check: {error}")
         return 2
