@@ -312,6 +312,19 @@ path-groups:
 test-own-checks:
 	sh scripts/test_own_checks.sh $(OWN)/test
 
+# Power by group and by unit of a sign-off run
+# POWER_BEFORE names an earlier run folder to set side by side with POWER_RUN.
+POWER_RUN ?= build/signoff/ocana_cmp_raw_limit
+POWER_REPORT ?= $(POWER_RUN)/power_breakdown.rpt
+POWER_BEFORE ?=
+POWER_OPTIONS ?=
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --report $(POWER_REPORT) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) $(POWER_OPTIONS)
+
 # Timing with the reserved tracks filled
 # The routed layout is read as it stands. A copy with a wire on every reserved M6 and M7 track is
 # written, extracted and timed under AGGRESSOR_WORK, and AGGRESSOR_CASE names a Tcl file that is

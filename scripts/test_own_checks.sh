@@ -66,6 +66,18 @@ echo "hold buffers by path class"
 expect_fail hold_buffers_few 'hold_buffers: FAIL 2 hold buffers, fewer than the 5 expected' hold-buffers \
   HOLD_BUFFERS_INPUT="$cases/hold_buffers_case.def" HOLD_BUFFERS_OPTIONS="--expect-min 5"
 
+echo "power breakdown"
+# Copy a sign-off run with its power table cut off in the middle of a line
+power_run=${POWER_RUN:-build/signoff/ocana_cmp_raw_limit}
+truncated_run="$work/missing_power_rows/run"
+mkdir -p "$truncated_run/power"
+for item in report.json activity layout power/power.tcl; do
+  ln -sfn "$(realpath -m "$power_run/$item")" "$truncated_run/$item"
+done
+head -c 2000000 "$power_run/power/instances.tsv" > "$truncated_run/power/instances.tsv" 2>/dev/null
+expect_fail missing_power_rows 'power_breakdown: FAIL .*instances\.tsv' power-breakdown \
+  POWER_RUN="$truncated_run" POWER_REPORT="$work/missing_power_rows/power_breakdown.rpt"
+
 echo "timing with the reserved tracks filled"
 expect_fail aggressor_strong_buses 'aggressor_timing: FAIL negative slack in func_slow setup' aggressor-timing \
   AGGRESSOR_CASE="$cases/aggressor_strong_buses.tcl" AGGRESSOR_WORK="$work/aggressor_strong_buses"
