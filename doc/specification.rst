@@ -958,8 +958,8 @@ column. The last column is the plan for the grade.
    * - Page buffer access: registers into the page buffers and the page
        buffers' read data into the R1 registers
      - Clock-to-Q 240 ps with the macro's 10% derate, wire and setup; the
-       page buffer's early clock (about 85 ps at SS) helps the read and
-       costs the writes
+       page buffer's early clock (the tree stage's 95 ps target at SS) helps
+       the read and costs the writes
      - +273.3 / +163.3
      - None. The lead is kept for hold (see below).
    * - Word crossings
@@ -1037,7 +1037,8 @@ Hold, clock lead, ports and power
 - Port skew: the tree builder's balance keeps the port registers within a
   few picoseconds of the mean clock arrival, from which the port budgets
   count; the own check reports it on the routed layout.
-- Power and IR: dynamic power scales with the clock, so the estimate is
-  about 82 mW at 1 GHz (69.6 mW x 1,000/850) before the grade's larger cells,
-  and the static drop (0.58% in release 1.2) about 0.7%, well within 3% per
-  rail. Sign-off measures both on the grade's layout.
+- Power and IR: the page buffers' stated 32 mW does not scale with the
+  clock, so scaling release 1.2's 69.6 mW by the clock overstates the grade.
+  The static drop (0.58% in release 1.2) was expected near 0.7%, well within
+  3% per rail. Both are taken from sign-off on the grade's routed layout
+  (76.3 mW and 0.75%, release 1.3).
