@@ -239,7 +239,7 @@ set macro_buffers {}
 set feeds {}
 foreach entry [tree_nets $core_clock_net] {
   lassign $entry net driver
-  if {[[signal_input [$driver getInst]] getNet] eq $core_clock_net} continue
+  if {![flow_setting macro_feed_root 0] && [[signal_input [$driver getInst]] getNet] eq $core_clock_net} continue
   lappend feeds [list [$net getName] [clock_arrival [iterm_pin $driver] func_slow]]
 }
 
