@@ -95,7 +95,8 @@ puts "cts: [llength $macro_clock_pins] page buffer clock pins taken off [$core_c
 
 # Build the trees in LVT
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-flow_build_clock_tree [flow_setting cts_max_skew 30] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+flow_build_clock_tree [flow_setting cts_max_skew 30] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none \
+  {*}[flow_setting cts_options {}]
 estimate_parasitics -placement
 
 # Clock arrival at a pin on its rising edge, midway between early and late
