@@ -3,12 +3,13 @@
 # The registers that capture a port's data keep their launch at the chip's own
 # register, so no shared clock path cancels the coupling of their capture clock
 # to the bus wires on the reserved tracks. This branch feeds them from the clock
-# port's net beside the root buffer, through a chain of buffers set side by side
-# there and one trunk to each group of registers, so that their clock runs on a
-# fraction of the tree's wire. The chain is cut to the length that puts the
-# registers at the mean arrival of the clock's other registers at the fast
-# corner, less an early offset. It runs after the tree is built, in the clock
-# tree stage, with that stage's procedures for clock arrivals.
+# port's net beside the root buffer, through a chain of buffers spaced along
+# the way to the registers, so that no wire of it is long and its delay comes
+# from cells rather than from wire that the bus wires couple into. The chain is
+# cut to the length that puts the registers at the mean arrival of the clock's
+# other registers at the fast corner, less an early offset. It runs after the
+# tree is built, in the clock tree stage, with that stage's procedures for
+# clock arrivals.
 
 # Registers whose data pin a port drives, by clock pin
 proc port_branch_register_pins {ports} {
@@ -25,12 +26,13 @@ proc port_branch_register_pins {ports} {
 }
 
 # Remove tree buffers that drive nothing any more, back up the tree
-proc port_branch_remove_dead_buffers {nets} {
+proc port_branch_remove_dead_buffers {names} {
+  set block [ord::get_db_block]
   set removed 0
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[$net getBTermCount] > 0} continue
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} continue
     set driver "NULL"
     set loads 0
     foreach iterm [$net getITerms] {
@@ -43,7 +45,7 @@ proc port_branch_remove_dead_buffers {nets} {
     if {$loads > 0 || $driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
     set input [signal_input [$driver getInst]]
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      lappend nets [$input getNet]
+      lappend names [[$input getNet] getName]
     }
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
@@ -53,7 +55,7 @@ proc port_branch_remove_dead_buffers {nets} {
 }
 
 # Build the branch; returns the chain length
-proc port_branch_build {clock_port register_pins group_size early_ps} {
+proc port_branch_build {clock_port register_pins group_size early_ps step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm $clock_port] getNet]
@@ -65,7 +67,7 @@ proc port_branch_build {clock_port register_pins group_size early_ps} {
   set old_nets {}
   foreach name $register_pins {
     set iterm [$block findITerm $name]
-    lappend old_nets [$iterm getNet]
+    lappend old_nets [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect $port_net
     lassign [center [[$iterm getInst] getBBox]] x y
@@ -96,14 +98,17 @@ proc port_branch_build {clock_port register_pins group_size early_ps} {
     set sum_y [expr {$sum_y + $gy / $group_count}]
   }
 
-  # Drive the leaf buffers from one buffer beside the clock port
-  set chain_x [expr {$port_x + 4.0}]
-  set chain_y [expr {$port_y - 6.0}]
+  # Drive the leaf buffers from one buffer at their middle
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap pin $leaf_inputs {sta::find_pin $pin}] \
-    -location [list $chain_x $chain_y] -buffer_name port_clock_trunk -net_name port_clock_trunk
+    -location [list $sum_x $sum_y] -buffer_name port_clock_trunk -net_name port_clock_trunk
   set head [[[[$block findITerm [lindex $leaf_inputs 0]] getNet] getFirstOutput] getInst]
 
-  # Add chain buffers ahead of the trunk until the registers reach the target
+  # Add chain buffers ahead of the trunk until the registers reach the target.
+  # Each one goes a step nearer the clock port, so that no wire of the branch
+  # is longer than a step, and those past the port stack up beside it.
+  set tap_x [expr {$port_x + 4.0}]
+  set tap_y [expr {$port_y - 6.0}]
+  set span [expr {abs($sum_x - $tap_x) + abs($sum_y - $tap_y)}]
   set pins [lmap name $register_pins {sta::find_pin $name}]
   estimate_parasitics -placement
   set arrival [mean_arrival $pins func_fast]
@@ -111,9 +116,14 @@ proc port_branch_build {clock_port register_pins group_size early_ps} {
   set chain {}
   while {$arrival < $target - 4.0 && $length < 24} {
     set step [expr {$length + 1}]
+    set fraction [expr {min(1.0, $step * $step_um / max($span, 1.0))}]
+    set x [expr {$sum_x + ($tap_x - $sum_x) * $fraction}]
+    set y [expr {$sum_y + ($tap_y - $sum_y) * $fraction}]
+    if {$fraction >= 1.0} {
+      set y [expr {$tap_y - 0.27 * ($step - int($span / $step_um))}]
+    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta::find_pin [$head getName]/A]] \
-      -location [list [expr {$chain_x + 1.5 * ($step % 4)}] [expr {$chain_y - 0.27 * ($step / 4)}]] \
-      -buffer_name port_clock_chain -net_name port_clock_chain
+      -location [list $x $y] -buffer_name port_clock_chain -net_name port_clock_chain
     set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
     lappend chain [$head getName]
     incr length

@@ -16,6 +16,66 @@ proc scan_repeater_kind {inst} {
   return $::scan_repeater_kinds($master_name)
 }
 
+# Trace a clock pin back to its port, through repeaters and clock gates
+# With both corners loaded a cell has two Liberty views, so repeaters are told
+# apart here by the first.
+proc scan_tree_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set next "NULL"
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set next [$inst findITerm CLK]
+    } elseif {[scan_repeater_kind $inst] ne ""} {
+      set next [scan_repeater_input $inst]
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Remove ties and repeaters that drive nothing any more, back from a net
+proc scan_tree_remove_dead_drivers {net} {
+  set removed 0
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getBTermCount] > 0} continue
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[scan_repeater_kind $inst] eq "" && ![string match TIE* [[$inst getMaster] getName]]} continue
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
 # Find the signal input of a repeater
 proc scan_repeater_input {inst} {
   foreach iterm [$inst getITerms] {
@@ -167,6 +227,104 @@ proc scan_rename_lockup {latch gate latch_name gate_name} {
   }
 }
 
+# Order leaf nets by a walk of the tree, depth first, so that leaves under one
+# buffer follow each other. Among siblings the walk goes to the nearest subtree
+# next. Each stop is {net x y}.
+proc scan_tree_walk {stops} {
+  set block [ord::get_db_block]
+  set parents {}
+  set places {}
+  set roots {}
+  foreach stop $stops {
+    lassign $stop net_name x y
+    dict set places $net_name [list $x $y 1]
+    set net [$block findNet $net_name]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      set next "NULL"
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm CLK] getNet]
+        } elseif {[scan_repeater_kind $inst] ne ""} {
+          set next [[scan_repeater_input $inst] getNet]
+        }
+      }
+      if {$next eq "NULL"} {
+        dict set roots [$net getName] 1
+        break
+      }
+      set known [dict exists $parents [$net getName]]
+      dict set parents [$net getName] [$next getName]
+      if {$known} break
+      set net $next
+    }
+  }
+
+  # Children of each net, and the centroid of each subtree's leaves
+  set children {}
+  dict for {child parent} $parents {
+    dict lappend children $parent $child
+  }
+  dict for {leaf place} $places {
+    set net $leaf
+    lassign $place x y
+    while {[dict exists $parents $net]} {
+      set net [dict get $parents $net]
+      if {[dict exists $places $net]} {
+        lassign [dict get $places $net] sum_x sum_y count
+        dict set places $net [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+      } else {
+        dict set places $net [list $x $y 1]
+      }
+    }
+  }
+  set leaves [lmap stop $stops {lindex $stop 0}]
+
+  # Walk each root's tree, nearest subtree first
+  set order {}
+  set last_x 0.0
+  set last_y 0.0
+  foreach root [lsort [dict keys $roots]] {
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {$net in $leaves && ![dict exists $children $net]} {
+        lappend order $net
+        lassign [dict get $places $net] last_x last_y
+        continue
+      }
+      if {$net in $leaves} {
+        lappend order $net
+      }
+      set left [expr {[dict exists $children $net] ? [dict get $children $net] : {}}]
+      set ranked {}
+      set at_x $last_x
+      set at_y $last_y
+      while {[llength $left]} {
+        set best ""
+        foreach child $left {
+          lassign [dict get $places $child] sum_x sum_y count
+          set distance [expr {abs($sum_x / $count - $at_x) + abs($sum_y / $count - $at_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $child [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+          }
+        }
+        lassign $best distance child at_x at_y
+        lappend ranked $child
+        set left [lsearch -all -inline -not -exact $left $child]
+      }
+      lappend pending {*}[lreverse $ranked]
+    }
+  }
+  set missing [llength [lmap leaf $leaves {expr {$leaf in $order ? [continue] : $leaf}}]]
+  if {$missing} {
+    error "scan_tree_walk: $missing leaf nets not reached from a clock root"
+  }
+  return [lmap net $order {lindex [lsearch -inline -index 0 $stops $net]}]
+}
+
 # Re-stitch the chains so that the flops of one clock leaf net are consecutive
 proc scan_restitch_by_tree {report} {
   set db [ord::get_db]
@@ -189,7 +347,7 @@ proc scan_restitch_by_tree {report} {
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
-    set root [scan_clock_root $clock_pin]
+    set root [scan_tree_clock_root $clock_pin]
     if {$root eq ""} {
       error "scan_restitch_by_tree: [$inst getName] has no clock from a port"
     }
@@ -216,19 +374,11 @@ proc scan_restitch_by_tree {report} {
   set before [scan_leaf_links $flops]
   puts "scan_restitch_by_tree: before, [lindex $before 1] of [lindex $before 0] links join two leaf nets"
 
-  # Order the leaf nets of each domain along a serpentine of their centroids,
-  # the smallest domain first, and the flops of each leaf along its own
+  # Order the leaf nets of each domain by a walk of the tree, the smallest
+  # domain first, and the flops of each leaf along a serpentine of their own
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set strip_height [expr {max(2000, int(2 * sqrt($core_area / $total)))}]
-  set leaf_count 0
-  foreach root [dict keys $domains] {
-    incr leaf_count [dict size [dict get $domains $root]]
-  }
-
-  # Strips as tall as the leaves' spacing, so that the leaves' serpentine does
-  # not cross the die at every strip end
-  set leaf_strip_height [expr {max(2000, int(2 * sqrt($core_area / $leaf_count)))}]
   set sizes {}
   dict for {root leaves} $domains {
     set count 0
@@ -253,7 +403,7 @@ proc scan_restitch_by_tree {report} {
       set count [dict size $members]
       lappend stops [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
-    foreach stop [scan_serpentine $stops $leaf_strip_height] {
+    foreach stop [scan_tree_walk $stops] {
       set leaf [lindex $stop 0]
       set members {}
       dict for {name place} [dict get $domains $root $leaf] {
@@ -387,7 +537,7 @@ proc scan_restitch_by_tree {report} {
           scan_reconnect $latch_input $source_net
         }
         set latch_clock [$latch findITerm CLK]
-        if {[scan_clock_root $latch_clock] ne $source_root} {
+        if {[scan_tree_clock_root $latch_clock] ne $source_root} {
           scan_reconnect $latch_clock [scan_port_net $source_root]
         }
         set source_net [[$gate findITerm Y] getNet]
@@ -453,7 +603,7 @@ proc scan_restitch_by_tree {report} {
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [scan_load_count $net] == 0} {
-      incr removed_cells [scan_remove_dead_drivers $net]
+      incr removed_cells [scan_tree_remove_dead_drivers $net]
     }
   }
   set removed_nets 0
