@@ -621,6 +621,7 @@ def main():
     parser.add_argument("--before", help="DEF of an earlier stage, to split the buffers by the stage that added them")
     parser.add_argument("--report", help="file for the tables")
     parser.add_argument("--expect-min", type=int, default=0, help="fewest hold buffers that the layout must hold")
+    parser.add_argument("--expect-max", type=int, help="most hold buffers that the layout may hold")
     parser.add_argument("--name", default=HOLD_BUFFER, help="regular expression of the hold buffer names")
     parser.add_argument("--lef", action="append", help="technology LEF first, then cell and macro LEFs "
                         "(default: the kit's under $PLATFORM_DIR)")
@@ -660,6 +661,9 @@ def main():
         print(f"hold_buffers: FAIL {count} hold buffers, fewer than the {args.expect_min} expected")
         return 1
     summary = ", ".join(f"{sum(1 for r in results.values() if r['class'] == name)} {name}" for name in CLASSES)
+    if args.expect_max is not None and count > args.expect_max:
+        print(f"hold_buffers: FAIL {count} hold buffers, more than the {args.expect_max} allowed: {summary}")
+        return 1
     print(f"hold_buffers: PASS {count} hold buffers classified: {summary}")
     return 0
 

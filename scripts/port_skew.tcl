@@ -2,7 +2,7 @@
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/ocana_cmp/final.odb"}]
-set macro_lead_ps 50.0
+set macro_lead_ps [expr {[info exists ::env(PORT_SKEW_LEAD_PS)] && $::env(PORT_SKEW_LEAD_PS) ne "" ? $::env(PORT_SKEW_LEAD_PS) : 50.0}]
 set started [clock seconds]
 
 proc say {text} {

@@ -65,6 +65,8 @@ expect_fail via0_buried 'via0_check: FAIL 1 of 2 V0s' via0-check VIA0_CHECK_INPU
 echo "hold buffers by path class"
 expect_fail hold_buffers_few 'hold_buffers: FAIL 2 hold buffers, fewer than the 5 expected' hold-buffers \
   HOLD_BUFFERS_INPUT="$cases/hold_buffers_case.def" HOLD_BUFFERS_OPTIONS="--expect-min 5"
+expect_fail hold_buffers_many 'hold_buffers: FAIL 2 hold buffers, more than the 1 allowed' hold-buffers \
+  HOLD_BUFFERS_INPUT="$cases/hold_buffers_case.def" HOLD_BUFFERS_OPTIONS="--expect-max 1"
 
 echo "power breakdown"
 # Copy a sign-off run with its power table cut off in the middle of a line
