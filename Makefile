@@ -246,6 +246,7 @@ FOURSTATE_OPTIONS ?=
 PORT_SKEW_LAYOUT ?= $(RESULTS)/final.odb
 PORT_SKEW_CORNERS ?= slow fast
 PORT_SKEW_CASE ?=
+PORT_SKEW_LEAD_PS ?= 50.0
 VT_MIX_INPUT ?= $(RESULTS)/final.v
 CELL_COUNT_INPUT ?= $(RESULTS)/final.def
 CELL_COUNT_OPTIONS ?=
@@ -279,7 +280,8 @@ port-skew:
 	mkdir -p $(OWN)
 	failed=0
 	for corner in $(PORT_SKEW_CORNERS); do
-	  CORNER=$$corner LAYOUT=$(PORT_SKEW_LAYOUT) PORT_SKEW_CASE='$(PORT_SKEW_CASE)' $(PNR) scripts/port_skew.tcl \
+	  CORNER=$$corner LAYOUT=$(PORT_SKEW_LAYOUT) PORT_SKEW_CASE='$(PORT_SKEW_CASE)' PORT_SKEW_LEAD_PS=$(PORT_SKEW_LEAD_PS) \
+	    $(PNR) scripts/port_skew.tcl \
 	    2>&1 | tee $(OWN)/port_skew_$$corner.log || failed=1
 	done
 	exit $$failed
@@ -697,7 +699,10 @@ grade-signoff: grade-final grade-handoff
 # Release 1.4: the low-power layout of release 1.2, a new implementation beside the released ones
 # Its source is release 1.2's patched copy with the page buffer clock gates patched in after the
 # raw limit. Its stages are the block's, run in a make of their own on release 1.2's constraints,
-# with its own settings and build folder, and pinned to LOW_POWER_THREADS threads.
+# with its own settings and build folder, and pinned to LOW_POWER_THREADS threads. Its own checks
+# hold it to its targets: at most 1,500 hold buffers, fewer routed standard cells than release
+# 1.2's 38,202, and a page buffer lead at FF of at least 51 ps, more than release 1.2's 0.5 ps of
+# margin over the macro's 50 ps.
 LOW_POWER_DIR := low_power
 LOW_POWER_RESULTS := build/ocana_cmp_low_power
 LOW_POWER_REPORTS := $(LOW_POWER_RESULTS)/reports
@@ -705,14 +710,16 @@ LOW_POWER_SOURCE := $(LOW_POWER_RESULTS)/src
 LOW_POWER_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(LOW_POWER_DIR)/*.patch))
 LOW_POWER_DESIGN_JSON := $(LOW_POWER_DIR)/design.json
 LOW_POWER_THREADS := 8
-LOW_POWER_SOURCES := flow/port_branch.tcl flow/scan_tree.tcl
+LOW_POWER_SOURCES := flow/scan_tree.tcl flow/gate_order.tcl
 LOW_POWER_VARIABLES = RESULTS=$(LOW_POWER_RESULTS) RTL='$(addprefix $(LOW_POWER_SOURCE)/,$(RTL))' \
   FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(LOW_POWER_DIR)/settings.tcl \
   FLOW_SETTINGS_SOURCES='$(LOW_POWER_SOURCES)' \
   THREADS=$(LOW_POWER_THREADS) DESIGN_JSON=$(LOW_POWER_DESIGN_JSON) BENCH_DIR=$(LOW_POWER_RESULTS)/bench \
   OWN=$(LOW_POWER_RESULTS)/own FOURSTATE_MODEL=$(LOW_POWER_SOURCE)/model/cmp_model_pkg.sv \
   HANDOFF=$(LOW_POWER_RESULTS)/handoff HANDOFF_WORK=$(LOW_POWER_RESULTS)/handoff_work \
-  AGGRESSOR_WORK=$(LOW_POWER_RESULTS)/aggressor PROOF_DIR=$(LOW_POWER_RESULTS)/proofs
+  AGGRESSOR_WORK=$(LOW_POWER_RESULTS)/aggressor PROOF_DIR=$(LOW_POWER_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(LOW_POWER_RESULTS)/6_route.def --expect-min 1 --expect-max 1500 --report $(LOW_POWER_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 38201' PORT_SKEW_LEAD_PS=51.0
 LOW_POWER_STAGES := synth floorplan pdn place cts route eco final bench equivalence handoff own-checks \
   abstract-check aggressor-timing pictures path-groups
 LOW_POWER_TARGETS := $(addprefix low-power-,$(LOW_POWER_STAGES))
