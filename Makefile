@@ -202,8 +202,8 @@ checks: $(RESULTS)/4_place.def
 	python3 scripts/floorplan_check.py $<
 
 # Continuous integration
-# The function checks of release 1.1, of the raw-limit ECO's patched copy and of the 1 GHz grade's
-# copy run beside the flow.
+# The function checks of release 1.1, of the raw-limit ECO's patched copy, of the 1 GHz grade's copy
+# and of the low-power layout's copy run beside the flow.
 # The flow stops on an illegal macro, an unconnected supply or a failed placement check, and the early
 # sign-off on an unconstrained endpoint or a constraint that matches nothing.
 CI_DIR := build/ci
@@ -219,6 +219,9 @@ ci:
 	$(MAKE) --no-print-directory grade-source
 	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE).toml --only lock,design,bench -j 2 --out $(CI_DIR)/grade_function > $(CI_DIR)/grade_function.log 2>&1 &
 	grade_function_job=$$!
+	$(MAKE) --no-print-directory low-power-source
+	$(SIGNOFF) run signoff/ocana_cmp_low_power.toml --only lock,design,bench -j 2 --out $(CI_DIR)/low_power_function > $(CI_DIR)/low_power_function.log 2>&1 &
+	low_power_function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -234,6 +237,9 @@ ci:
 	wait $$grade_function_job || status=$$?
 	cat $(CI_DIR)/grade_function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_function.log && [ $$status -eq 0 ]
+	wait $$low_power_function_job || status=$$?
+	cat $(CI_DIR)/low_power_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/low_power_function.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.

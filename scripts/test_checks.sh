@@ -93,6 +93,15 @@ expect placed_layer_setting 1 '^  routing layers +MISS' floorplan layer_setting
 expect placed_trunk_setting 1 '^  routing layers +MISS' floorplan trunk_setting
 expect placed_supply_strap 1 '^  routing layers +MISS' floorplan supply_strap
 
+# A layout's settings file that moves the clock nets onto the reserved layers must fail
+python3 "$cases/placed_case.py" "$work/placed_leaf_knob" good
+sed -i 's/^set_routing_layers -clock M2-M5$/set_routing_layers -clock [flow_setting clock_leaf_layers M2-M5]/' \
+  "$work/placed_leaf_knob/flow/settings.tcl"
+echo 'dict set flow_settings clock_leaf_layers M6-M7' > "$work/placed_leaf_knob/layout_settings.tcl"
+expect placed_leaf_knob 1 '^  routing layers +MISS' python3 scripts/floorplan_check.py "$work/placed_leaf_knob/placed.def" \
+  --scan-report "$work/placed_leaf_knob/scan_chains.txt" --flow "$work/placed_leaf_knob/flow" \
+  --settings "$work/placed_leaf_knob/layout_settings.tcl"
+
 # A missing scan report must fail, not pass
 python3 "$cases/placed_case.py" "$work/placed_no_report" good && rm -f "$work/placed_no_report/scan_chains.txt"
 expect placed_no_report 2 'cannot check' python3 scripts/floorplan_check.py "$work/placed_no_report/placed.def" \
