@@ -495,3 +495,126 @@ tracks through it. Rows G1 to G10 are the faults that the reviewer showed.
        notes tell the two grades' views apart by folder and give the grade's
        insertion delays and minimum delays.
      - Grade sign-off; integration check on the grade's views
+
+Release 1.4: low-power layout
+-----------------------------
+
+The plan for the low-power layout, the specification's section on release
+1.4, was reviewed after the first trials and before closure by a reviewer who
+had no part in it and had the requirements, the section, the patched RTL, the
+kit's Liberty and the tree stage's scripts. The reviewer worked the clock
+gate's enable timing against the page buffer's early clock at SS, the lead at
+FF through a gate, the first and last cycle of a gate, the gates in shift and
+capture, a core reset in the middle of a page, and each hold-buffer cause and
+its fix. Rows P1 to P9 are the faults that the reviewer showed. The cases
+found handled were the enable setup at SS (the longest enable path arrives
+about 500 ps after the edge against about 1,200 ps required) and hold at FF
+(more than 90 ps), exactly one edge per enabled cycle, shift and capture,
+the reset, the power arithmetic and the lead measured behind the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - high
+     - The clock branch of the stream-input registers parts their launch
+       clock from the page buffers' capture clock, which they write
+       128 bits at a time into four macros, so the trunks' coupling that the
+       branch leaves out of the port paths reappears as hold on the page
+       buffer inputs. The branch's single trunk was also long.
+     - Measured on trial lp-t2: the page buffer input class grew from 719 to
+       899 and the port class did not shrink (868), because the branch's
+       one trunk took 62 ps of wire delay at FF and 78 ps with the tracks
+       filled. With its buffers spaced 20 um along the way (trial lp-t8)
+       the port class grew to 1,058 and the total from 2,459 to 2,971. The
+       branch went back out, and the port class stays open (hold-buffer
+       row in ``signoff/pending``).
+     - Hold buffers by class on each trial (low-power record)
+   * - P2
+     - high
+     - The lead at FF keeps release 1.2's method, which left 0.2 to 0.5 ps
+       of margin. Lane 1 already used the largest gates and led by only
+       50.9 to 54.5 ps at FF after the tree, because its feed is a long wire
+       that shrinks less at FF than the registers' cells.
+     - The tree's long wires are buffered every 50 um (the tree builder's
+       distance between buffers), so lane 1's feed is mostly cells: 56.9 to
+       60.3 ps at FF after the tree on trial lp-t5, and 52.5 to 64.3 ps on
+       the final layout. The own check holds this layout to at least 51 ps
+       at FF, so the margin over the macro's 50 ps hold must exceed release
+       1.2's 0.5 ps.
+     - Port skew check at FF on the final layout (bound 51 ps)
+   * - P3
+     - medium
+     - The branch is cut at FF only, and cells scale about 1.77 from FF to
+       SS against 1.59 for the tree, so the branch registers could sit 15 to
+       35 ps after the mean at SS.
+     - The branch went back out (P1). The port registers of the final
+       layout sit on the tree, within 19.2 ps of the mean at SS and 13.5 ps
+       at FF.
+     - Port skew check at SS and FF on the final layout
+   * - P4
+     - medium
+     - The leaf nets are already held to M2 to M5, so the M2 to M4 trial
+       removes little. The dictionary's hold buffers sit where neighbouring
+       entries' gates hang on different leaf nets (50 of 126 links), not on
+       the leaf nets' coupling.
+     - The M2 to M4 trial was dropped. On trial lp-t5 the worst such link
+       (entries 9 to 10 of lane 1) had 34 ps of skew between the two
+       entries' clocks, with the branches parting below the third level.
+       Each run of eight entries' gates now has one feed buffer, hung one
+       level above the leaf net that fed most of them, so that neighbours
+       share a feed except at 7 boundaries in each lane.
+     - Hold buffers by class on each trial and the final layout
+   * - P5
+     - medium
+     - The 14.8 mW saving, the lead at FF and hold into the page buffers rest
+       on the page buffer's typical-only abstract view, which charges clock
+       power on every edge, and the plan did not mark them as estimates.
+     - Marked as estimates in the specification, the run record, the
+       integration notes and the README, with the caveat that a production
+       SRAM whose clock power already falls while disabled gains less.
+     - Documents
+   * - P6
+     - medium
+     - The hold-buffer budget was thin (about 1,384 against 1,500), the page
+       buffer inputs and the crossings had no fix, and the branch could move
+       buffers between classes.
+     - All five classes are listed with their cause and fix, the lane 1
+       feed of P2 being the fix for the page buffer inputs, and each trial
+       is counted by class. The final layout holds 2,459, over the target,
+       and the miss is listed with its figures.
+     - Hold buffers by class on each trial and the final layout
+   * - P7
+     - low
+     - Ordering the leaves by a serpentine of their centroids puts leaves
+       from different branches side by side, and about 360 links must cross
+       leaves at the least.
+     - The leaves are ordered by a depth-first walk of the tree, nearest
+       subtree first, so that consecutive leaves are siblings where they
+       can be.
+     - Scan shift simulation and the links across leaves reported by the
+       tree stage
+   * - P8
+     - low
+     - The re-stitch stopped in the tree stage for want of the scan
+       procedures, so it had never run.
+     - The tree stage's step sources the scan procedures, and the re-stitch
+       traces clocks with both corners loaded.
+     - Tree stage log of every trial
+   * - P9
+     - low
+     - The plan's port-class figures did not add up: the 74 to 78 ps of
+       routed hold slack already hold the six buffers, and the routing ECO
+       repairs in a reading where the ports' reference register moves with
+       the early parasitics.
+     - The mechanism is restated: with the tracks filled, the ECO's repair
+       moves the reference register's clock earlier (by about 15 ps at FF)
+       and the capture clock later (by about 30 ps), so each data bit needs
+       about six buffers. The specification is corrected.
+     - Filled-track path reports of trials lp-t2 and lp-t5

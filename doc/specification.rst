@@ -1042,3 +1042,177 @@ Hold, clock lead, ports and power
   The static drop (0.58% in release 1.2) was expected near 0.7%, well within
   3% per rail. Both are taken from sign-off on the grade's routed layout
   (76.3 mW and 0.75%, release 1.3).
+
+Release 1.4: low-power layout
+-----------------------------
+
+Release 1.4 is release 1.2's function laid out again for power and area, named
+``ocana_cmp_low_power``, at 850 MHz on release 1.2's constraints and limits.
+It keeps the outline, the L and its notch, the pins, the page buffers and
+their places, the reserved tracks, the M5 and M6 trunks, the padding and
+every target of release 1.2, and adds three of its own: at most 59.0 mW on
+the sustained workload (15% below release 1.2's 69.6 mW), at most 1,500 hold
+buffers (half of release 1.2's 2,984), and fewer routed standard cells than
+release 1.2's 38,202. The page buffer clock lead at FF must clear 50 ps by
+more than release 1.2's 0.5 ps. Like the 1 GHz grade, it is a new
+implementation from synthesis, in its own build folder and with its own
+settings in ``low_power/``, and releases 1.1 to 1.3 keep their layouts.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits a sign-off run's power by group, on the
+activity of the sustained workload that sign-off simulates on the final
+netlist. On release 1.2's sign-off run it gives:
+
+=================================== ======= ======= =======
+Group                               Count   mW      Share
+=================================== ======= ======= =======
+Page buffers, stated in the limits  8       32.000  46.0%
+Page buffer clock pins              8       18.299  26.3%
+Page buffers, rest of Liberty       8       1.142   1.6%
+Clock tree buffers                  365     3.667   5.3%
+Clock gates                         130     0.242   0.3%
+Register clock pins                 8,620   7.149   10.3%
+Registers, other pins               8,620   2.788   4.0%
+Hold buffers                        2,984   0.308   0.4%
+Other logic                         26,103  4.041   5.8%
+Total                                       69.637
+=================================== ======= ======= =======
+
+The groups add up to sign-off's 69.637 mW exactly. The page buffer's Liberty
+view charges 1.345 pJ on each rising and each falling clock edge, whatever
+``ce_in`` holds, so each macro takes 2.29 mW at 850 MHz from its clock pin
+alone. Yet each is enabled on a fraction of the cycles: the page reader
+reads every fourth cycle and a lane writes one 128-bit word per four tuples.
+On the workload ``ce_in`` is high 25.3% and 23.4% of the cycles on the
+input buffers and 12.7% to 14.8% on the output buffers, 19.0% on average.
+The 32 mW stated share is fixed by the limits and no layout change
+reaches it.
+
+Planned fixes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Fix
+     - Estimated saving
+     - Timing cost
+     - Hold cost
+     - Scan and test
+   * - Page buffer clock gates: each macro's clock passes an ICG that opens
+       exactly when the macro is enabled
+     - 18.3 mW x (1 - 0.19) = 14.8 mW, less about 0.05 mW for the eight
+       gates, so about 54.9 mW in all
+     - The enable now sets up at the gate's clock pin, which arrives with
+       the page buffer's lead (95 ps at SS) and ahead of the macro by the
+       gate's own delay. The enables are decoded from registered state and
+       had more than 90 ps of slack at the tree stage.
+     - The lead at FF now runs through the gate. The gate replaces the
+       macro's own clock buffer, and its size (ICGx2 to ICGx8DC) trims the
+       lead as the buffer's did.
+     - ``scan_en`` opens the gate in shift, as for the dictionary's gates,
+       so the macros see every shift edge exactly as in release 1.2.
+   * - Tree with its long wires buffered every 50 um
+     - Most of the port class (852) and of the page buffer inputs (209);
+       a little clock power for the added buffers
+     - The tree is deeper, so the insertion delay rises (about 50 ps at
+       SS) and the port budgets, which count from it, move with it
+     - Less coupling left unshared between launch and capture
+     - None
+   * - Scan chains stitched in the order of the tree's leaves
+     - About 800 hold buffers
+     - None: a shift path has 10 ns
+     - Removes the cause of the scan class (below)
+     - Chains keep their count, lengths within one flop, the one lockup
+       latch and the synchronizer rule
+   * - One feed buffer for each run of eight dictionary entries' gates
+     - Most of the dictionary's 712
+     - The entries' latency stays at the leaf level, one buffer above the
+       leaf net that fed most of the run
+     - Neighbouring entries share their feed
+     - None
+
+Hold-buffer causes
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's 2,984 hold buffers fall into four classes, and each has a
+cause in the layout rather than in the constraints:
+
+- Ports, 852, of which 807 on ``s_axis_tdata``. With their buffers in
+  place these paths keep 74 to 78 ps of hold slack on the routed
+  parasitics, which is what the routing ECO's repair with the reserved
+  tracks filled takes from them. In that repair the coupling on the tree's
+  long trunks is doubled on the capture clock of the distributor's data
+  register (about 30 ps later at FF) and dropped on the register that the
+  port budgets count from (about 15 ps earlier), so each data bit needs
+  about six buffers.
+- Scan, 1,077. Of 8,606 chain links, 7,021 join flops on the same leaf net
+  and only 31 of them carry a buffer, while 1,585 join two leaf nets and
+  about 1,000 carry one. The chains are stitched again after the tree, leaf
+  by leaf, so that only about 320 to 420 links cross between leaves.
+- Other, 833, of which 712 on the dictionary's entry-to-entry shift. The
+  tree builder clusters each entry's gate with the flops around it, about
+  three gates to a leaf net, so half of the neighbouring entries sit on
+  different branches, with up to 30 ps of skew between them; with the
+  tracks filled, the coupling on the part of the tree that the two entries
+  do not share is doubled on the capture clock and dropped on the launch.
+- Page buffer inputs, 209, on the write paths of lane 1's output buffers,
+  whose lead is the smallest. Their feed crosses most of the die on one
+  trunk, so the lead shrinks at FF and with the tracks filled.
+- Crossings, 13, on the core reset's first stage and the scan links of the
+  crossing flops.
+
+Every class but the crossings comes back to the same cause: long clock
+wires whose coupling to the bus wires is not shared by the launch and the
+capture clock. The plan attacks it twice, at the structure of the tree and at
+the order of its sinks:
+
+- Buffer the tree's long wires (the tree builder's distance between
+  buffers, 50 um), so that each trunk segment is short and its coupling
+  shows up as a small change of a buffer's load rather than as the wire's
+  own delay. This serves the ports, the page buffer inputs and the lead of
+  lane 1 at once, and it is a setting that the 1 GHz grade could take.
+- Stitch the scan chains in the order of the tree's leaves, by a walk of the
+  tree, so that a link crosses leaves about 320 to 420 times in all.
+- Give each run of eight dictionary entries one feed buffer for their
+  gates, so that neighbours share a feed except at 7 boundaries in each
+  lane, against about 25 with the tree builder's clusters.
+
+A first attempt at the port class, a clock branch for the stream-input
+registers from the clock port, was tried and dropped (review row P1): it
+parts the data registers' launch clock from the page buffers' capture
+clock, which they write 128 bits at a time, so the hold buffers moved to the
+page buffer inputs and the port class did not shrink.
+
+The plan expected about 2,984 less 800 (scan) and most of the ports' 852
+and the dictionary's 712, with the page buffer inputs shrinking with the
+lead. The classes are counted on every trial by ``make hold-buffers``, and
+the low-power record gives what each fix achieved.
+
+Hold margins, port minimum delays and every other constraint stay as in
+release 1.2.
+
+Clock gates in test
+~~~~~~~~~~~~~~~~~~~
+
+In shift, ``scan_en`` is high and opens every gate, the page buffers' too, so
+each macro sees every shift edge. Its enable and write inputs then follow
+the chains' contents, as they did in release 1.2 without a gate, so a shift
+can write a page buffer. The page buffers are not scanned and hold no state
+that a test relies on. In capture, ``scan_en`` is low and each gate follows
+its enable as in functional operation. A gate's latch is transparent while
+the clock is low, so an enable that settles before the rising edge opens the
+gate for that edge, and a read or write on the first cycle after a gate
+opens sees its edge like any other. A core reset in the middle of a page
+clears the lane's control on its first edge, which still completes an access
+that was pending, as in release 1.2, and every macro enable then stays low,
+so the gates stay closed.
+
+The saving of the gates, the lead at FF and hold into the page buffers are
+estimates on the page buffer's typical-only abstract view. That view charges
+its clock power on every edge, enabled or not, so the gates save 14.8 mW on
+this model. A production SRAM whose clock power already falls while it is
+disabled would gain less from them.
