@@ -521,3 +521,70 @@ Standard cells without taps and fill         38,202           39,766           e
 
 The grade's integration check passed on its views (60 timing rows at slow,
 typical and fast, within 2% or 3 ps of the block's own timing).
+
+Release 1.4: the low-power layout
+---------------------------------
+
+Release 1.4 is release 1.2's function laid out again for power,
+``ocana_cmp_low_power``: the same ports, registers, constraints and clocks
+(``clk`` at 850 MHz), with each page buffer's clock behind a clock gate of
+its own. It is built by ``make low-power-final`` into
+``build/ocana_cmp_low_power/`` from release 1.2's source with the gate patch
+and the settings in ``low_power/``. ``make low-power-handoff`` builds its
+views, the same files as `Views`_, into
+``build/ocana_cmp_low_power/handoff/``, and ends with the same integration
+check. Release 1.4 misses one of its own targets (at most 1,500 hold
+buffers, see the README), so release 1.2 stays the block that you take at
+850 MHz. Release 1.4 is a drop-in alternative with the same pins and
+constraints; take the views of one release only.
+
+===================== ======================================== ==========================================
+Release               Views                                    Constraints
+===================== ======================================== ==========================================
+Release 1.2, 850 MHz  ``build/raw_limit/handoff/``             ``constraints/func.sdc``, ``shift.sdc``
+Release 1.4, 850 MHz  ``build/ocana_cmp_low_power/handoff/``   ``constraints/func.sdc``, ``shift.sdc``
+===================== ======================================== ==========================================
+
+What is the same: the outline and notch, the pins and their places, the
+page buffers and their places, the power grid, the reserved tracks, the
+abstract's obstructions and the port budgets. What differs:
+
+* Each page buffer's clock pin is driven by an ICG beside it (for example
+  ``u_lane0.u_ibuf0.u_gate.u_icg``), enabled exactly on the cycles that read
+  or write the macro. In shift, ``scan_en`` opens every gate, so the macros
+  see every shift edge as in release 1.2. When you merge the SRAM's own
+  layout and views, the macro's clock pin is on the gated net.
+* The clock tree, the placement and the wiring are new, so the insertion
+  delays, the timing models, the parasitics and the scan chain order differ
+  (``build/ocana_cmp_low_power/reports/scan_chains.txt``). The chains hold
+  the same 8,617 flops in the same eight chains, stitched in the order of
+  the tree's leaves.
+* Power on the sustained workload is 55.2 mW against release 1.2's
+  69.6 mW. The page buffers' share is an estimate on the kit's abstract
+  view, which charges its clock power on every edge, enabled or not: the
+  gates save about 14.5 mW on that model, and a production SRAM whose clock
+  power already falls while it is disabled would gain less.
+
+The clock figures, by the port skew check on lp-final, beside release
+1.2's. The port budgets count from the mean insertion delay at each corner,
+and the minimum input and output delays are 0 ps in both releases.
+
+============================================ ================ ================ ===========================
+Figure                                       Release 1.2      Release 1.4      Run
+============================================ ================ ================ ===========================
+Page buffer clock lead at FF                 50.5 to 57.9 ps  52.5 to 64.3 ps  eco-raw-limit; lp-final
+Page buffer clock lead at SS                 88.9 to 98.3 ps  88.8 to 99.1 ps  eco-raw-limit; lp-final
+``clk`` mean insertion, SS and FF            268.4, 169.7 ps  319.2, 198.8 ps  eco-raw-limit; lp-final
+``hclk`` mean insertion, SS and FF           100.2, 60.6 ps   107.6, 62.8 ps   eco-raw-limit; lp-final
+``clk`` port registers from the mean, SS     12.4 ps          19.2 ps          eco-raw-limit; lp-final
+``hclk`` port registers from the mean, SS    3.1 ps           1.2 ps           eco-raw-limit; lp-final
+Standard cells without taps and fill         38,202           37,726           eco-raw-limit; lp-final
+Hold buffers                                 2,984            2,459            eco-raw-limit; lp-final
+============================================ ================ ================ ===========================
+
+The tree is deeper than release 1.2's because its long wires are buffered
+every 50 um, so ``clk`` arrives about 50 ps later at SS; the port budgets
+move with it. With the reserved tracks filled, setup with the shared clock
+path held to its routed credit keeps 101.8 ps at SS (release 1.2: 32.3 ps),
+and hold at FF 7.4 ps. The views passed the integration check (60 timing
+rows at slow, typical and fast, within 2% or 3 ps of the block's own timing).

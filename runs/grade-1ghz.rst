@@ -56,6 +56,17 @@ buffers at most 50 um apart and the separated feeds, gave leads of 55.0 to
 reported a fault in the layout and kept no parasitics, and it was not taken further. The
 grade's settings are those of trial 4.
 
+Trial 12's fault was read again on its saved ECO database during release
+1.4. It is one open signal net, not the tree: ``_03935_`` runs from
+``u_gather.entries[2]`` to five loads, one of them an AND3 that the ECO's
+setup repair had just put in (``remap2916``), and after the ECO's
+incremental routing it kept only 0.7 um of wire beside that cell, so the
+extractor found it open. The router's own check in that log also counted one
+open. Why the incremental route left the net unrouted was not found. The
+same tree option, buffers at most 50 um apart, ran through every routing
+ECO of the low-power layout (five trials and its final layout) without the
+fault.
+
 Cause and fix by path class
 ---------------------------
 
