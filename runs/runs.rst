@@ -28,6 +28,15 @@ grade-trial-1 7947353  routing ECO  +34.7    0      +14.2     0           0     
 grade-trial-2 scratch  routing ECO  +63.2    0      +14.2     0           0     n/a        `1 GHz grade`_
 grade-final   504710e  sign-off     +71.8    0      +14.1     0           0     17,739     `1 GHz grade`_
 release-1.3   f9f0522  sign-off     +71.8    0      +14.1     0           0     17,739     `Release 1.3`_
+lp-t1         scratch  routing ECO  +112.2   0      +13.8     0           0     n/a        `Low-power layout`_
+lp-t2         scratch  routing ECO  +97.2    0      +14.3     0           0     n/a        `Low-power layout`_
+lp-t5         scratch  routing ECO  +83.3    0      +14.4     0           0     n/a        `Low-power layout`_
+lp-t7         scratch  routing ECO  +152.2   0      +14.4     0           0     n/a        `Low-power layout`_
+lp-t8         scratch  routing ECO  +151.9   0      +14.5     0           0     n/a        `Low-power layout`_
+lp-t9         scratch  routing ECO  +93.5    0      +14.5     0           0     n/a        `Low-power layout`_
+lp-t10        scratch  routing ECO  +167.3   0      +14.5     0           0     n/a        `Low-power layout`_
+lp-final      f5d7231  sign-off     +144.4   0      +13.8     0           0     17,596     `Low-power layout`_
+release-1.4   8946e17  sign-off     +144.4   0      +13.8     0           0     17,596     `Release 1.4`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -47,7 +56,10 @@ database, with no cell of release 1.1 moved. The grade rows time the 1 GHz
 grade against its 1,000 ps period; grade-trial-2 ran the flow with one
 setting changed by hand (the grade record lists each trial and its
 settings), and grade-final is the release clone's build of the committed
-settings.
+settings. The lp rows are the low-power layout at 850 MHz: each trial ran
+``make low-power-final`` at four threads with the settings that the
+low-power record lists, and lp-final is the release clone's build of the
+committed settings at eight threads.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
@@ -59,3 +71,5 @@ settings.
 .. _Raw limit ECO: eco-raw-limit.rst
 .. _1 GHz grade: grade-1ghz.rst
 .. _Release 1.3: release-1.3.rst
+.. _Low-power layout: low-power.rst
+.. _Release 1.4: release-1.4.rst

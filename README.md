@@ -19,6 +19,17 @@ one clean clone at 3f8e88f, `make signoff` of release 1.1 and
 `make eco-signoff` of the ECO ended SIGNOFF PASS with every own check
 passing, and their final DEFs kept their sha256 (release 1.3 record).
 
+Release 1.4 (commit 8946e17) is a low-power layout of release 1.2,
+`ocana_cmp_low_power`, at 850 MHz: each page buffer's clock is gated, and
+the layout is built anew with a buffered clock tree, so the sustained
+workload takes 55.2 mW against 69.6 mW. Sign-off passes on it
+(SIGNOFF PASS, record and release runs), and every own check but one: it
+holds 2,459 hold buffers against its own target of at most 1,500. That miss
+stands in [signoff/pending](signoff/pending) and under What is open, so
+release 1.4 is **signed off but not closed**, and chip integration keeps
+taking release 1.2 at 850 MHz; release 1.4 is a drop-in alternative with
+the same pins, constraints and views.
+
 Release 1.3 (commit f9f0522) is the 1 GHz grade of release 1.2, a layout
 of its own in the same outline. Sign-off passes on it, and every own check
 but one: with the reserved tracks filled, setup misses by 46.7 ps in the
@@ -27,6 +38,36 @@ check's strictest reading. That miss stands in
 mutants that no test from the specification can kill.
 
 ## Targets
+
+### Release 1.4 (low-power layout) beside release 1.2
+
+Release 1.4's figures are those of sign-off on the low-power layout
+(lp-final, `make low-power-signoff SIGNOFF_OPTIONS=--record` at f5d7231 in
+the release clone r14b, final DEF sha256 `78aa15bf...f0de`) and of its own
+checks in the same run; release 1.2's are those of its release
+(eco-raw-limit).
+
+| Target | Specification | Release 1.2 | Release 1.4 |
+|---|---|---|---|
+| Power, sustained workload | at most 59.0 mW for release 1.4 | 69.6 mW | 55.2 mW (page buffers 36.6 mW, of which 32.0 stated; an estimate on the page buffer's typical view) |
+| Hold buffers | at most 1,500 for release 1.4 | 2,984 | **2,459, open** (259 scan, 150 page buffer outputs, 445 inputs, 16 crossings, 765 ports, 824 other) |
+| Routed standard cells | fewer than 38,202 for release 1.4 | 38,202 | 37,726 |
+| SRAM clock lead at FF | at least 50 ps, more margin than 0.5 ps | 50.5 to 57.9 ps | 52.5 to 64.3 ps |
+| Setup at SS, func and shift | no negative slack at 1.176 ns; shift at 10 ns | +121.8 ps, +1,002.1 ps | +144.4 ps, +996.1 ps |
+| Hold at FF and at SS | no negative slack | +14.1 ps, +38.9 ps | +13.8 ps, +38.1 ps |
+| Timing with reserved tracks filled, hold at FF and SS | no negative slack | +11.4 ps, +26.2 ps | +7.4 ps, +21.5 ps |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +85.4 ps (+32.3 ps) | +123.9 ps (+101.8 ps) |
+| SLVT share | at most 28% | 0.1% | 0.64% (240 cells, none in the clock network) |
+| Synthesized cells | at most 100,000 | 32,573 | 32,685 |
+| Outline | die at most 43,454.5 um2 | 43,454.5 um2 | 43,454.5 um2, the same L, pins and page buffers |
+| Static IR drop, VDD | within 3% | 0.58% (4.06 mV) | 0.50% (3.53 mV) |
+| Scan | eight chains, within one flop | 1,077 and 1,078 flops, 3 lockup latches | 1,077 and 1,078 flops, 1 lockup latch, all shifted |
+| Clock gates | each lane's dictionary and packer; release 1.4 also each page buffer | 64 entry gates and 1 packer gate a lane | the same, and one gate for each of the 8 page buffers |
+| DRC | no class beyond a stock block's | 0 beyond the stock classes | 0 beyond the stock classes (30,503 stock markers) |
+| Rule check: trunks, padding, reserved tracks | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 90%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% |
+| Equivalence, RTL, crossings, LVS, gate simulation | pass | pass | pass |
 
 ### Release 1.3 (1 GHz grade) beside release 1.2
 
@@ -121,7 +162,9 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
+| Hold buffers of the low-power layout (release 1.4) | 2,459 against at most 1,500 (lp-final); release 1.2 has 2,984 | the routing ECO's hold repair with the reserved tracks filled doubles the bus wires' coupling on each capture clock and drops it on each launch clock and on the ports' reference register, so the tree's filled spread lands on every input bit (765 port buffers) and on lane 1's page buffer paths (595); five trials with three kinds of fix are in the [low-power record](runs/low-power.rst) |
 | Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
+| Mutants 95, 99 and 104 of release 1.4's draw | 3 of 20 control mutants survive (85% against 70%) | the same three as in release 1.1's draw, below; the low-power patch changes none of the mutated lines, but the proofs were not run again on its copy |
 | Mutants 99 and 95 of release 1.2's draw | 2 of 20 control mutants survive (90% against 70%) | the same two mutants as in release 1.1's draw, below; the proof for 95 was run again on the patched RTL and passed |
 | Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
 | Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
@@ -134,7 +177,47 @@ values and raw limits that the core may hold as two sets, not as pairs. In
 release 1.3 the thinnest met figures are setup with the tracks filled
 (+12.5 ps) and hold at FF with them filled (+9.8 ps); the tree stage's
 repair reached 62 to 65 ps of its 70 ps aim in the trials, and routing moved
-setup by up to 25 ps between runs, which the ECO's second repair made up.
+setup by up to 25 ps between runs, which the ECO's second repair made up. In
+release 1.4 the thinnest met figures are hold at FF with the tracks filled
+(+7.4 ps) and the page buffer lead at FF (52.5 ps, 2.5 ps over the macro's
+50 ps hold), and its power and lead rest on the page buffer's typical-only
+view.
+
+## Release 1.4
+
+Release 1.4 is the low-power layout of release 1.2, `ocana_cmp_low_power`,
+at commit 8946e17: release 1.2's function, ports, registers,
+constraints, outline, page buffers, pins and rules, at 850 MHz. Each page
+buffer's clock passes a clock gate that opens exactly on the cycles that
+read or write it, made as a patch ([low_power](low_power)) applied after
+the raw-limit patches to a copy of its own; the locked testbench passes on
+it unchanged, and `scan_en` opens the gates in shift. It is a layout of its
+own, built by `make low-power-final` into `build/ocana_cmp_low_power/` on
+release 1.2's constraints and the settings in
+[low_power/settings.tcl](low_power/settings.tcl): the clock tree's long
+wires buffered every 50 um, one feed buffer for each run of eight
+dictionary entries' gates, and the scan chains stitched again in the order
+of the tree's leaves. The stage scripts are the block's and read these
+through knobs that default to the released behaviour; releases 1.1, 1.2 and
+1.3 kept their final DEFs after the change (release 1.4 record). The
+[specification](doc/specification.rst) holds the plan with the power
+breakdown, reviewed in rows P1 to P9 of the
+[design review](doc/design_review.rst);
+[signoff/ocana_cmp_low_power.toml](signoff/ocana_cmp_low_power.toml) signs
+it off with the power and routed-cell goals, and `make low-power-handoff`
+builds its views (see the [integration notes](doc/integration.rst), Release
+1.4). `make power-breakdown` splits a sign-off run's power by group and
+unit. The [low-power record](runs/low-power.rst) gives the breakdown before
+and after, each fix with its saving and cost, the trials, the hold buffers
+by class and the worst paths, and the [release record](runs/release-1.4.rst)
+the release runs.
+
+The gates' saving is measured on the kit's page buffer model, which charges
+its clock power on every edge whether the macro is enabled or not. A
+production SRAM whose clock power already falls while it is disabled would
+gain less from them.
+
+<img src="runs/low_power.png" alt="Layout of the low-power layout" width="480">
 
 ## Release 1.2
 
@@ -299,12 +382,17 @@ and nothing there is committed.
 | `make grade-final`, `make grade-STAGE` | the 1 GHz grade from synthesis to the GDS into `build/ocana_cmp_1ghz/`, or any block target of that name (such as `grade-place`, `grade-bench`, `grade-handoff`) on the grade's constraints and settings |
 | `make grade-checks` | the rule, floorplan and own checks, the abstract check and the filled-track timing of the grade's layout |
 | `make grade-signoff` | the grade, its views, `signoff run signoff/ocana_cmp_1ghz.toml` (with `SIGNOFF_OPTIONS`) and `make grade-checks` |
+| `make low-power-source` | the low-power layout's patched copy under `build/ocana_cmp_low_power/src` |
+| `make low-power-final`, `make low-power-STAGE` | the low-power layout from synthesis to the GDS into `build/ocana_cmp_low_power/`, or any block target of that name (such as `low-power-bench`, `low-power-equivalence`, `low-power-handoff`) on release 1.2's constraints and the layout's settings |
+| `make low-power-checks` | the rule, floorplan and own checks (with its hold-buffer, cell-count and lead bounds), the abstract check and the filled-track timing of the low-power layout |
+| `make low-power-signoff` | the low-power layout, its views, `signoff run signoff/ocana_cmp_low_power.toml` (with `SIGNOFF_OPTIONS`) and `make low-power-checks` |
+| `make power-breakdown` | a sign-off run's power by group and by unit (`POWER_RUN`, and `POWER_BEFORE` for a second run beside it) |
 | `make path-groups` | the worst setup path of each path class, and the SLVT cells by class (`PATH_GROUPS_STAGE`, such as `4_place` or `final`) |
 | `make ci` | the test command: what CI runs |
 
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
-and the lock, design and bench checks of release 1.2's and the 1 GHz
-grade's patched copies beside the flow through placement, the layout checks and their own bad-input
+and the lock, design and bench checks of release 1.2's, the 1 GHz
+grade's and the low-power layout's patched copies beside the flow through placement, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -317,10 +405,11 @@ on the placed DEF. `.ci/run` calls it.
 | `tb/` | the self-checking testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `grade/1ghz/` | the 1 GHz grade's constraints, design file and layout settings |
+| `low_power/` | the low-power layout's clock gate patch, design file and layout settings |
 | `flow/` | the layout stages, one Tcl script each, the rule procedures and the settings that a grade overrides |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO and of the 1 GHz grade, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade and of the low-power layout, the locked limits and the open items |
 | `eco/` | the raw-limit ECO: patches to the frozen sources, the design file of the patched copy, and the patch logic with its bindings |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
