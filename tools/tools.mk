@@ -13,6 +13,9 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 PNR_THREADS = -threads $(THREADS)
 PNR = FLOW_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash $(PNR_THREADS) -exit
 
+# The routing ECO's check of the wiring
+export ECO_HOOKS := tools/eco_hooks.tcl
+
 # GDS merge and layout pictures, by open tools
 KLAYOUT = klayout
 gds_merge = $(KLAYOUT) -zz -rd def=$(1) -rd gds=$(2) -rd platform_dir=$(PLATFORM_DIR) -r scripts/def2gds.py
