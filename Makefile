@@ -125,7 +125,7 @@ $(VIA0_POSITIONS): $(RESULTS)/6_route.def scripts/via0_check.py scripts/def2gds.
 	mv $@.new $@
 
 $(STAMPS)/eco.sha: $(RESULTS)/6_route.odb $(VIA0_POSITIONS) FORCE
-	@$(call stamp_inputs,$< $(VIA0_POSITIONS) flow/eco.tcl flow/via0.tcl flow/aggressors.tcl scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
+	@$(call stamp_inputs,$< $(VIA0_POSITIONS) flow/eco.tcl flow/via0.tcl flow/wiring.tcl flow/aggressors.tcl $(ECO_HOOKS) scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha | $(LOGS) $(REPORTS)
 	$(call run_stage,flow/eco.tcl,6_eco,$@)
@@ -315,6 +315,16 @@ path-groups:
 	  PARASITICS=$(if $(filter 4_place 5_cts,$(PATH_GROUPS_STAGE)),placement,extracted) \
 	  $(PNR) scripts/path_groups.tcl 2>&1 | tee $(LOGS)/path_groups_$(PATH_GROUPS_STAGE).log
 	cat $(REPORTS)/path_groups_$(PATH_GROUPS_STAGE).rpt
+
+# The routing ECO's wiring repair on a copy of a routed layout in memory: the check must find a net
+# whose wire is taken off, and the repair must route it again
+WIRING_LAYOUT ?= $(RESULTS)/final.odb
+
+.PHONY: wiring-repair-test
+
+wiring-repair-test:
+	mkdir -p $(OWN)
+	WIRING_LAYOUT=$(WIRING_LAYOUT) $(PNR) scripts/wiring_repair_test.tcl 2>&1 | tee $(OWN)/wiring_repair_test.log
 
 # Each own check failing once on a bad input
 test-own-checks:

@@ -5,6 +5,8 @@ source flow/rules.tcl
 source flow/aggressors.tcl
 source flow/via0.tcl
 
+source flow/wiring.tcl
+
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -138,6 +140,7 @@ detailed_placement
 check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+route_wiring_faults "the hold repair"
 
 # Repair hold with the reserved tracks filled
 # The chip may run bus wires on every reserved M6 and M7 track. Their coupling,
@@ -179,6 +182,7 @@ for {set filled_round 1} {$filled_round <= 3} {incr filled_round} {
   check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
   global_route -end_incremental -congestion_report_file $reports/6_eco_filled_congestion.rpt
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  route_wiring_faults "filled round $filled_round"
   read_filled_parasitics
   set worst [filled_hold_worst]
   puts [format "eco: hold with the reserved tracks filled %.1f ps after round %d" $worst $filled_round]
@@ -244,6 +248,7 @@ for {set round 1} {$round <= 4} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   detailed_route -or_seed $round -output_drc $reports/6_eco_drc.rpt -verbose 1
+  route_wiring_faults "trunk round $round"
 }
 
 # Take the temporary obstructions off again

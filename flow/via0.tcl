@@ -66,6 +66,9 @@ proc via0_repair {positions} {
   }
   detailed_route -verbose 1
 
+  # Route again what this left open, with the V0s still covered (the ECO stage's check)
+  route_wiring_faults "the V0 repair"
+
   # Take the temporary obstructions off again
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction

@@ -1,0 +1,68 @@
+# Wiring repair after a route
+
+# Load the check of the wiring
+if {![info exists ::env(ECO_HOOKS)] || ![file isfile $::env(ECO_HOOKS)]} {
+  error "wiring: no hooks file for the wiring check, ECO_HOOKS is not set or names no file"
+}
+source $::env(ECO_HOOKS)
+
+# Route again each net that the wiring check finds open or broken after a route
+# An incremental route can leave a net with no wire to one of its pins, which
+# extraction then refuses. Where the net alone does not route, the signal nets of
+# the cells within 1 um of the fault, then 2.5 um, give up their wires too, since
+# their wires may hold the only way into the pin. A net that stays open or broken
+# after three rounds stops the stage with its name, ahead of extraction.
+proc nets_near {x y reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {round(($x - $reach) * $dbu)}]
+  set y0 [expr {round(($y - $reach) * $dbu)}]
+  set x1 [expr {round(($x + $reach) * $dbu)}]
+  set y1 [expr {round(($y + $reach) * $dbu)}]
+  set names {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[info exists ::trunks] && $net in $::trunks} continue
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc route_wiring_faults {step} {
+  foreach round {1 2 3} reach {0 1.0 2.5} {
+    set faults [flow_wiring_faults]
+    if {![llength $faults]} {
+      return
+    }
+    set names [lmap fault $faults {lindex $fault 1}]
+    if {$reach > 0} {
+      foreach fault $faults {
+        lassign $fault kind name layer x y
+        lappend names {*}[nets_near $x $y $reach]
+      }
+    }
+    set names [lsort -unique $names]
+    puts "eco: wiring faults on [llength [lsort -unique [lmap fault $faults {lindex $fault 1}]]] nets after $step,\
+      round $round routes [llength $names] nets again: [join $names]"
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the wiring check names $name, which is no net of the layout"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -or_seed [expr {100 + $round}] -verbose 1
+  }
+  set faults [flow_wiring_faults]
+  if {[llength $faults]} {
+    error "eco: nets still open or broken after $step: [join [lsort -unique [lmap fault $faults {lindex $fault 1}]]]"
+  }
+}
