@@ -501,16 +501,17 @@ pictures:
 # Proofs of surviving mutants
 # Mutants 95 and 104 of the sign-off draw change no output, which an induction on a miter of the
 # original and each mutant proves. Mutant 99 delays a counter snapshot, and its task must find the
-# read of STATUS that differs.
+# read of STATUS that differs. The copies take the files that DESIGN_JSON lists, so
+# low-power-mutant-proofs runs the same proofs on release 1.4's patched copy.
 PROOF_DIR ?= build/proofs
 
 .PHONY: mutant-proofs
 
 mutant-proofs:
 	rm -rf $(PROOF_DIR)
-	tclsh tests/proofs/mutate.tcl 0 $(PROOF_DIR)/original proof
+	tclsh tests/proofs/mutate.tcl -design $(DESIGN_JSON) 0 $(PROOF_DIR)/original proof
 	for number in 95 104 99; do
-	  tclsh tests/proofs/mutate.tcl $$number $(PROOF_DIR)/mutant$$number proof
+	  tclsh tests/proofs/mutate.tcl -design $(DESIGN_JSON) $$number $(PROOF_DIR)/mutant$$number proof
 	done
 	PROOF_DIR=$(PROOF_DIR) sby -f -j 3 --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby
 
@@ -737,7 +738,7 @@ LOW_POWER_VARIABLES = RESULTS=$(LOW_POWER_RESULTS) RTL='$(addprefix $(LOW_POWER_
   HOLD_BUFFERS_OPTIONS='--before $(LOW_POWER_RESULTS)/6_route.def --expect-min 1 --expect-max 1500 --report $(LOW_POWER_REPORTS)/hold_buffers.rpt' \
   CELL_COUNT_OPTIONS='--planned 38201' PORT_SKEW_LEAD_PS=51.0
 LOW_POWER_STAGES := synth floorplan pdn place cts route eco final bench equivalence handoff own-checks \
-  abstract-check aggressor-timing pictures path-groups
+  abstract-check aggressor-timing pictures path-groups mutant-proofs
 LOW_POWER_TARGETS := $(addprefix low-power-,$(LOW_POWER_STAGES))
 
 .PHONY: low-power-source low-power low-power-checks low-power-signoff $(LOW_POWER_TARGETS)

@@ -1,11 +1,18 @@
 # Surviving mutant copies
 
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+
+# Take the design file, the repository's own unless -design names another
+set design_file [file join $root design.json]
+if {[lindex $argv 0] eq "-design"} {
+  set design_file [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+}
 if {[llength $argv] < 2 || [llength $argv] > 3} {
-  puts stderr "usage: tclsh tests/proofs/mutate.tcl NUMBER OUT_DIR ?proof?"
+  puts stderr "usage: tclsh tests/proofs/mutate.tcl ?-design FILE? NUMBER OUT_DIR ?proof?"
   exit 2
 }
 lassign $argv number out_dir style
-set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # Mutants of the sign-off draw that no bench run catches
 # Each edit is a file of the copy, the exact text that it holds, its replacement, and how often
@@ -46,9 +53,6 @@ set mutants {
 # clock, as the latch of the gate cell holds it while the clock is low.
 set proof_edits {
   {cmp_sram_256x128.sv "module cmp_sram_256x128 (" "(* blackbox *)\nmodule cmp_sram_256x128 ("}
-  {cmp_sram_256x128.sv
-    "  fakeram_256x128 u_macro (\n    .clk     (clk),\n    .ce_in   (enable),\n    .we_in   (write),\n    .addr_in (address),\n    .wd_in   (write_data),\n    .rd_out  (read_data)\n  );\n"
-    ""}
   {cmp_clock_gate.sv
     "  ICGx1_ASAP7_75t_L u_icg (\n    .CLK  (clk),\n    .ENA  (enable),\n    .SE   (test_enable),\n    .GCLK (gated_clk)\n  );\n"
     "  assign gated_clk = enable | test_enable;\n"}
@@ -75,11 +79,14 @@ proc write_file {path text} {
 }
 
 # Copy the design files in their order
-set design [read_file [file join $root design.json]]
+set design [read_file $design_file]
 if {![regexp {"files":\s*\[([^\]]*)\]} $design -> listed]} {
-  error "mutate: no file list in design.json"
+  error "mutate: no file list in $design_file"
 }
-set sources [regexp -all -inline {rtl/[A-Za-z0-9_]+\.sv} $listed]
+set sources [lmap {quoted source} [regexp -all -inline {"([^"]+)"} $listed] {set source}]
+if {[llength $sources] == 0} {
+  error "mutate: empty file list in $design_file"
+}
 file delete -force $out_dir
 file mkdir $out_dir/rtl
 set texts [dict create]
@@ -125,6 +132,22 @@ foreach edit $edits {
   set text [string map [list $from $to] $text]
   dict set texts $file $text
 }
+
+# Remove the macro from the page buffer wrapper
+# Release 1.4's copy clocks the macro from a gate, so the instance is found by its name and not
+# by its exact text. It must still occur exactly once.
+if {$style eq "proof"} {
+  set text [dict get $texts cmp_sram_256x128.sv]
+  set instance {\n  fakeram_256x128 u_macro \([^;]*\);\n}
+  set count [regexp -all $instance $text]
+  if {$count != 1} {
+    error "mutate: cmp_sram_256x128.sv holds $count instances of the macro, expected 1"
+  }
+  regsub $instance $text "\n" text
+  dict set texts cmp_sram_256x128.sv $text
+  lappend edits $instance
+}
+
 foreach file $order {
   write_file $out_dir/rtl/$file [dict get $texts $file]
 }
