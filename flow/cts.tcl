@@ -153,6 +153,22 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+proc feed_driver {net_name} {
+  [[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst
+}
+
+proc feed_source {net_name} {
+  [[signal_input [feed_driver $net_name]] getNet] getName
+}
+
+# Give a copy the cell and place of the driver that it stands for
+proc copy_driver {copy driver} {
+  replace_cell [$copy getName] [[$driver getMaster] getName]
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
 proc signal_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
@@ -273,6 +289,19 @@ dict for {group names} $macro_groups {
     -buffer_name macro_clock_driver -net_name macro_clock_${group}
   set driver [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
 
+  # Feed the driver from a copy of the feed net's own driver instead
+  # The copy stands beside that driver, takes the same input, and drives the wire to the group
+  # alone, so the feed net, which most registers share, keeps the length that the tree gave it and
+  # the group keeps the same number of stages. The copy is sized with the driver.
+  set tap [expr {$group in [flow_setting macro_feed_tap {}]}]
+  set source $driver
+  if {$tap} {
+    insert_buffer -buffer_cell [[[feed_driver $feed] getMaster] getName] -load_pins [list [iterm_pin [signal_input $driver]]] \
+      -location [center [[feed_driver $feed] getBBox]] -buffer_name macro_clock_tap -net_name macro_clock_tap_${group}
+    set source [[[[signal_input $driver] getNet] getFirstOutput] getInst]
+    swap_input [$source getName] $feed [feed_source $feed]
+  }
+
   # Give each macro its buffer just outside its pin edge
   foreach name $names {
     set iterm [$block findITerm [dict get $macro_clock_names $name]]
@@ -294,20 +323,42 @@ dict for {group names} $macro_groups {
   # Try the best feeds with each driver size, judged by the group's worst lead
   set best ""
   foreach candidate [lrange $ranked 0 7] {
-    swap_input [$driver getName] $feed [lindex $candidate 1]
+    if {$tap} {
+      swap_input [$source getName] [feed_source $feed] [feed_source [lindex $candidate 1]]
+      copy_driver $source [feed_driver [lindex $candidate 1]]
+    } else {
+      swap_input [$driver getName] $feed [lindex $candidate 1]
+    }
     set feed [lindex $candidate 1]
-    foreach cell $driver_cells {
-      replace_cell [$driver getName] $cell
-      estimate_parasitics -placement
-      set leads [group_leads $group]
-      set error [lead_error [worst_lead $leads func_slow] [worst_lead $leads func_fast]]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $feed $cell]
+    set copy_cells {{}}
+    if {$tap} {
+      set copy_cells [lsort -unique [list [[[feed_driver $feed] getMaster] getName] BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]]
+    }
+    foreach copy_cell $copy_cells {
+      if {$copy_cell ne ""} {
+        replace_cell [$source getName] $copy_cell
+      }
+      foreach cell $driver_cells {
+        replace_cell [$driver getName] $cell
+        estimate_parasitics -placement
+        set leads [group_leads $group]
+        set error [lead_error [worst_lead $leads func_slow] [worst_lead $leads func_fast]]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $feed $cell $copy_cell]
+        }
       }
     }
   }
-  lassign $best error best_feed cell
-  swap_input [$driver getName] $feed $best_feed
+  lassign $best error best_feed cell copy_cell
+  if {$tap} {
+    swap_input [$source getName] [feed_source $feed] [feed_source $best_feed]
+    copy_driver $source [feed_driver $best_feed]
+    replace_cell [$source getName] $copy_cell
+    set_dont_touch [$source getName]
+    puts "cts: $group page buffers fed by [$source getName], a $copy_cell beside [[feed_driver $best_feed] getName]"
+  } else {
+    swap_input [$driver getName] $feed $best_feed
+  }
   replace_cell [$driver getName] $cell
   set_dont_touch [$driver getName]
 

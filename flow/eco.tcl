@@ -134,7 +134,7 @@ set hold_target [flow_setting eco_hold_target 10]
 set hold_margin [flow_setting eco_hold_margin 12]
 global_route -start_incremental
 flow_step eco_repair
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[flow_setting eco_hold_repair_options {}]
 rules_padding
 detailed_placement
 check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
@@ -176,7 +176,7 @@ read_filled_parasitics
 set filled_before [timing_figures]
 for {set filled_round 1} {$filled_round <= 3} {incr filled_round} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $filled_hold_margin
+  repair_timing -hold -hold_margin $filled_hold_margin {*}[flow_setting eco_hold_repair_options {}]
   rules_padding
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_eco_placement.rpt
