@@ -308,16 +308,22 @@ def check_chains(design, report, check):
     check.add("scan chains", misses, f"lengths {' '.join(str(length) for length in lengths)}, {latches} lockup latches")
 
 
-def read_knobs(settings_file):
-    """Knobs that a layout's settings file sets with dict set flow_settings"""
-    knobs = {}
+def read_knobs(settings_file, knobs=None, seen=()):
+    """Knobs that a layout's settings file sets with dict set flow_settings, in the files that it
+    sources too (paths from the repository's top, as the stages run), the later setting winning"""
+    knobs = {} if knobs is None else knobs
     if settings_file:
         if not os.path.isfile(settings_file):
             raise ParseError(f"no settings file {settings_file}")
+        if settings_file in seen:
+            raise ParseError(f"settings file {settings_file} sources itself")
         for line in open(settings_file, encoding="utf-8"):
             match = re.match(r"^\s*dict\s+set\s+flow_settings\s+(\w+)\s+(.+?)\s*$", line)
             if match:
                 knobs[match.group(1)] = match.group(2).strip('"{}')
+            match = re.match(r"^\s*source\s+(\S+)\s*$", line)
+            if match and match.group(1).endswith("settings.tcl"):
+                read_knobs(match.group(1), knobs, seen + (settings_file,))
     return knobs
 
 
