@@ -203,7 +203,8 @@ checks: $(RESULTS)/4_place.def
 
 # Continuous integration
 # The function checks of release 1.1, of the raw-limit ECO's patched copy, of the 1 GHz grade's copy
-# and of the low-power layout's copy run beside the flow.
+# and of the low-power layout's copy run beside the flow. The 1 GHz low-power layout's function is
+# the low-power layout's copy, so only its locked limits are checked.
 # The flow stops on an illegal macro, an unconnected supply or a failed placement check, and the early
 # sign-off on an unconstrained endpoint or a constraint that matches nothing.
 CI_DIR := build/ci
@@ -222,6 +223,9 @@ ci:
 	$(MAKE) --no-print-directory low-power-source
 	$(SIGNOFF) run signoff/ocana_cmp_low_power.toml --only lock,design,bench -j 2 --out $(CI_DIR)/low_power_function > $(CI_DIR)/low_power_function.log 2>&1 &
 	low_power_function_job=$$!
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_low_power.toml --only lock -j 1 --out $(CI_DIR)/grade_low_power_lock \
+	  | tee $(CI_DIR)/grade_low_power_lock.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_low_power_lock.log
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -771,4 +775,63 @@ low-power-signoff: low-power-final low-power-handoff
 	status=0
 	$(SIGNOFF) run signoff/ocana_cmp_low_power.toml -j $(LOW_POWER_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_low_power.log || status=1
 	$(MAKE) --no-print-directory low-power-checks || status=1
+	exit $$status
+
+# Release 1.5: the 1 GHz grade of the low-power layout, a new implementation beside the released ones
+# Its source is release 1.4's, release 1.2's patched copy with the page buffer clock gates, and its
+# constraints are the 1 GHz grade's. Its settings source release 1.3's and release 1.4's, so their
+# files are inputs of its stages too. Its own checks hold it to its targets: at most 3,000 hold
+# buffers, fewer routed standard cells than release 1.3's 39,766, and a page buffer lead at FF of at
+# least 51 ps.
+GRADE_LOW_POWER_DIR := grade/$(GRADE)_low_power
+GRADE_LOW_POWER_RESULTS := build/ocana_cmp_$(GRADE)_low_power
+GRADE_LOW_POWER_REPORTS := $(GRADE_LOW_POWER_RESULTS)/reports
+GRADE_LOW_POWER_SOURCE := $(GRADE_LOW_POWER_RESULTS)/src
+GRADE_LOW_POWER_PATCHES := $(LOW_POWER_PATCHES) $(sort $(wildcard $(GRADE_LOW_POWER_DIR)/*.patch))
+GRADE_LOW_POWER_DESIGN_JSON := $(GRADE_LOW_POWER_DIR)/design.json
+GRADE_LOW_POWER_THREADS := 8
+GRADE_LOW_POWER_SOURCES := $(GRADE_DIR)/settings.tcl $(LOW_POWER_DIR)/settings.tcl $(LOW_POWER_SOURCES)
+GRADE_LOW_POWER_VARIABLES = RESULTS=$(GRADE_LOW_POWER_RESULTS) RTL='$(addprefix $(GRADE_LOW_POWER_SOURCE)/,$(RTL))' \
+  FUNC_SDC=$(GRADE_DIR)/func.sdc SHIFT_SDC=$(GRADE_DIR)/shift.sdc FLOW_SETTINGS=$(GRADE_LOW_POWER_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(GRADE_LOW_POWER_SOURCES)' \
+  THREADS=$(GRADE_LOW_POWER_THREADS) DESIGN_JSON=$(GRADE_LOW_POWER_DESIGN_JSON) BENCH_DIR=$(GRADE_LOW_POWER_RESULTS)/bench \
+  OWN=$(GRADE_LOW_POWER_RESULTS)/own FOURSTATE_MODEL=$(GRADE_LOW_POWER_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(GRADE_LOW_POWER_RESULTS)/handoff HANDOFF_WORK=$(GRADE_LOW_POWER_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(GRADE_LOW_POWER_RESULTS)/aggressor PROOF_DIR=$(GRADE_LOW_POWER_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(GRADE_LOW_POWER_RESULTS)/6_route.def --expect-min 1 --expect-max 3000 --report $(GRADE_LOW_POWER_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 39765' PORT_SKEW_LEAD_PS=51.0
+GRADE_LOW_POWER_STAGES := $(LOW_POWER_STAGES) $(OWN_CHECKS)
+GRADE_LOW_POWER_TARGETS := $(addprefix grade-low-power-,$(GRADE_LOW_POWER_STAGES))
+
+.PHONY: grade-low-power-source grade-low-power grade-low-power-checks grade-low-power-signoff $(GRADE_LOW_POWER_TARGETS)
+
+grade-low-power-source: $(GRADE_LOW_POWER_RESULTS)/stamps/source.sha
+
+$(GRADE_LOW_POWER_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(GRADE_LOW_POWER_SOURCE),$(GRADE_LOW_POWER_PATCHES))
+
+# Each block target on this layout, such as grade-low-power-place or grade-low-power-handoff
+$(GRADE_LOW_POWER_TARGETS): grade-low-power-%: grade-low-power-source
+	$(MAKE) --no-print-directory $* $(GRADE_LOW_POWER_VARIABLES)
+
+grade-low-power: grade-low-power-final
+
+# Layout checks of this layout, as the block's sign-off runs them
+grade-low-power-checks: grade-low-power-source
+	status=0
+	python3 scripts/rule_check.py $(GRADE_LOW_POWER_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(GRADE_LOW_POWER_RESULTS)/final.def --scan-report $(GRADE_LOW_POWER_REPORTS)/scan_chains.txt \
+	  --settings $(GRADE_LOW_POWER_DIR)/settings.tcl || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(GRADE_LOW_POWER_VARIABLES) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "grade-low-power-checks: FAIL"; exit 1; fi
+	echo "grade-low-power-checks: PASS"
+
+# Sign-off of this layout from its sources, then the project's own checks of its layout
+grade-low-power-signoff: grade-low-power-final grade-low-power-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_low_power.toml -j $(GRADE_LOW_POWER_THREADS) $(SIGNOFF_OPTIONS) \
+	  | tee build/signoff_$(GRADE)_low_power.log || status=1
+	$(MAKE) --no-print-directory grade-low-power-checks || status=1
 	exit $$status
