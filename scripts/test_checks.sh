@@ -102,6 +102,18 @@ expect placed_leaf_knob 1 '^  routing layers +MISS' python3 scripts/floorplan_ch
   --scan-report "$work/placed_leaf_knob/scan_chains.txt" --flow "$work/placed_leaf_knob/flow" \
   --settings "$work/placed_leaf_knob/layout_settings.tcl"
 
+# The same knob read through a settings file that sources the one that sets it must fail too, and a
+# settings file that sources itself must stop the check
+mkdir -p "$work/placed_leaf_knob/sourcing"
+echo "source $work/placed_leaf_knob/layout_settings.tcl" > "$work/placed_leaf_knob/sourcing/settings.tcl"
+expect placed_leaf_knob_sourced 1 '^  routing layers +MISS' python3 scripts/floorplan_check.py "$work/placed_leaf_knob/placed.def" \
+  --scan-report "$work/placed_leaf_knob/scan_chains.txt" --flow "$work/placed_leaf_knob/flow" \
+  --settings "$work/placed_leaf_knob/sourcing/settings.tcl"
+echo "source $work/placed_leaf_knob/sourcing/looping_settings.tcl" > "$work/placed_leaf_knob/sourcing/looping_settings.tcl"
+expect placed_settings_loop 2 'cannot check' python3 scripts/floorplan_check.py "$work/placed_leaf_knob/placed.def" \
+  --scan-report "$work/placed_leaf_knob/scan_chains.txt" --flow "$work/placed_leaf_knob/flow" \
+  --settings "$work/placed_leaf_knob/sourcing/looping_settings.tcl"
+
 # A missing scan report must fail, not pass
 python3 "$cases/placed_case.py" "$work/placed_no_report" good && rm -f "$work/placed_no_report/scan_chains.txt"
 expect placed_no_report 2 'cannot check' python3 scripts/floorplan_check.py "$work/placed_no_report/placed.def" \
