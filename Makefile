@@ -204,7 +204,7 @@ checks: $(RESULTS)/4_place.def
 # Continuous integration
 # The function checks of release 1.1, of the raw-limit ECO's patched copy, of the 1 GHz grade's copy
 # and of the low-power layout's copy run beside the flow. The 1 GHz low-power layout's function is
-# the low-power layout's copy, so only its locked limits are checked.
+# the low-power layout's copy, so only its locked limits and design file are checked.
 # The flow stops on an illegal macro, an unconnected supply or a failed placement check, and the early
 # sign-off on an unconstrained endpoint or a constraint that matches nothing.
 CI_DIR := build/ci
@@ -223,9 +223,10 @@ ci:
 	$(MAKE) --no-print-directory low-power-source
 	$(SIGNOFF) run signoff/ocana_cmp_low_power.toml --only lock,design,bench -j 2 --out $(CI_DIR)/low_power_function > $(CI_DIR)/low_power_function.log 2>&1 &
 	low_power_function_job=$$!
-	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_low_power.toml --only lock -j 1 --out $(CI_DIR)/grade_low_power_lock \
-	  | tee $(CI_DIR)/grade_low_power_lock.log
-	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_low_power_lock.log
+	$(MAKE) --no-print-directory grade-low-power-source
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_low_power.toml --only lock,design -j 2 --out $(CI_DIR)/grade_low_power_design \
+	  > $(CI_DIR)/grade_low_power_design.log 2>&1 &
+	grade_low_power_design_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -244,6 +245,9 @@ ci:
 	wait $$low_power_function_job || status=$$?
 	cat $(CI_DIR)/low_power_function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/low_power_function.log && [ $$status -eq 0 ]
+	wait $$grade_low_power_design_job || status=$$?
+	cat $(CI_DIR)/grade_low_power_design.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_low_power_design.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.
