@@ -426,6 +426,29 @@ proc scan_restitch_by_tree {report} {
     }
   }
 
+  # Keep synchronizer first stages off the clock changes
+  # A lockup latch after a first stage would be a second load of it. The nearest earlier flop of
+  # the same clock that is no first stage takes its place.
+  set swapped 0
+  for {set k 0} {$k < [llength $order] - 1} {incr k} {
+    lassign [lindex $order $k] name root
+    if {![string match *stage1* $name] || [lindex $order [expr {$k + 1}] 1] eq $root} continue
+    set j [expr {$k - 1}]
+    while {$j >= 0 && ([string match *stage1* [lindex $order $j 0]] || [lindex $order $j 1] ne $root)} {
+      incr j -1
+    }
+    if {$j < 0} {
+      error "scan_restitch_by_tree: no flop of $root to put in place of $name before a clock change"
+    }
+    set other [lindex $order $j]
+    lset order $j [lindex $order $k]
+    lset order $k $other
+    incr swapped
+  }
+  if {$swapped} {
+    puts "scan_restitch_by_tree: $swapped synchronizer first stages moved off clock changes"
+  }
+
   # Cut the order into chains whose lengths differ by one flop at most
   set chains {}
   set start 0
