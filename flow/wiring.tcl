@@ -34,6 +34,17 @@ proc nets_near {x y reach} {
   return $names
 }
 
+# Count the router's spacing and short faults of the layout as it stands
+proc wiring_drc_count {} {
+  close [file tempfile file_name wiring_drc.rpt]
+  drt::check_drc -output_file $file_name
+  set file [open $file_name]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  file delete $file_name
+  return $count
+}
+
 proc route_wiring_faults {step} {
   foreach round {1 2 3} reach {0 1.0 2.5} {
     set faults [flow_wiring_faults]
@@ -60,6 +71,12 @@ proc route_wiring_faults {step} {
       }
     }
     detailed_route -or_seed [expr {100 + $round}] -verbose 1
+
+    # Route again while that route left spacing faults of its own
+    for {set pass 1} {$pass <= 2 && [wiring_drc_count] > 0} {incr pass} {
+      puts "eco: spacing faults after $step, round $round, routed again in pass $pass"
+      detailed_route -or_seed [expr {110 + 10 * $round + $pass}] -verbose 1
+    }
   }
   set faults [flow_wiring_faults]
   if {[llength $faults]} {
