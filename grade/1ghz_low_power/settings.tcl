@@ -26,6 +26,13 @@ proc flow_step_cts_repair {} {
   estimate_parasitics -placement
 }
 
+# Keep 65 ps of setup through the routing ECO's hold repairs
+# The ECO repairs setup to 65 ps, then hold, and its hold repairs took the output stream from
+# +73.0 ps to +19.0 ps at SS after routing, so it missed with the tracks filled. On an earlier
+# trial's routed layout, hold repairs kept to a 65 ps setup margin left it at +67.1 ps, against
+# +28.5 ps without, and met hold as before.
+dict set flow_settings eco_hold_repair_options {-setup_margin 65}
+
 # Pad hold of the paths from the stream inputs alone
 # The 32 ps pad stands for the chip's launch register, which the filled tracks do not slow. Set as
 # an uncertainty on the clock pins of the 341 registers behind the stream inputs, it also padded
@@ -41,7 +48,7 @@ proc flow_step_eco_repair {} {
   puts "settings: hold of the paths from the stream inputs into [llength $pins] registers repaired with $padded ps of uncertainty"
   set_clock_uncertainty -hold $padded $pins
   set_false_path -hold -from [all_registers] -to $registers
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $::hold_margin {*}[flow_setting eco_hold_repair_options {}]
   unset_path_exceptions -hold -from [all_registers] -to $registers
   set_clock_uncertainty -hold 8 $pins
 }
