@@ -618,3 +618,133 @@ the reset, the power arithmetic and the lead measured behind the gate.
        and the capture clock later (by about 30 ps), so each data bit needs
        about six buffers. The specification is corrected.
      - Filled-track path reports of trials lp-t2 and lp-t5
+
+Release 1.5: 1 GHz grade of the low-power layout
+------------------------------------------------
+
+The plan for the 1 GHz grade of the low-power layout, the specification's
+section on release 1.5, was reviewed during its trials by a reviewer who had
+no part in it. The reviewer had the requirements, the plan and the sections
+that it builds on, the grade's constraints, the layout's settings and tree
+stage, the gated RTL, the kit's Liberty and the reports of trials t1 to t5.
+Trials t1, t2, t3c (page buffers on a tapped branch with repeaters) and t5
+(page buffers fed by a copy of their feed net's driver) were routed, and t4
+(each driver beside its feed net's driver, as planned) stopped after the
+tree. Figures from the reviewer's own timing of a trial's extracted
+parasitics are marked as such. The reviewer worked the held reading on lane
+1's CRC-32, the page buffer gate enables at SS, the page buffer lead at FF,
+hold at FF with the reserved tracks filled, shift through the gated page
+buffers, IR drop, and the plan's power and hold-buffer arithmetic. Rows L1 to
+L5 are the faults that the reviewer showed. The cases found handled were the
+gate enables (+238.7 ps at SS on t3c against the plan's +230 ps, through
+gates with 59 to 97 ps of setup time, and +99.0 ps with the tracks filled for
+the enable that lost most on t5), hold at FF with the tracks filled and the
+ports' far ends held (+12.7, +3.6 and +9.1 ps on t2, t3c and t5), the pad on
+port-launched paths alone (on t1's routed layout it left 342 ends under the
+12 ps margin against 802, 345 of them scan links, with the old scope), shift
+(setup +816.1 ps on the 1,000 ps crossing bound, and hold at FF the same as
+in functional mode, because ``scan_en`` holds every gate open and one tree
+clocks both modes), IR drop (about 0.65% estimated, release 1.3's 0.75%
+scaled by the fall from 0.58% to 0.50% that the gates gave release 1.4,
+against 3%) and the power arithmetic (21.52 mW x 0.81 = 17.43 mW saved, so
+76.31 - 17.43 + 0.03 + 0.37 = 59.3 mW estimated on the abstract page buffer
+model, against 64.9 mW). Trial t2 met the hold-buffer target with 2,300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - high
+     - On t3c, lane 1's CRC-32 (``u_lane1.u_reader.word[0]`` into
+       ``u_lane1.u_crc.remainder[19]``) has +54.7 ps of setup with the
+       tracks empty, +13.7 ps filled and -32.7 ps held, so the held reading
+       loses 87.4 ps. The shared path from the clock port through
+       ``clkbuf_7_5_0_clk`` takes 46.5 ps of it (launch 29.9 ps later,
+       capture 16.6 ps earlier), at most 7.6 ps on any one stage. The
+       unshared clock takes 14.7 ps and the data path 26.2 ps, 16.6 ps of it
+       the launch flop's clock-to-output. On t2 the held path (lane 0's
+       CRC-32) lost at least 90.0 ps. The plan's 45 to 60 ps rests on
+       release 1.4's 43 ps, a difference of two worst slacks at 850 MHz and
+       so only a lower bound, and on trial 12's +49.1 ps, which was timed
+       with the tracks empty.
+     - The specification now plans about 90 ps of empty setup. The ECO's
+       setup repair to 100 ps (t9) left lane 1's CRC-32 at +93.4 ps and the
+       reading at -15.8 ps, and the feeds that took the most loss off the
+       shared path (t3c, t5) broke lane 1's lead. The final layout,
+       glp-final, meets the reading at +12.5 ps, its CRC-32 at +109.2 ps
+       empty and its worst held path (lane 1's coder pick, +93.8 ps empty)
+       losing 81.3 ps. A setup pad on the CRC-32 registers was not tried.
+     - ``make grade-low-power-aggressor-timing`` on the final layout (setup
+       with the shared clock path held), path classes of the final layout
+   * - L2
+     - high
+     - With each lane's page buffer driver beside its feed net's driver
+       (t4), lane 1's page buffers led their registers by only 36.5 to
+       49.6 ps at FF after the tree, against the stage's 63 ps and the
+       routed 51 ps, and the trial stopped. Their lead at FF was 0.39 to
+       0.47 of their lead at SS, against 0.60 for the tree, which marks the
+       129 to 156 um of wire that the change moves, unbuffered, onto the page
+       buffers' own branch (release 1.4, row P2). The change gains little in
+       the held reading, because the shared path's loss is spread over its
+       stages. Trial t3c, with a tapped branch, lost 87.4 ps against at least
+       90.0 ps on t2.
+     - Dropped after t4. The final layout keeps the driver at the middle of
+       its page buffers: 56.0 to 65.6 ps at FF routed. A branch with
+       repeaters every 50 um (t3c) gave lane 1 no more lead, since each
+       repeater costs what the earlier feed gains.
+     - Port skew own check at FF on the final layout (at least 51 ps)
+   * - L3
+     - high
+     - The tree stage puts each page buffer's gate 1.5 um beside the macro's
+       clock pin, but its repair and legalization move lane 1's gates. In
+       t5's tree database all four stand at x = 242.1 um, 3.4, 24.1, 51.6
+       and 79.0 um from their pins, while lane 0's stay within 3 um of
+       theirs. Lane 1's routed leads at FF follow the distance, 56.5, 49.8,
+       40.6 and 28.2 ps (reviewer's timing of t5). On t3c they were 5.2 to
+       33.8 ps (reviewer's timing), with 640 to 1,510 ohms of wire behind
+       three of lane 1's gates against 190 to 280 ohms in lane 0. The plan
+       judges the lead after the tree only, where t5 read 59.4 to 61.8 ps,
+       while the same stage's report after repair and legalization read
+       -0.3 to 56.7 ps.
+     - The gates moved only when lane 1 took the largest gate, ICGx8DC,
+       which has no room beside its page buffers. Setting them dont_touch
+       (t6) did not stop the move, locking them after legalization (t7)
+       kept them at the far spot, and locking them on a row before it (t10,
+       t11) failed the placement check. In the final layout lane 1's gates
+       are ICGx4 and ICGx5 and stay beside their pins. Each trial is judged
+       by the lead after legalization and routed.
+     - The tree stage's report after repair and legalization, and the port
+       skew own check at FF on the final layout
+   * - L4
+     - medium
+     - The routing ECO repairs setup to 65 ps and then hold, and nothing
+       restores setup afterwards. Its setup fell from +75.4 to +28.6 ps on t5
+       and from +46.0 to +10.1 ps on t1. The worst path on t5,
+       ``m_axis_tready`` into ``u_gather.slots[1]``, carries a hold buffer of
+       21.7 ps at SS on this stream-input path, where the 32 ps pad applies.
+       The plan's +60 to +65 ps for the output stream, and the empty setup
+       that its held reading needs, both assume that setup survives the hold
+       repairs.
+     - The ECO's hold repairs keep a setup margin of 65 ps
+       (``eco_hold_repair_options``). On t5's routed layout that kept
+       +67.1 ps against +28.5 ps, with hold at FF met as before. On t12 the
+       hold repairs without it took the output stream to +19.0 ps; the
+       final layout's ECO ends at +66.6 ps with 2,154 hold buffers.
+     - The routing ECO's report, and path classes of the final layout
+   * - L5
+     - low
+     - The plan's classes (500 scan, 250 page buffer inputs, 800 ports and
+       1,000 other, 2,550 in all) leave out release 1.3's 305 page buffer
+       outputs, which its run record put down to a lead at FF of 56.3 to
+       64.1 ps. The plan raises the lead after the tree to 63 ps, which works
+       toward more of them, and gives no reason for the class to vanish.
+     - Listed in the run record by trial. The final layout takes none at
+       leads of 56.0 to 65.6 ps at FF; t9, with leads up to 68.5 ps, took
+       464.
+     - make hold-buffers on each trial and on the final layout

@@ -588,3 +588,66 @@ move with it. With the reserved tracks filled, setup with the shared clock
 path held to its routed credit keeps 101.8 ps at SS (release 1.2: 32.3 ps),
 and hold at FF 7.4 ps. The views passed the integration check (60 timing
 rows at slow, typical and fast, within 2% or 3 ps of the block's own timing).
+
+Release 1.5: the 1 GHz low-power layout
+---------------------------------------
+
+Release 1.5 is release 1.4's function at 1 GHz,
+``ocana_cmp_1ghz_low_power``: the same ports, registers and clock gates on
+the page buffers as release 1.4, on release 1.3's constraints (``clk`` at
+1,000 ps). It is built by ``make grade-low-power-final`` into
+``build/ocana_cmp_1ghz_low_power/`` from release 1.4's source and the
+settings in ``grade/1ghz_low_power/``. ``make grade-low-power-handoff``
+builds its views, the same files as `Views`_, into
+``build/ocana_cmp_1ghz_low_power/handoff/``, and ends with the same
+integration check. Take the views of one release only.
+
+===================== =============================================== ==========================================
+Release               Views                                           Constraints
+===================== =============================================== ==========================================
+Release 1.3, 1 GHz    ``build/ocana_cmp_1ghz/handoff/``               ``grade/1ghz/func.sdc``, ``shift.sdc``
+Release 1.5, 1 GHz    ``build/ocana_cmp_1ghz_low_power/handoff/``     ``grade/1ghz/func.sdc``, ``shift.sdc``
+===================== =============================================== ==========================================
+
+What is the same as release 1.3: the outline and notch, the pins and their
+places, the page buffers and their places, the power grid, the reserved
+tracks, the abstract's obstructions and the port budgets (470, 590 and
+1,250 ps outside the block). What differs:
+
+* Each page buffer's clock pin is driven by an ICG beside it, as in release
+  1.4, enabled exactly on the cycles that read or write the macro, and
+  opened by ``scan_en`` in shift. When you merge the SRAM's own layout and
+  views, the macro's clock pin is on the gated net.
+* The clock tree is buffered every 50 um, as release 1.4's, so ``clk``
+  arrives about 50 ps later at SS than in release 1.3; the port budgets
+  count from the mean arrival and move with it. The placement, wiring,
+  timing models, parasitics and scan chain order are the layout's own
+  (``build/ocana_cmp_1ghz_low_power/reports/scan_chains.txt``).
+* Power on the sustained workload is 58.9 mW against release 1.3's
+  76.3 mW. The page buffers' share is an estimate on the kit's abstract
+  view, which charges its clock power on every edge, enabled or not; a
+  production SRAM whose clock power already falls while it is disabled
+  would gain less from the gates.
+* It meets every reading of timing with the reserved tracks filled, setup
+  with the shared clock path held to its routed credit included (+12.5 ps,
+  which release 1.3 misses by 46.7 ps), so it is the block to take at
+  1 GHz.
+
+The clock figures, by the port skew check on glp-final, beside release
+1.3's. The minimum input and output delays are 0 ps in both releases.
+
+============================================ ================ ================ ===========================
+Figure                                       Release 1.3      Release 1.5      Run
+============================================ ================ ================ ===========================
+Page buffer clock lead at FF                 56.3 to 64.1 ps  56.0 to 65.6 ps  grade-final; glp-final
+Page buffer clock lead at SS                 not recorded     88.5 to 106.4 ps grade-final; glp-final
+``clk`` mean insertion, SS and FF            272.9, 171.4 ps  325.9, 198.9 ps  grade-final; glp-final
+``hclk`` mean insertion, SS and FF           100.6, 61.1 ps   105.3, 62.8 ps   grade-final; glp-final
+``clk`` port registers from the mean, SS     5.8 ps           9.0 ps           grade-final; glp-final
+``hclk`` port registers from the mean, SS    1.3 ps           1.2 ps           grade-final; glp-final
+Standard cells without taps and fill         39,766           37,369           grade-final; glp-final
+Hold buffers                                 4,312            2,154            grade-final; glp-final
+============================================ ================ ================ ===========================
+
+The view set passed the integration check (60 timing rows at slow, typical
+and fast, within 2% or 3 ps of the block's own timing).

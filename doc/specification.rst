@@ -1216,3 +1216,195 @@ estimates on the page buffer's typical-only abstract view. That view charges
 its clock power on every edge, enabled or not, so the gates save 14.8 mW on
 this model. A production SRAM whose clock power already falls while it is
 disabled would gain less from them.
+
+Release 1.5: 1 GHz grade of the low-power layout
+------------------------------------------------
+
+Release 1.5 is release 1.4's function laid out again at 1 GHz, named
+``ocana_cmp_1ghz_low_power``: release 1.2's source with the page buffer clock
+gates of release 1.4, on the 1 GHz grade's constraints and limits (release
+1.3). It keeps the outline, the L and its notch, the pins, the page buffers
+and their places, the reserved tracks, the M5 and M6 trunks, the padding and
+every target of release 1.3, and it must close the reading that release 1.3
+left open: setup with the reserved tracks filled and the shared clock path
+held to its routed credit. Its own targets are at most 64.9 mW on the
+sustained workload (15% below release 1.3's 76.3 mW), at most 3,000 hold
+buffers (release 1.3: 4,312), fewer routed standard cells than release 1.3's
+39,766, and a page buffer lead at FF of at least 51 ps. It is a new
+implementation from synthesis in ``build/ocana_cmp_1ghz_low_power``, with
+its settings in ``grade/1ghz_low_power/``, and releases 1.1 to 1.4 keep
+their layouts.
+
+Source and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The source is release 1.4's copy: release 1.1's ``rtl/``, ``model/`` and
+``tb/`` with the raw-limit patches and then the clock gate patch. No RTL
+change is planned. The constraints are the grade's files, ``grade/1ghz/``,
+unchanged: 1,000 ps, 35 ps of setup and 8 ps of hold uncertainty, 5% OCV and
+10% on the page buffer, and port budgets counted from the register at the
+mean clock arrival.
+
+Path classes with the buffered tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's tree, buffered every 50 um, raised the insertion delay at SS
+by 51 ps at 850 MHz (268.4 to 319.2 ps, mean over the registers). At 1 GHz
+release 1.3's tree had 272.9 ps, so about 325 ps is expected. The budgets
+move with it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Class
+     - Effect of the deeper tree and the gates
+     - Expected at SS, after the ECO
+   * - Input and output stream
+     - The budgets count from the register at the mean arrival, so the
+       insertion itself cancels. Each port path keeps the OCV on the whole
+       insertion (5% late on the reference, 5% early on the capture), about
+       33 ps at 325 ps against 27 ps in release 1.3, and the capture
+       register's distance from the mean. Every branch that moves the mean,
+       such as the dictionary's feed buffers, moves every port path with it.
+     - Output stream +60 to +65 ps (release 1.3: +64.8), input stream
+       about +70 ps
+   * - Page buffer gate enables
+     - The enable is decoded from registered state and sets up at the
+       gate's clock pin, which arrives with the lead, 95 ps ahead of the
+       registers at SS, less the ICG's setup. At 850 MHz the enables kept
+       +408.4 ps, and 176 ps come off at 1 GHz.
+     - About +230 ps
+   * - CRC-32
+     - Registers on both ends, so the insertion cancels. The OCV on the
+       unshared branches stays as in release 1.3.
+     - +60 to +65 ps (release 1.3: +65.9)
+   * - Dictionary loop
+     - Each entry's gate checks its enable one stage above the leaf, as in
+       release 1.3. A feed buffer between the tree and a run of gates adds
+       its own delay to the gates' clock and to the entries' registers.
+     - About +100 ps, if the feed buffer adds no more delay than the leaf
+       buffer it replaces
+   * - Counters, match coder and packer, page buffer access, crossings,
+       register port
+     - As release 1.3
+     - As release 1.3
+
+With the reserved tracks filled, release 1.3 lost 95 to 115 ps on a register
+path in the held reading, about half on the first-level net that also
+carried both lanes' page buffer feeds. Release 1.4's tree took the same
+reading from +32.3 ps (release 1.2) to +101.8 ps at 850 MHz, a loss of about
+43 ps from its empty setup, and the grade's trial 12 with the same span
+reached +49.1 ps after routing with the tracks empty. The plan first
+expected a loss of 45 to 60 ps. Measured on the trials, register paths lose
+87 to 100 ps from their empty setup in this reading (review row L1), about
+46 ps of it on the shared clock path, so they need about 90 ps of empty
+setup, more than the repair margins of release 1.3 leave on lane 1's CRC-32.
+
+Power and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's sign-off run splits as release 1.4's did (``make
+power-breakdown``): 32.000 mW stated for the page buffers, 21.520 mW on their
+clock pins, 4.455 mW in 410 tree buffers, 8.339 mW on 8,618 register clock
+pins, 0.455 mW in 4,312 hold buffers. With each page buffer clocked only on
+the cycles that enable it (19.0% on average on the workload), the gates save
+21.52 x 0.81 = 17.4 mW, less about 0.03 mW for the eight gates. The deeper
+tree adds about 0.4 mW, as 0.31 mW did at 850 MHz. The estimate is about
+59 mW against 64.9 mW.
+
+Release 1.3's 4,312 hold buffers were 1,847 scan, 305 page buffer outputs,
+296 page buffer inputs, 14 crossings, 811 ports and 1,039 other. Release
+1.4's fixes act on the same classes: stitching the chains in the tree's
+order took release 1.4's scan class from 1,057 to 237, and the dictionary
+feed runs took its entry-to-entry shift from 927 to 530. Two more buffers
+come from the grade's own settings. The 32 ps pad behind the stream inputs
+is an uncertainty on the clock pins of 341 registers, so it pads the scan
+links into those registers and the gather's own paths as well as the port
+paths, and the ECO's setup repair to 65 ps leaves more short paths at FF.
+The plan expects about 500 scan, 250 page buffer inputs, 800 ports and
+1,000 other, 2,500 to 2,800 in all.
+
+Settings
+~~~~~~~~
+
+The layout's settings source release 1.3's and release 1.4's files as they
+stand, and set only what differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Setting
+     - Here
+     - Reason
+   * - Flops, latches and clock gates LVT from placement (1.3)
+     - kept
+     - The clock network stays LVT, and the flops' clock-to-Q is the same
+       at every stage.
+   * - Setup repaired to 70 ps after the tree and to 65 ps in the routing
+       ECO (1.3)
+     - kept
+     - The register paths need about 60 ps of empty setup for the held
+       reading, and routing takes back up to 25 ps between the stages.
+   * - 32 ps hold pad on the 341 registers behind the stream inputs (1.3)
+     - changed
+     - Kept at 32 ps on the paths from the stream inputs, which it stands
+       for, and taken off the paths from registers into the same registers
+       for that repair. On a routed trial the pad put 802 ends at FF under
+       the margin, 345 of them scan links, and on the port paths alone 342.
+       Those paths are then held to the ECO's usual 12 ps like every other.
+   * - Tree buffered every 50 um (1.4)
+     - kept
+     - It is the fix for the held reading.
+   * - Dictionary gates fed in runs of eight (1.4)
+     - changed
+     - Kept, with a BUFx12f feed in place of the BUFx4. At 1 GHz the BUFx4
+       took 54 ps at SS with a 65 ps slew on its eight gates, so the 4,096
+       dictionary registers were clocked 30 ps after the rest, which moved
+       the mean arrival and left the output stream 10 ps.
+   * - Scan chains stitched again in the tree's order (1.4)
+     - kept
+     - The scan class is the largest of release 1.3. The stitch now keeps
+       a synchronizer's first stage off the flop before a clock change, where
+       the lockup latch would be a second load of it (sign-off's crossings
+       item failed on the first run).
+   * - ECO hold repairs free to take setup down to 0 ps (1.3)
+     - changed
+     - They keep 65 ps, the ECO's setup margin. Free, they took the output
+       stream from +73.0 to +19.0 ps on a trial, which then missed with the
+       tracks filled (review row L4).
+   * - Page buffer feeds from the tree net that gives the lead, driver at
+       the middle of the group (1.2)
+     - kept
+     - Hung from the middle, the drivers make two upper tree nets 129 and
+       156 um long against about 40 um for the tree's own spans, on the
+       shared clock path of most register pairs, where with the tracks
+       filled they carry the most coupling of any clock net. Feeding each
+       group from a copy of its feed net's driver took that wire off the
+       shared path and cut the held loss by about 16 ps, but lane 1's lead
+       at FF then needed its largest gates, which found no room beside its
+       page buffers (run record). The feeds stay as they were.
+   * - Page buffer lead at FF after the tree: 63 ps, not 55 ps
+     - changed
+     - Routing took up to 9.3 ps of lane 1's lead at FF, and the routed
+       lead must be at least 51 ps.
+
+Hold margins, port minimum delays and every constraint stay as in release
+1.3. The grade's run record gives the trials, each judged at the tree stage
+by the page buffer lead at FF and after routing by the filled-track check's
+held reading, and the attempts at that reading which were not kept.
+
+Gates at 1 GHz, scan and IR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates behave as in release 1.4: ``scan_en`` opens them in shift, so the
+page buffers see every shift edge at 100 MHz, and in capture and in
+functional operation each follows the macro enable. The enable's setup at
+1,000 ps is the gate's own check and is timed by sign-off. IR: the added
+tree buffers and the feed buffers switch every cycle but take about 0.4 mW,
+against release 1.3's 0.75% drop on 76.3 mW, and the gates take about 17 mW of
+switching off the page buffers' pins, so the drop is expected to fall. The
+gates' saving is measured on the kit's page buffer model, which charges its
+clock power on every edge, and a production SRAM whose clock power falls while
+it is disabled would gain less.

@@ -37,6 +37,13 @@ lp-t9         scratch  routing ECO  +93.5    0      +14.5     0           0     
 lp-t10        scratch  routing ECO  +167.3   0      +14.5     0           0     n/a        `Low-power layout`_
 lp-final      f5d7231  sign-off     +144.4   0      +13.8     0           0     17,596     `Low-power layout`_
 release-1.4   8946e17  sign-off     +144.4   0      +13.8     0           0     17,596     `Release 1.4`_
+glp-t1        scratch  routing ECO  +10.1    0      +13.9     0           0     n/a        `1 GHz low-power layout`_
+glp-t2        scratch  routing ECO  +73.2    0      +14.4     0           0     n/a        `1 GHz low-power layout`_
+glp-t3c       scratch  routing ECO  +42.6    0      +14.4     0           0     n/a        `1 GHz low-power layout`_
+glp-t5        scratch  routing ECO  +28.6    0      +14.0     0           0     n/a        `1 GHz low-power layout`_
+glp-t9        scratch  routing ECO  +64.8    0      +14.5     0           0     n/a        `1 GHz low-power layout`_
+glp-t12       scratch  routing ECO  +19.0    0      +14.0     0           0     n/a        `1 GHz low-power layout`_
+glp-final     3f0ae6c  sign-off     +65.4    0      +13.8     0           0     17,566     `1 GHz low-power layout`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -59,7 +66,10 @@ settings), and grade-final is the release clone's build of the committed
 settings. The lp rows are the low-power layout at 850 MHz: each trial ran
 ``make low-power-final`` at four threads with the settings that the
 low-power record lists, and lp-final is the release clone's build of the
-committed settings at eight threads.
+committed settings at eight threads. The glp rows are the 1 GHz low-power
+layout: trials tN of its record, each a ``make grade-low-power-final`` run at
+eight threads with the settings that the record lists, and glp-final is the
+release clone's build of the committed settings.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
@@ -73,3 +83,4 @@ committed settings at eight threads.
 .. _Release 1.3: release-1.3.rst
 .. _Low-power layout: low-power.rst
 .. _Release 1.4: release-1.4.rst
+.. _1 GHz low-power layout: grade-1ghz-low-power.rst

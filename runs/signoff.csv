@@ -29,6 +29,21 @@ ocana_cmp_1ghz,setup_slack_ns,0.071804
 ocana_cmp_1ghz,synth_cells,32713
 ocana_cmp_1ghz,timed_endpoints,37283
 ocana_cmp_1ghz,wire_length_um,322663
+ocana_cmp_1ghz_low_power,bench_cycles,12945
+ocana_cmp_1ghz_low_power,bench_throughput_bytes_per_cycle,8
+ocana_cmp_1ghz_low_power,cell_area_um2,6144.71
+ocana_cmp_1ghz_low_power,core_area_um2,43348.4
+ocana_cmp_1ghz_low_power,die_area_um2,43454.5
+ocana_cmp_1ghz_low_power,excepted_endpoints,770
+ocana_cmp_1ghz_low_power,exceptions,16
+ocana_cmp_1ghz_low_power,hold_slack_ns,0.013791
+ocana_cmp_1ghz_low_power,max_delays_ns,13.5
+ocana_cmp_1ghz_low_power,period_ns,1
+ocana_cmp_1ghz_low_power,power_mw,58.8966
+ocana_cmp_1ghz_low_power,setup_slack_ns,0.065372
+ocana_cmp_1ghz_low_power,synth_cells,32585
+ocana_cmp_1ghz_low_power,timed_endpoints,37299
+ocana_cmp_1ghz_low_power,wire_length_um,323018
 ocana_cmp_low_power,bench_cycles,12945
 ocana_cmp_low_power,bench_throughput_bytes_per_cycle,8
 ocana_cmp_low_power,cell_area_um2,6174.22

@@ -37,7 +37,49 @@ check's strictest reading. That miss stands in
 [signoff/pending](signoff/pending) and under What is open, with the control
 mutants that no test from the specification can kill.
 
+Release 1.5 is the 1 GHz grade of release 1.4,
+`ocana_cmp_1ghz_low_power`: release 1.4's gated page buffer clocks and
+buffered tree on release 1.3's constraints, a layout of its own. It takes
+58.9 mW on the sustained workload against release 1.3's 76.3 mW, holds
+2,154 hold buffers against 4,312, and meets the filled-track reading that
+release 1.3 misses (setup with the shared clock path held, +12.5 ps against
+-46.7 ps). Sign-off passes on it (SIGNOFF PASS, record and release runs) and
+so does every own check, so release 1.5 is **signed off and closed**, and it
+is the block that chip integration takes at 1 GHz, with the same pins,
+constraints and view set as release 1.3. At 850 MHz chip integration keeps
+taking release 1.2.
+
 ## Targets
+
+### Release 1.5 (1 GHz low-power layout) beside release 1.3
+
+Release 1.5's figures are those of sign-off on its layout (glp-final,
+`make grade-low-power-signoff SIGNOFF_OPTIONS=--record` at 3f0ae6c in the
+release clone r15b, final DEF sha256 `9283a5e5...92a9`) and of its own
+checks in the same run; release 1.3's are those of its release
+(grade-final).
+
+| Target | Specification | Release 1.3 | Release 1.5 |
+|---|---|---|---|
+| Power, sustained workload at 1 GHz | at most 64.9 mW for release 1.5 | 76.3 mW | 58.9 mW (page buffers 37.2 mW, of which 32.0 stated; an estimate on the page buffer's typical view) |
+| Hold buffers | at most 3,000 for release 1.5 | 4,312 | 2,154 (226 scan, 0 page buffer outputs, 92 inputs, 28 crossings, 877 ports, 931 other) |
+| Routed standard cells | fewer than 39,766 for release 1.5 | 39,766 | 37,369 |
+| SRAM clock lead at FF | at least 51 ps for release 1.5 | 56.3 to 64.1 ps | 56.0 to 65.6 ps |
+| Setup at SS, func and shift | no negative slack at 1.000 ns; shift at 10 ns | +71.8 ps, +829.3 ps | +65.4 ps, +819.3 ps |
+| Hold at FF and at SS | no negative slack | +14.1 ps, +38.7 ps | +13.8 ps, +38.5 ps |
+| Timing with reserved tracks filled, hold at FF and SS | no negative slack | +9.8 ps, +22.1 ps | +11.5 ps, +25.4 ps |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +12.5 ps (**-46.7 ps, open**) | +34.1 ps (+12.5 ps) |
+| SLVT share | at most 28%, none in the clock network | 2.4% | 3.3% (1,223 cells, none in the clock network) |
+| Synthesized cells | at most 100,000 | 32,713 | 32,585 |
+| Outline | die at most 43,454.5 um2 | 43,454.5 um2 | 43,454.5 um2, the same L, pins and page buffers |
+| Static IR drop, VDD | within 3% | 0.75% (5.25 mV) | 0.58% (4.09 mV); VSS 0.66% |
+| Scan | eight chains, within one flop | 1,077 and 1,078 flops, all shifted | 1,077 and 1,078 flops, 1 lockup latch, all shifted |
+| Clock gates | each lane's dictionary and packer, and each page buffer | 64 entry gates and 1 packer gate a lane | the same, and one gate for each of the 8 page buffers |
+| DRC | no class beyond a stock block's | 0 beyond the stock classes | 0 beyond the stock classes (30,572 stock markers) |
+| Rule check: trunks, padding, reserved tracks | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 90%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% |
+| Equivalence, RTL, crossings, LVS, gate simulation | pass | pass | pass |
 
 ### Release 1.4 (low-power layout) beside release 1.2
 
@@ -164,7 +206,7 @@ The specification (Size) gives the reason.
 |---|---|---|
 | Hold buffers of the low-power layout (release 1.4) | 2,459 against at most 1,500 (lp-final); release 1.2 has 2,984 | the routing ECO's hold repair with the reserved tracks filled doubles the bus wires' coupling on each capture clock and drops it on each launch clock and on the ports' reference register, so the tree's filled spread lands on every input bit (765 port buffers) and on lane 1's page buffer paths (595); five trials with three kinds of fix are in the [low-power record](runs/low-power.rst) |
 | Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
-| Mutants 95, 99 and 104 of release 1.4's draw | 3 of 20 control mutants survive (85% against 70%) | the same three as in release 1.1's draw, below; the low-power patch changes none of the mutated lines, but the proofs were not run again on its copy |
+| Mutants 95, 99 and 104 of releases 1.4 and 1.5 (the gated copy) | 3 of 20 control mutants survive (85% against 70%) | the same three as in release 1.1's draw, below; `make low-power-mutant-proofs` on the gated copy proves 95 and 104 equal to the design by induction, and its bounded search finds mutant 99's differing STATUS read at step 43, as on the block's RTL |
 | Mutants 99 and 95 of release 1.2's draw | 2 of 20 control mutants survive (90% against 70%) | the same two mutants as in release 1.1's draw, below; the proof for 95 was run again on the patched RTL and passed |
 | Mutant 99 | 1 of 20 control mutants survives | the word crossing's snapshot arrives later but within the 8 `clk` plus 8 `hclk` cycles that the specification allows, so no test from the specification can catch it; a bounded search shows the STATUS read that differs (`make mutant-proofs`) |
 | Mutants 95 and 104 | 2 of 20 control mutants survive the bench | proven to change no output from reset by an induction on a miter of the design and the mutant (`make mutant-proofs`); listed until a test kills them, which none can |
@@ -181,7 +223,55 @@ setup by up to 25 ps between runs, which the ECO's second repair made up. In
 release 1.4 the thinnest met figures are hold at FF with the tracks filled
 (+7.4 ps) and the page buffer lead at FF (52.5 ps, 2.5 ps over the macro's
 50 ps hold), and its power and lead rest on the page buffer's typical-only
-view.
+view. In release 1.5 the thinnest met figures are setup with the tracks
+filled and the shared clock path held (+12.5 ps, on a path that loses
+81.3 ps in that reading), hold at FF with the tracks filled (+11.5 ps) and
+the page buffer lead at FF (56.0 ps against its own 51 ps); its power and lead
+rest on the same typical-only view, and its routing ECO needed the wiring
+check's second round for one net (`_13909_`).
+
+## Release 1.5
+
+Release 1.5 is the 1 GHz grade of the low-power layout,
+`ocana_cmp_1ghz_low_power`: release 1.4's
+function (release 1.2's with each page buffer's clock gated) on release
+1.3's constraints, with `clk` at 1 GHz, in the same outline with the same
+L, notch, pins, page buffers, reserved tracks, trunks and padding. It is a
+layout of its own, built by `make grade-low-power-final` into
+`build/ocana_cmp_1ghz_low_power/` with the settings in
+[grade/1ghz_low_power/settings.tcl](grade/1ghz_low_power/settings.tcl),
+which source release 1.3's and release 1.4's and set four things of their
+own: the page buffer lead at FF held to 63 ps after the tree, BUFx12f feeds
+for the dictionary's gate runs, release 1.3's stream-input hold pad on the
+paths from the ports alone, and 65 ps of setup kept through the routing
+ECO's hold repairs. The [specification](doc/specification.rst)
+holds the plan, reviewed in rows L1 to L5 of the
+[design review](doc/design_review.rst);
+[signoff/ocana_cmp_1ghz_low_power.toml](signoff/ocana_cmp_1ghz_low_power.toml)
+signs it off with the power and routed-cell goals, and `make
+grade-low-power-handoff` builds its views (see the
+[integration notes](doc/integration.rst), Release 1.5). The
+[run record](runs/grade-1ghz-low-power.rst) gives the trials with the held
+reading and the lead at each, the hold buffers by class, the power before
+and after and the worst paths, and the [release record](runs/release-1.5.rst)
+the release runs.
+
+The routing ECO of every layout now checks the wiring after each of its
+routes and routes again any net left open, with its neighbours if need be,
+or stops with the net's name ahead of extraction. That fault had stopped the
+1 GHz grade's trial 12, and it came back on this layout, where the check
+routed the net. The stitch in the tree's order keeps a synchronizer's first
+stage off the flop before a clock change. Releases 1.1 to 1.4 kept their
+final DEFs after these and the other changes to the shared stage scripts
+(release 1.5 record). `make low-power-mutant-proofs` runs the mutant proofs on release
+1.4's gated copy, which release 1.5 shares.
+
+The gates' saving is measured on the kit's page buffer model, which charges
+its clock power on every edge whether the macro is enabled or not. A
+production SRAM whose clock power already falls while it is disabled would
+gain less from them.
+
+<img src="runs/grade_1ghz_low_power.png" alt="Layout of the 1 GHz low-power layout" width="480">
 
 ## Release 1.4
 
@@ -386,13 +476,20 @@ and nothing there is committed.
 | `make low-power-final`, `make low-power-STAGE` | the low-power layout from synthesis to the GDS into `build/ocana_cmp_low_power/`, or any block target of that name (such as `low-power-bench`, `low-power-equivalence`, `low-power-handoff`) on release 1.2's constraints and the layout's settings |
 | `make low-power-checks` | the rule, floorplan and own checks (with its hold-buffer, cell-count and lead bounds), the abstract check and the filled-track timing of the low-power layout |
 | `make low-power-signoff` | the low-power layout, its views, `signoff run signoff/ocana_cmp_low_power.toml` (with `SIGNOFF_OPTIONS`) and `make low-power-checks` |
+| `make grade-low-power-source` | the 1 GHz low-power layout's patched copy (release 1.4's) under `build/ocana_cmp_1ghz_low_power/src` |
+| `make grade-low-power-final`, `make grade-low-power-STAGE` | the 1 GHz low-power layout from synthesis to the GDS into `build/ocana_cmp_1ghz_low_power/`, or any block target or own check of that name (such as `grade-low-power-handoff`, `grade-low-power-port-skew`) on the grade's constraints and the layout's settings |
+| `make grade-low-power-checks` | the rule, floorplan and own checks (at most 3,000 hold buffers, fewer than 39,766 routed cells, a 51 ps lead), the abstract check and the filled-track timing of that layout |
+| `make grade-low-power-signoff` | that layout, its views, `signoff run signoff/ocana_cmp_1ghz_low_power.toml` (with `SIGNOFF_OPTIONS`) and `make grade-low-power-checks` |
+| `make mutant-proofs`, `make low-power-mutant-proofs` | the proofs of the surviving mutants on the block's RTL, or on release 1.4's gated copy (which release 1.5 shares) |
+| `make wiring-repair-test` | cuts a routed net's wire on a copy of the final layout in memory, and sees the routing ECO's wiring check find it and route it again |
 | `make power-breakdown` | a sign-off run's power by group and by unit (`POWER_RUN`, and `POWER_BEFORE` for a second run beside it) |
 | `make path-groups` | the worst setup path of each path class, and the SLVT cells by class (`PATH_GROUPS_STAGE`, such as `4_place` or `final`) |
 | `make ci` | the test command: what CI runs |
 
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
 and the lock, design and bench checks of release 1.2's, the 1 GHz
-grade's and the low-power layout's patched copies beside the flow through placement, the layout checks and their own bad-input
+grade's and the low-power layout's patched copies beside the flow through placement, the locked
+limits and design checks of the 1 GHz low-power layout (whose function is the low-power layout's copy), the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -406,10 +503,11 @@ on the placed DEF. `.ci/run` calls it.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `grade/1ghz/` | the 1 GHz grade's constraints, design file and layout settings |
 | `low_power/` | the low-power layout's clock gate patch, design file and layout settings |
+| `grade/1ghz_low_power/` | the 1 GHz low-power layout's design file and layout settings, which source the grade's and the low-power layout's |
 | `flow/` | the layout stages, one Tcl script each, the rule procedures and the settings that a grade overrides |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade and of the low-power layout, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade, of the low-power layout and of the 1 GHz low-power layout, the locked limits and the open items |
 | `eco/` | the raw-limit ECO: patches to the frozen sources, the design file of the patched copy, and the patch logic with its bindings |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
