@@ -31,8 +31,8 @@ was judged:
    SIGNOFF_OPTIONS=--record`` built the layout, its views with the
    integration check, the sign-off run with the figures recorded in
    ``runs/signoff.csv``, and the layout's own checks.
-3. Clone r15b was brought forward to the commit that adds those figures
-   and this record. ``make grade-low-power-final`` then had nothing to do, and the
+3. Clone r15b was brought forward to commit e8ea2c0, which adds those
+   figures and this record. ``make grade-low-power-final`` then had nothing to do, and the
    final DEF kept its sha256. ``signoff run
    signoff/ocana_cmp_1ghz_low_power.toml --release -j 8 --out
    build/signoff_release_1ghz_low_power`` ran on the layout's build.
@@ -104,3 +104,25 @@ low-power-mutant-proofs`` ran on the same gated copy. A ``via0_check: FAIL``
 line earlier in the log is the routing stage's listing of the one V0 that the
 ECO then routes round, not an own check.
 
+Release 1.5, ``--release`` at e8ea2c0
+-------------------------------------
+
+It took 40 minutes from when it took the lock and exited 0::
+
+  PASS  crossings    5 of 5 items passed, 406 s
+  PASS  power        4 of 4 items passed, 1541 s
+  PASS  ir           2 of 2 items passed, 2087 s
+  PASS  drc          3 of 3 items passed, 2178 s
+  PASS  mutants      2 of 2 items passed, 2194 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 216 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ocana_cmp_1ghz_low_power: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed in a clean clone of e8ea2c0 with an empty HOME in
+765 s, beside the release run. It now also checks the 1 GHz low-power
+layout's locked limits and design file; its function is release 1.4's copy,
+which CI already runs.

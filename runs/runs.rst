@@ -44,6 +44,7 @@ glp-t5        scratch  routing ECO  +28.6    0      +14.0     0           0     
 glp-t9        scratch  routing ECO  +64.8    0      +14.5     0           0     n/a        `1 GHz low-power layout`_
 glp-t12       scratch  routing ECO  +19.0    0      +14.0     0           0     n/a        `1 GHz low-power layout`_
 glp-final     3f0ae6c  sign-off     +65.4    0      +13.8     0           0     17,566     `1 GHz low-power layout`_
+release-1.5   e8ea2c0  sign-off     +65.4    0      +13.8     0           0     17,566     `Release 1.5`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -84,3 +85,4 @@ release clone's build of the committed settings.
 .. _Low-power layout: low-power.rst
 .. _Release 1.4: release-1.4.rst
 .. _1 GHz low-power layout: grade-1ghz-low-power.rst
+.. _Release 1.5: release-1.5.rst

@@ -37,7 +37,7 @@ check's strictest reading. That miss stands in
 [signoff/pending](signoff/pending) and under What is open, with the control
 mutants that no test from the specification can kill.
 
-Release 1.5 is the 1 GHz grade of release 1.4,
+Release 1.5 (commit e8ea2c0) is the 1 GHz grade of release 1.4,
 `ocana_cmp_1ghz_low_power`: release 1.4's gated page buffer clocks and
 buffered tree on release 1.3's constraints, a layout of its own. It takes
 58.9 mW on the sustained workload against release 1.3's 76.3 mW, holds
@@ -233,7 +233,7 @@ check's second round for one net (`_13909_`).
 ## Release 1.5
 
 Release 1.5 is the 1 GHz grade of the low-power layout,
-`ocana_cmp_1ghz_low_power`: release 1.4's
+`ocana_cmp_1ghz_low_power`, at commit e8ea2c0: release 1.4's
 function (release 1.2's with each page buffer's clock gated) on release
 1.3's constraints, with `clk` at 1 GHz, in the same outline with the same
 L, notch, pins, page buffers, reserved tracks, trunks and padding. It is a
