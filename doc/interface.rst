@@ -13,6 +13,11 @@ It is made as an engineering change on release 1.1's signed-off layout:
 ``make`` alone rebuilds release 1.1, from which the change starts, and
 ``make eco`` builds release 1.2 from it.
 
+Release 1.6 adds one bit, CTRL.IRQ_TEST, to release 1.2's function (in the
+layout ``ocana_cmp_irq_test``) and changes no port. It is made as a metal-only
+change on the layout ``ocana_cmp_spares``, which has release 1.2's function.
+Every other release reads CTRL bit 2 as 0 and ignores a write to it.
+
 Ports
 -----
 
@@ -241,7 +246,20 @@ Bit   Name        Function
 ===== =========== ================================================================
 0     PAUSE       The input stream takes no new page while set
 1     FORCE_RAW   Pages are sent raw while set
+2     IRQ_TEST    ``irq`` is high while set, whatever IRQ_STATUS and IRQ_ENABLE
+                  hold (release 1.6 only)
 ===== =========== ================================================================
+
+IRQ_TEST lets firmware test the interrupt line. It stays in the register slave:
+it sets no IRQ_STATUS bit, is not sent to the core, and changes nothing in the
+core's behavior. Like every field, it is written at the end of the write's data
+phase, reset to 0 by ``hresetn``, and read back in bit 2 of CTRL, with the value
+before the write in a write's data phase. ``irq`` follows it as it follows
+IRQ_ENABLE: at the ``hclk`` edge that ends the data phase of a write to CTRL,
+``irq`` becomes IRQ_TEST's new value ORed with the interrupt causes. A write to
+CTRL starts the control crossing and sets STATUS.CTRL_PENDING whatever bits it
+changes, as in release 1.2, so a write that changes only IRQ_TEST sends the
+unchanged PAUSE and FORCE_RAW to the core once more.
 
 RAW_LIMIT
 
@@ -277,7 +295,8 @@ Bit   Name         Sets when
 2     CORE_RESET   STATUS.CORE_RESET rises
 ===== ============ ================================================================
 
-``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE, or
+while CTRL.IRQ_TEST is set (release 1.6).
 Writing 1 to an IRQ_STATUS bit clears it. The first snapshot after
 ``hresetn`` sets no cause, and neither does a core reset that is already under
 way when ``hresetn`` rises. A core reset shows in STATUS.CORE_RESET and sets

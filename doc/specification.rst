@@ -1408,3 +1408,230 @@ switching off the page buffers' pins, so the drop is expected to fall. The
 gates' saving is measured on the kit's page buffer model, which charges its
 clock power on every edge, and a production SRAM whose clock power falls while
 it is disabled would gain less.
+
+Release 1.6: ECO-ready layout and the interrupt test bit
+--------------------------------------------------------
+
+A block that has taped out takes its late fixes as metal-only changes: the
+base layers' masks are kept, so a fix can only rewire and use spare cells
+that the base already holds. Release 1.6 makes the 850 MHz block ready for
+such changes and then makes one. It has two layouts:
+
+* ``ocana_cmp_spares``, release 1.4's function on release 1.4's constraints,
+  laid out anew from synthesis in ``build/ocana_cmp_spares`` with spare cells
+  designed in, in the release outline with the same L, notch, pins, page
+  buffer places, reserved tracks, M5 and M6 trunks and padding. It is the
+  base, and a tape-out candidate by itself.
+* ``ocana_cmp_irq_test``, the interrupt test bit (CTRL.IRQ_TEST of *Ocana-CMP
+  interface*, section Registers) made on the base's routed database as a
+  metal-only change in ``build/ocana_cmp_irq_test``. Spare cells take the new
+  logic, and no cell is added, removed, moved or resized.
+
+The base keeps every target of release 1.4 and has its own: at most 56.0 mW
+on the sustained workload (release 1.4: 55.2 mW) with the spares' share
+given apart, at most 2,459 hold buffers, at most 37,726 functional standard
+cells with the spares, 1.5% to 3% of them, counted apart, a page buffer lead
+at FF of at least 51 ps, and every logic kind of spare within 25 um of every
+functional standard cell, and a spare flop of each clock within 25 um of
+every register of that clock. The change keeps the base's targets and adds
+the ``irq`` output within its 1,250 ps budget.
+
+Spare cell mix
+~~~~~~~~~~~~~~
+
+The mix follows what a late fix in this block takes. Each group holds one
+cell of each logic role, a tie cell, and a flop of each clock whose
+registers lie near it.
+
+======== =========== =========================================================
+Role     Cell        A fix that needs it
+======== =========== =========================================================
+and2     AND2x2      Synchronous reset of a new register bit (``hresetn`` or
+                     the core reset gates the next state)
+ao22     AO22x1      Load-enable mux of a register bit, and a read mux term
+or2      OR2x2       Interrupt and status terms, a new term into a read mux
+nand2    NAND2x1     Decode of an address or a state
+nor2     NOR2x1      Decode, and a term of an all-zero test
+aoi21    AOI21x1     A state machine's next-state term
+oai21    OAI21x1     The same in the other polarity
+xor2     XOR2x1      A counter bit (toggle on carry)
+inv      INVx1       The true value of a flop, whose scan cell has only QN
+buf      BUFx2       Drive of a long new net
+delay    BUFx2       Hold delay on a new short path (the cell the ECO's hold
+                     repair uses)
+flop     SDFHx1      A new register bit of clk or hclk, in a scan chain
+tie      TIELOx1     Holds every input of the group's free cells low
+======== =========== =========================================================
+
+All are LVT, as the flops and clock cells of release 1.4 are, and none is a
+cell that the flow's dont-use list bars. A group is named for its place:
+``r<row>c<column>`` on the grid below, ``x<n>`` where a group was added to
+cover a cell, or the unit beside which it stands. Its cells are
+``spare_<group>_<role>``, its flops ``spare_<group>_flop_clk`` and
+``spare_<group>_flop_hclk``, and its tie net ``spare_<group>_tie_lo``.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after a first global placement of
+the functional cells and before the chains are stitched, and finds each place
+by query:
+
+1. A square grid of 19 um over the core. A point is kept where a functional
+   cell lies within 9.5 um of it, so that the grid follows the L and stays
+   off the page buffers and the notch.
+2. One group more beside each of the register slave (``u_regs``), the control
+   crossing (``u_ctrl_cdc``), the gather (``u_gather``) and each lane's
+   control (``u_lane0.u_control``, ``u_lane1.u_control``), at the mean place
+   of the unit's registers, where fixes to registers, interrupts, the
+   crossing and the page sequencing land.
+3. A group at every functional cell still farther than 19 um from a group,
+   the farthest first, until none is left.
+4. A flop of a clock in the groups nearest to that clock's registers, until
+   every register has one within 19 um.
+
+Each group is one run of cells on a row, at the free run nearest its point
+clear of taps, blockages and the page buffers with a 2.16 um halo. The 19 um
+reach from a group's point leaves 6 um for the run's own width (at most
+8.2 um, so 4.1 um from its centre) and for legalization, within the 25 um
+target. The spares are placed FIRM through the timing-driven placement, then
+legalized with every other cell and with the same padding rule (scan flops
+and wide cells one site either side), so no spare breaks a placement rule
+that a functional cell keeps.
+
+On the first placement of the base the query gave 66 grid groups, five unit
+groups and three added groups, 74 in all, with clk flops in 55 and hclk flops
+in 4, 947 cells. Against about 37,000 functional cells that is 2.6%, inside
+the 1.5% to 3% target.
+
+Spare flops, ties and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is on its clock's port net before the tree is
+built, so the tree builder makes it a sink like any register, and its scan
+enable is on ``scan_en``. The chains are stitched with the spare flops in
+them, then stitched again in the tree's order like every flop of release
+1.4, so a used spare flop is clocked and stays scanned with nothing to do at
+ECO time: the change moves its D from the tie net to the new logic and takes
+QN. The chains stay balanced within one flop, because the spares count in
+them. The flop's QN drives only the next scan input in the base, and its D
+is tied low, so after the first clock edge it holds a known value.
+
+Each group's TIELOx1 drives every input of the group's free logic cells and
+its flops' D, so every free output is known in simulation and silicon (inv,
+nand2, nor2, aoi21 and oai21 give 1; and2, or2, ao22, xor2, buf and delay
+give 0). Free outputs are left open. The tie net and the free logic cells are
+held (dont_touch) so that no repair sizes or buffers them. The flops stay free,
+because the tree builder stops on a held flop. The spare-cell check
+(``scripts/spare_check.py``) holds the final layout to the names, the count
+by kind, the reach of each kind and of each clock's flops, the tie-offs and
+the open outputs, and reports which spares a change has used.
+
+Settings
+~~~~~~~~
+
+The base takes release 1.4's settings by reference (``low_power/settings.tcl``)
+and adds only the spare stage: the 50 um tree spans, the dictionary's feed
+runs of eight, the chains stitched in the tree's order and the LVT step stay.
+Release 1.5's stitch rule at clock changes is in the shared stitch script and
+so applies here too. Release 1.5's two other measures are not taken. The
+32 ps hold pad on the paths from the stream inputs is a setting of the 1 GHz
+grade's constraints that release 1.4 does not have, and the hold repairs that
+keep 65 ps of setup answer a 1 GHz setup margin that release 1.4 does not
+need (+144.4 ps at SS).
+
+Cost
+~~~~
+
+About 0.9 mW would be the spares' share if they switched like logic, but
+free spares hold constant inputs, so their share is leakage (about 2 uW at
+TT for 947 cells) and the spare flops' clock pins: about 60 clock pins at
+release 1.4's 0.83 uW each, 0.05 mW, with the tree buffers they add. The plan
+expects 55.3 mW against 56.0 mW. The spare flops join chains within a tree
+leaf, where links rarely need a hold buffer (release 1.4: 259 scan hold
+buffers for 8,620 flops), so the hold buffers should stay near release 1.4's
+2,459. The margin on that target is small, and the run record gives the
+classes. The functional cells should stay near release 1.4's 37,726, and
+this target is tight as well.
+
+The interrupt test bit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function is CTRL bit 2 as *Ocana-CMP interface* gives it. ``irq`` follows
+the write at the same edge as a write to IRQ_ENABLE does, and a write to CTRL
+starts the control crossing and sets CTRL_PENDING as before, whatever bits it
+changes. This is the smallest change of behavior: the crossing's word and the
+core are untouched, and the write decode of CTRL is reused as it stands. The
+RTL change is ``eco/irq_test/rtl.patch``, applied to a copy after the clock
+gate patch. It adds two registers, ``irq_test`` and ``previous_irq_test``
+(the value before a write, for a read in the write's data phase), and three
+terms:
+
+=================== ==================================================== =====================
+Term                Function                                             Spares
+=================== ==================================================== =====================
+Next IRQ_TEST       ``hresetn & (write_ctrl ? hwdata[2] : irq_test)``    inv (true value from
+                                                                         QN), ao22, and2, flop
+Previous IRQ_TEST   ``hresetn & irq_test``                               and2, flop
+Read-back           CTRL read selects of bits 0 and 1 with the current   inv, ao22, or2 into
+                    and previous value, ORed into ``hrdata[2]``          ``hrdata[2]``'s driver
+``irq``             old next state ORed with the next IRQ_TEST           or2 into the ``irq``
+                                                                         register's D
+=================== ==================================================== =====================
+
+``write_ctrl`` and its inverse, ``hresetn`` after its input buffer, and the
+CTRL read selects already exist in the base's netlist, where they drive the
+CTRL bits 0 and 1, so the change taps them and adds no decode. That is two
+hclk flops and eight logic spares (two each of inv, ao22, and2 and or2),
+which the spare groups beside the register slave and on the grid around it
+hold. The ECO stage (``flow/spare_eco.tcl``) reads the gates and connections
+from a file of their own (``eco/irq_test/gates.tsv``), picks for each gate
+the nearest free spare of its kind to its drivers and loads, frees its
+inputs from the tie net, connects it, routes only the changed nets, checks
+the wiring as release 1.5's routing ECO does, extracts and reports. The next
+metal-only change reuses the stage with a new file.
+
+New path classes
+~~~~~~~~~~~~~~~~
+
+=============================== ================================= ============================
+Path                            Budget                            Expected
+=============================== ================================= ============================
+``irq`` register to ``irq``     1,250 ps output budget of the     Unchanged from the base: the
+                                2,500 ps hclk period              register and its output path
+                                                                  stay as they are
+hwdata[2] to IRQ_TEST and       1,250 ps after the 1,250 ps input Two spare gates and up to
+``irq`` D                       budget                            about 60 um of new wire, well
+                                                                  under 400 ps at SS
+CTRL read selects to            1,250 ps output budget, after the The select terms as in the
+``hrdata[2]``                   registers' clock-to-Q             base plus ao22 and or2, about
+                                                                  150 ps more than bit 0's path
+IRQ_TEST to its own D, to       2,500 ps setup, hold at FF with   Setup met by a wide margin.
+previous IRQ_TEST and to        the ECO's 10 ps target            Hold: two to three gates of
+``irq`` D                                                         about 15 ps each at FF and
+                                                                  new wire, against a skew of
+                                                                  a few ps inside one hclk leaf
+=============================== ================================= ============================
+
+Hold at FF on each new path can be fixed only with the ``delay`` and ``buf``
+spares near it, so the stage times the new paths at FF after routing and puts
+a free ``delay`` spare into a path that misses, again by query, then routes
+again. ``hwdata[2]``'s input path has a minimum delay of 0 at the port, the
+same as ``hwdata[0]`` and ``hwdata[1]`` into CTRL, which meet hold in the base
+with their existing input buffers.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+Both layouts are signed off as release 1.4 is, on its two modes, crossings,
+allowances and exclusions. Equivalence, crossings, scan and four-state
+simulation run with the spares in. Sign-off's equivalence compares only with
+``scan_en`` low, where a free spare flop's QN reaches nothing, and a free
+spare logic cell drives nothing, so no entry is needed for them. The change's
+configuration has ``[frozen]`` with the base's final DEF as start, keeping
+base_layers, ports, pins, pin_order and outline with no exception, and its
+equivalence reference is the patched copy resynthesized. Its testbench adds
+the IRQ_TEST tests (``eco/irq_test/tb.patch``) as parts of the registers run,
+since sign-off runs at most 12. The project's own checks of release 1.4 run
+on both layouts, with the spare-cell check on both, the used spares
+reported on the change.
