@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -19,7 +20,7 @@ class ParseError(Exception):
 
 
 def def_instances(path):
-    """Masters of the COMPONENTS section of a DEF, with the count it declares checked."""
+    """Names and masters of the COMPONENTS section of a DEF, with the count it declares checked."""
     masters = []
     declared = None
     statement = ""
@@ -38,7 +39,7 @@ def def_instances(path):
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)(\s+\+.*)?\s*;$", statement)
             if not match:
                 raise ParseError(f"{path}:{number}: unparsed component '{statement.strip()}'")
-            masters.append(match.group(2))
+            masters.append((match.group(1), match.group(2)))
             statement = ""
         else:
             raise ParseError(f"{path}: no complete COMPONENTS section")
@@ -48,7 +49,7 @@ def def_instances(path):
 
 
 def verilog_instances(path):
-    """Masters of the instances of a flat netlist, every statement accounted for."""
+    """Names and masters of the instances of a flat netlist, every statement accounted for."""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
@@ -69,7 +70,7 @@ def verilog_instances(path):
         match = re.match(r"([A-Za-z_][A-Za-z0-9_]*)\s+" + NAME + r"\s*\((.*)\)$", statement, flags=re.S)
         if not match:
             raise ParseError(f"{path}: unparsed statement '{statement[:120]}'")
-        masters.append(match.group(1))
+        masters.append((match.group(2), match.group(1)))
     return masters
 
 
@@ -99,15 +100,28 @@ def classify(masters):
     return counts, cells
 
 
+def plain_name(name):
+    """Instance name with the DEF and Verilog escapes taken out."""
+    return name.lstrip("\\").replace("\\", "").strip()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="routed DEF or its netlist")
     parser.add_argument("--planned", type=int, default=PLANNED_CELLS)
+    parser.add_argument("--apart", action="append", default=[], metavar="PATTERN",
+                        help="instance names (fnmatch) counted apart and left out of the planned count")
     args = parser.parse_args()
 
     print(f"cell_count: reading {args.layout}", flush=True)
     try:
-        counts, cells = classify(read_instances(args.layout))
+        counted = []
+        apart = []
+        for name, master in read_instances(args.layout):
+            matched = any(fnmatch.fnmatchcase(plain_name(name), pattern) for pattern in args.apart)
+            (apart if matched else counted).append(master)
+        counts, cells = classify(counted)
+        apart_counts, apart_cells = classify(apart)
     except (ParseError, OSError) as error:
         print(f"cell_count: cannot check: {error}")
         print("cell_count: FAIL (could not count)")
@@ -121,9 +135,17 @@ def main():
     buffers = sum(count for master, count in cells.items() if re.match(r"(BUF|INV)", master))
     print(f"cell_count: {total} standard cells ({sequential} flops, latches and clock gates, {buffers} buffers and "
           f"inverters), {counts['physical']} taps, fillers and decaps left out, {counts['macros']} macros")
+    if args.apart:
+        print(f"cell_count: {sum(apart_cells.values())} standard cells apart ({', '.join(args.apart)}), "
+              f"{apart_counts['physical']} physical-only and {apart_counts['macros']} macros among them, "
+              "not held to the plan")
+        for master, count in sorted(apart_cells.items()):
+            print(f"cell_count:   {count:6d} {master}")
 
     share = 100.0 * total / args.planned
     figures = f"{total} routed standard cells, {share:.1f}% of the planned {args.planned}"
+    if args.apart:
+        figures += f" ({sum(apart_cells.values())} more counted apart)"
     if total > args.planned:
         print(f"cell_count: FAIL {figures}, {total - args.planned} over the plan")
         return 1

@@ -24,13 +24,15 @@ GROUPS = (
     "register clock pins",
     "registers (other)",
     "hold buffers",
+    "spare flops",
+    "spare logic",
     "other logic",
 )
 CROSS_CHECKS = (
     ("macro_power_mw", ("page buffer clock pins", "page buffers (other Liberty)")),
     ("clock_power_mw", ("page buffer clock gates", "clock tree buffers", "clock gates")),
-    ("sequential_power_mw", ("register clock pins", "registers (other)")),
-    ("combinational_power_mw", ("hold buffers", "other logic")),
+    ("sequential_power_mw", ("register clock pins", "registers (other)", "spare flops")),
+    ("combinational_power_mw", ("hold buffers", "spare logic", "other logic")),
 )
 TOP_CLOCK = "(top level) clock tree"
 TOP_PORTS = "(top level) ports"
@@ -651,6 +653,8 @@ def breakdown(run, limits_path, clock_ports, expand, slew_override):
             add("clock gates", instance, internal, switching, leakage)
         elif instance in repeaters:
             add("clock tree buffers", instance, internal, switching, leakage)
+        elif instance.startswith("spare_"):
+            add("spare flops" if cell.is_register else "spare logic", instance, internal, switching, leakage)
         elif cell.is_register:
             # Cap the clock pin share at the register's internal power, because the fitted slew leaves
             # registers whose data hardly toggles slightly above it.

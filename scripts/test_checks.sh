@@ -136,6 +136,23 @@ expect abstract_no_outline 2 'cannot check.*no OVERLAP outline' abstract no_outl
 expect abstract_truncated 2 'cannot check' abstract truncated
 expect abstract_missing 2 'cannot check' python3 scripts/abstract_check.py "$work/none.lef"
 
+echo "spare_check cases"
+spares() {
+  spare_case=$1
+  shift
+  python3 "$cases/spare_case.py" "$work/spare_$spare_case.def" "$spare_case" || return 2
+  python3 scripts/spare_check.py "$work/spare_$spare_case.def" "$@"
+}
+expect spare_good 0 'spare_check: PASS' spares good
+expect spare_missing_role 1 '^  count by kind +FAIL MISS' spares missing_role
+expect spare_out_of_reach 1 '^  reach +FAIL MISS' spares out_of_reach
+expect spare_untied_input 1 '^  tie-offs +FAIL MISS' spares untied_input
+expect spare_output_connected 1 '^  open outputs +FAIL MISS' spares output_connected
+expect spare_used 0 '^  used +PASS' spares used --expect-used 1
+expect spare_used_count 1 '^  used +FAIL MISS' spares used --expect-used 2
+expect spare_no_nets 2 'cannot check.*missing section.*NETS' spares no_nets
+expect spare_missing_def 2 'cannot check' python3 scripts/spare_check.py "$work/none.def"
+
 if [ "$failures" -ne 0 ]; then
   echo "test_checks: $failures case(s) failed, logs in $work"
   exit 1

@@ -60,6 +60,10 @@ echo "routed cell count"
 expect_fail cell_count_over 'cell_count: FAIL 11 routed standard cells' cell-count \
   CELL_COUNT_INPUT="$cases/cell_count_over.def" CELL_COUNT_OPTIONS="--planned 10"
 expect_fail missing_def 'cell_count: FAIL \(could not count\)' cell-count CELL_COUNT_INPUT="$work/none.def"
+# Spares counted apart must stay out of the planned count: 1,610 functional cells against 1,609 planned
+python3 tests/cases/spare_case.py "$work/spare_good.def" good > /dev/null
+expect_fail cell_count_apart 'cell_count: FAIL 1610 routed standard cells.*39 more counted apart' cell-count \
+  CELL_COUNT_INPUT="$work/spare_good.def" CELL_COUNT_OPTIONS="--planned 1609 --apart spare_*"
 expect_fail via0_buried 'via0_check: FAIL 1 of 2 V0s' via0-check VIA0_CHECK_INPUT="$cases/via0_buried.txt"
 
 echo "hold buffers by path class"
