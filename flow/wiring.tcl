@@ -45,9 +45,38 @@ proc wiring_drc_count {} {
   return $count
 }
 
+# Leave the loops on tie nets
+# A tie net that holds several inputs of one cell low is closed into a ring through those pins on M1.
+# The ring carries no signal and opens nothing, so it is reported and kept.
+proc tie_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc wiring_faults {step} {
+  set faults {}
+  set loops {}
+  foreach fault [flow_wiring_faults] {
+    lassign $fault kind name
+    if {$kind eq "Loop" && [tie_net $name]} {
+      lappend loops $name
+    } else {
+      lappend faults $fault
+    }
+  }
+  if {[llength $loops]} {
+    puts "eco: [llength $loops] loops on [llength [lsort -unique $loops]] tie nets after $step, left as they are"
+  }
+  return $faults
+}
+
 proc route_wiring_faults {step} {
   foreach round {1 2 3} reach {0 1.0 2.5} {
-    set faults [flow_wiring_faults]
+    set faults [wiring_faults $step]
     if {![llength $faults]} {
       return
     }
@@ -78,7 +107,7 @@ proc route_wiring_faults {step} {
       detailed_route -or_seed [expr {110 + 10 * $round + $pass}] -verbose 1
     }
   }
-  set faults [flow_wiring_faults]
+  set faults [wiring_faults $step]
   if {[llength $faults]} {
     error "eco: nets still open or broken after $step: [join [lsort -unique [lmap fault $faults {lindex $fault 1}]]]"
   }

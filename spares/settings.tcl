@@ -1,0 +1,32 @@
+# Layout settings of the ECO-ready layout
+
+# Take release 1.4's settings
+# The outline, the LVT step, the 50 um tree spans, the dictionary feed runs and the scan stitch in
+# tree order are kept as they are.
+source low_power/settings.tcl
+rename flow_step_place_start low_power_place_start
+
+# Insert the spare groups after a first placement
+# Each group is a block of three rows about 2.5 um wide. Its centre lies within 19 um of every row
+# place that it covers, which leaves 6 um for the block's own size and for legalization within the
+# 25 um reach. The groups beside the register slave, the control crossing, the gather and the lanes'
+# control come on top. The spares are in place before the chains are stitched and the trees are
+# built, so their flops are scanned and clocked like every register.
+proc flow_step_place_start {} {
+  low_power_place_start
+  source flow/spares.tcl
+  global_placement -skip_io -density [flow_setting place_density 0.62]
+  spares_insert 19.0 19.0 {
+    {regs u_regs.*}
+    {ctrlcdc u_ctrl_cdc.*}
+    {gather u_gather.*}
+    {lane0ctl u_lane0.u_control.*}
+    {lane1ctl u_lane1.u_control.*}
+  } $::reports/spares.rpt
+  spares_hold
+}
+
+# Legalize the spares with the padding of every cell
+proc flow_step_place_repair {} {
+  spares_release
+}
