@@ -256,10 +256,10 @@ core's behavior. Like every field, it is written at the end of the write's data
 phase, reset to 0 by ``hresetn``, and read back in bit 2 of CTRL, with the value
 before the write in a write's data phase. ``irq`` follows it as it follows
 IRQ_ENABLE: at the ``hclk`` edge that ends the data phase of a write to CTRL,
-``irq`` becomes IRQ_TEST's new value ORed with the interrupt causes. A write to
-CTRL starts the control crossing and sets STATUS.CTRL_PENDING whatever bits it
-changes, as in release 1.2, so a write that changes only IRQ_TEST sends the
-unchanged PAUSE and FORCE_RAW to the core once more.
+``irq`` becomes IRQ_TEST's new value ORed with the interrupt causes. IRQ_TEST is
+not part of the value that crosses to the core, so a write that changes only
+IRQ_TEST starts no transfer and leaves STATUS.CTRL_PENDING clear, as a write of
+the values already held does.
 
 RAW_LIMIT
 
@@ -317,8 +317,9 @@ Control crossing
 
 The core uses a copy of CTRL and RAW_LIMIT that crosses from ``hclk`` to
 ``clk`` as one word, so the core never sees a mix of old and new values. A
-write to CTRL or RAW_LIMIT sets STATUS.CTRL_PENDING until the new value has
-reached the core; a later write during a transfer is sent after it, and only
+write that changes PAUSE, FORCE_RAW or RAW_LIMIT sets STATUS.CTRL_PENDING until
+the new value has reached the core, and a write of the values already held
+sets nothing; a later write during a transfer is sent after it, and only
 the last value counts. The core samples its copy when it takes the first beat
 of a page, and the page keeps that value: FORCE_RAW and the raw limit apply to
 the whole of each page whose first beat comes after the value arrived, and
