@@ -227,6 +227,13 @@ ci:
 	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_low_power.toml --only lock,design -j 2 --out $(CI_DIR)/grade_low_power_design \
 	  > $(CI_DIR)/grade_low_power_design.log 2>&1 &
 	grade_low_power_design_job=$$!
+	$(MAKE) --no-print-directory spares-source
+	$(SIGNOFF) run signoff/ocana_cmp_spares.toml --only lock,design -j 2 --out $(CI_DIR)/spares_design > $(CI_DIR)/spares_design.log 2>&1 &
+	spares_design_job=$$!
+	$(MAKE) --no-print-directory irq-test-source
+	$(SIGNOFF) run signoff/ocana_cmp_irq_test.toml --only lock,design,bench -j 2 --out $(CI_DIR)/irq_test_function \
+	  > $(CI_DIR)/irq_test_function.log 2>&1 &
+	irq_test_function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -248,6 +255,12 @@ ci:
 	wait $$grade_low_power_design_job || status=$$?
 	cat $(CI_DIR)/grade_low_power_design.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_low_power_design.log && [ $$status -eq 0 ]
+	wait $$spares_design_job || status=$$?
+	cat $(CI_DIR)/spares_design.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/spares_design.log && [ $$status -eq 0 ]
+	wait $$irq_test_function_job || status=$$?
+	cat $(CI_DIR)/irq_test_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/irq_test_function.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.
@@ -839,3 +852,144 @@ grade-low-power-signoff: grade-low-power-final grade-low-power-handoff
 	  | tee build/signoff_$(GRADE)_low_power.log || status=1
 	$(MAKE) --no-print-directory grade-low-power-checks || status=1
 	exit $$status
+
+# Release 1.6: the ECO-ready layout with spare cells (ocana_cmp_spares), and the interrupt test bit
+# made on it as a metal-only change (ocana_cmp_irq_test)
+# The base has release 1.4's source and constraints, laid out anew with the spare cell stage
+# (flow/spares.tcl), and its settings take release 1.4's by reference. Its own checks hold it to its
+# targets: at most 2,459 hold buffers, at most release 1.4's 37,726 functional cells with the spares
+# counted apart, and a page buffer lead at FF of at least 51 ps.
+SPARES_DIR := spares
+SPARES_RESULTS := build/ocana_cmp_spares
+SPARES_REPORTS := $(SPARES_RESULTS)/reports
+SPARES_SOURCE := $(SPARES_RESULTS)/src
+SPARES_PATCHES := $(LOW_POWER_PATCHES)
+SPARES_DESIGN_JSON := $(SPARES_DIR)/design.json
+SPARES_THREADS := 8
+SPARES_SOURCES := $(LOW_POWER_DIR)/settings.tcl $(LOW_POWER_SOURCES) flow/spares.tcl
+SPARES_VARIABLES = RESULTS=$(SPARES_RESULTS) RTL='$(addprefix $(SPARES_SOURCE)/,$(RTL))' \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(SPARES_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(SPARES_SOURCES)' \
+  THREADS=$(SPARES_THREADS) DESIGN_JSON=$(SPARES_DESIGN_JSON) BENCH_DIR=$(SPARES_RESULTS)/bench \
+  OWN=$(SPARES_RESULTS)/own FOURSTATE_MODEL=$(SPARES_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(SPARES_RESULTS)/handoff HANDOFF_WORK=$(SPARES_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(SPARES_RESULTS)/aggressor PROOF_DIR=$(SPARES_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(SPARES_RESULTS)/6_route.def --expect-min 1 --expect-max 2459 --report $(SPARES_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 37726 --apart spare_*' PORT_SKEW_LEAD_PS=51.0 POWER_RUN=build/signoff/ocana_cmp_spares
+SPARES_STAGES := $(LOW_POWER_STAGES) $(OWN_CHECKS) spare-check power-breakdown
+SPARES_TARGETS := $(addprefix spares-,$(SPARES_STAGES))
+
+.PHONY: spares-source spares spares-checks spares-signoff $(SPARES_TARGETS)
+
+spares-source: $(SPARES_RESULTS)/stamps/source.sha
+
+$(SPARES_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(SPARES_SOURCE),$(SPARES_PATCHES))
+
+# Each block target on the ECO-ready layout, such as spares-place or spares-handoff
+$(SPARES_TARGETS): spares-%: spares-source
+	$(MAKE) --no-print-directory $* $(SPARES_VARIABLES)
+
+spares: spares-final
+
+# Spare cells of a layout, by the project's own check
+SPARE_CHECK_INPUT ?= $(RESULTS)/final.def
+SPARE_CHECK_OPTIONS ?=
+
+.PHONY: spare-check
+
+spare-check:
+	python3 scripts/spare_check.py $(SPARE_CHECK_INPUT) --report $(REPORTS)/spare_check.rpt $(SPARE_CHECK_OPTIONS)
+
+# Layout checks of the ECO-ready layout, as the block's sign-off runs them
+spares-checks: spares-source
+	status=0
+	python3 scripts/rule_check.py $(SPARES_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(SPARES_RESULTS)/final.def --scan-report $(SPARES_REPORTS)/scan_chains.txt \
+	  --settings $(SPARES_DIR)/settings.tcl || status=1
+	for check in own-checks spare-check abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(SPARES_VARIABLES) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "spares-checks: FAIL"; exit 1; fi
+	echo "spares-checks: PASS"
+
+# Sign-off of the ECO-ready layout from its sources, then the project's own checks of its layout
+spares-signoff: spares-final spares-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_spares.toml -j $(SPARES_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_spares.log || status=1
+	$(MAKE) --no-print-directory spares-checks || status=1
+	exit $$status
+
+# The metal-only change: its source is the base's with the interrupt test bit patched in after the
+# clock gates. Its synthesis is the reference of equivalence, and its layout is made by the metal-only
+# ECO stage on the base's final database.
+IRQ_TEST_DIR := eco/irq_test
+IRQ_TEST_RESULTS := build/ocana_cmp_irq_test
+IRQ_TEST_REPORTS := $(IRQ_TEST_RESULTS)/reports
+IRQ_TEST_SOURCE := $(IRQ_TEST_RESULTS)/src
+IRQ_TEST_PATCHES := $(SPARES_PATCHES) $(sort $(wildcard $(IRQ_TEST_DIR)/*.patch))
+IRQ_TEST_DESIGN_JSON := $(IRQ_TEST_DIR)/design.json
+IRQ_TEST_THREADS := 8
+IRQ_TEST_VARIABLES = RESULTS=$(IRQ_TEST_RESULTS) RTL='$(addprefix $(IRQ_TEST_SOURCE)/,$(RTL))' \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(SPARES_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(SPARES_SOURCES)' \
+  THREADS=$(IRQ_TEST_THREADS) DESIGN_JSON=$(IRQ_TEST_DESIGN_JSON) BENCH_DIR=$(IRQ_TEST_RESULTS)/bench \
+  OWN=$(IRQ_TEST_RESULTS)/own FOURSTATE_MODEL=$(IRQ_TEST_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(IRQ_TEST_RESULTS)/handoff HANDOFF_WORK=$(IRQ_TEST_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(IRQ_TEST_RESULTS)/aggressor PROOF_DIR=$(IRQ_TEST_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(SPARES_RESULTS)/6_route.def --expect-min 1 --expect-max 2459 --report $(IRQ_TEST_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 37726 --apart spare_*' PORT_SKEW_LEAD_PS=51.0 SCAN_CHAINS=$(SPARES_REPORTS)/scan_chains.txt \
+  POWER_RUN=build/signoff/ocana_cmp_irq_test
+IRQ_TEST_STAGES := synth bench equivalence handoff own-checks abstract-check aggressor-timing mutant-proofs $(OWN_CHECKS) \
+  spare-check power-breakdown
+IRQ_TEST_TARGETS := $(addprefix irq-test-,$(IRQ_TEST_STAGES))
+
+.PHONY: irq-test-source irq-test irq-test-final $(IRQ_TEST_TARGETS)
+
+irq-test-source: $(IRQ_TEST_RESULTS)/stamps/source.sha
+
+$(IRQ_TEST_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(IRQ_TEST_SOURCE),$(IRQ_TEST_PATCHES))
+
+# The layout is the metal-only ECO's, which irq-test-final makes, so these targets read it as it
+# stands and never run the block's stages in its folder.
+IRQ_TEST_LAYOUT := $(addprefix $(IRQ_TEST_RESULTS)/final.,odb def v gds)
+
+$(IRQ_TEST_TARGETS): irq-test-%: irq-test-source
+	$(MAKE) --no-print-directory $* $(IRQ_TEST_VARIABLES) $(addprefix -o ,$(IRQ_TEST_LAYOUT))
+
+# The metal-only ECO stage on the base's final database
+# Each gate of the change file takes the nearest free spare of its role, and only the touched nets
+# are routed again. The stage fails when any instance differs from the base, and appends the rule
+# check to its report.
+IRQ_TEST_START := $(SPARES_RESULTS)/final.odb
+IRQ_TEST_GATES := $(IRQ_TEST_DIR)/gates.tsv
+IRQ_TEST_STAGE := flow/spare_eco.tcl
+IRQ_TEST_LOGS := $(IRQ_TEST_RESULTS)/logs
+IRQ_TEST_SETTINGS := FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(SPARES_DIR)/settings.tcl
+IRQ_TEST_STAGE_INPUTS := $(IRQ_TEST_START) $(IRQ_TEST_GATES) $(IRQ_TEST_STAGE) flow/via0.tcl flow/wiring.tcl $(ECO_HOOKS) \
+  scripts/def2gds.py scripts/via0_check.py scripts/rule_check.py $(FLOW_COMMON) $(SPARES_DIR)/settings.tcl $(SPARES_SOURCES) $(SDC)
+
+# The base is made or checked first, by its own make
+irq-test-final: spares-final
+	$(MAKE) --no-print-directory $(IRQ_TEST_RESULTS)/final.gds
+
+$(IRQ_TEST_RESULTS)/stamps/spare_eco.sha: $(IRQ_TEST_START) FORCE
+	@$(call stamp_inputs,$(IRQ_TEST_STAGE_INPUTS),$(IRQ_TEST_SETTINGS) $(PNR) $(IRQ_TEST_STAGE))
+
+$(IRQ_TEST_RESULTS)/final.odb: THREADS := $(IRQ_TEST_THREADS)
+$(IRQ_TEST_RESULTS)/final.odb: $(IRQ_TEST_RESULTS)/stamps/spare_eco.sha
+	mkdir -p $(IRQ_TEST_LOGS) $(IRQ_TEST_REPORTS)
+	$(IRQ_TEST_SETTINGS) ECO_START=$(IRQ_TEST_START) ECO_GATES=$(IRQ_TEST_GATES) ECO_RESULTS=$(IRQ_TEST_RESULTS) \
+	  ECO_REPORTS=$(IRQ_TEST_REPORTS) $(PNR) $(IRQ_TEST_STAGE) 2>&1 | tee $(IRQ_TEST_LOGS)/spare_eco.log
+	test -s $@
+	echo >> $(IRQ_TEST_REPORTS)/spare_eco.rpt
+	python3 scripts/rule_check.py $(IRQ_TEST_RESULTS)/final.def 2>&1 | tee -a $(IRQ_TEST_REPORTS)/spare_eco.rpt
+
+$(IRQ_TEST_RESULTS)/final.def $(IRQ_TEST_RESULTS)/final.v: $(IRQ_TEST_RESULTS)/final.odb ;
+
+$(IRQ_TEST_RESULTS)/final.gds: $(IRQ_TEST_RESULTS)/final.def scripts/def2gds.py
+	$(call gds_merge,$(IRQ_TEST_RESULTS)/final.def,$@) 2>&1 | tee $(IRQ_TEST_LOGS)/gds.log
+	test -s $@
+	PICTURE_STAGE=final RESULTS=$(IRQ_TEST_RESULTS) REPORTS=$(IRQ_TEST_REPORTS) PICTURE=$(IRQ_TEST_REPORTS)/final.png PICTURE_WIDTH=800 \
+	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(IRQ_TEST_LOGS)/picture.log
