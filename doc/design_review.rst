@@ -748,3 +748,198 @@ model, against 64.9 mW). Trial t2 met the hold-buffer target with 2,300.
        leads of 56.0 to 65.6 ps at FF; t9, with leads up to 68.5 ps, took
        464.
      - make hold-buffers on each trial and on the final layout
+
+Release 1.6: ECO-ready layout and the interrupt test bit
+--------------------------------------------------------
+
+The plan for the ECO-ready layout and the interrupt test bit, the
+specification's section on release 1.6, was reviewed by a reviewer who had no
+part in it. The reviewer had the requirements, the plan and the sections that
+it builds on, CTRL.IRQ_TEST in *Ocana-CMP interface*, the spare stage and its
+settings, the RTL patch and the change file of the interrupt test bit, the ECO
+stage, the kit's Liberty, release 1.4's final layout and sign-off power
+table, and the base's first trial. That trial was placed, clocked and routed,
+and its routing ECO stopped (row C1). Timing figures marked as the reviewer's
+come from the trial's tree-stage database, with the change connected to the
+spares that the ECO stage's rule picks and with placement parasitics, so they
+are estimates. The
+cases found handled were these:
+
+- Timing of the change (reviewer's timing). The ``irq`` port keeps +1,042.0 ps
+  of setup against its 1,250 ps budget and +60.8 ps of hold at FF, since its
+  register and output path are unchanged. The read-back into ``hrdata[2]``
+  falls from +782.2 to +715.4 ps at SS (66.8 ps more delay, against the plan's
+  150 ps) and holds +72.2 ps at FF. ``hwdata[2]`` into the IRQ_TEST flop has
+  +1,023.0 ps of setup and +34.6 ps of hold, and into the ``irq`` register
+  +962.9 and +55.5 ps. The worst new hold path is ``hresetn`` into the previous
+  IRQ_TEST flop at +28.2 ps. The flop-to-flop paths hold +58.3 ps (IRQ_TEST
+  into previous IRQ_TEST), +81.6 ps (into its own D) and +98.1 ps (into
+  ``irq``), with more than 2,160 ps of setup. The spare gates take 18.9 to 21.2
+  ps each at FF with their wire, against the plan's 15 ps.
+- Mapping. On the tree-stage database the nearest-spare rule takes the oai21,
+  ao22 and or2 of group ``ctrlcdc``, the hclk flop, inv and oai21 of ``r4c0``,
+  the hclk flop and and2 of ``regs`` and the and2 of ``r5c0``. The new nets add
+  about 175 um of wire from driver to load (longest 29.1 um, the previous
+  IRQ_TEST's next state into the ao22), and the taps onto the base's nets add
+  about 87 um.
+- Clock and reset. The IRQ_TEST flop is on ``clkbuf_leaf_3_hclk``, the previous
+  IRQ_TEST flop on ``clkbuf_leaf_1_hclk`` and ``u_regs.irq`` on
+  ``clkbuf_leaf_2_hclk``, with capture latencies at FF of 74.1, 73.3 and 73.9
+  ps, and the hclk registers spread over 2.6 ps at FF after the tree. Both and2
+  gates take ``hresetn`` after its input buffer, so both flops load 0 in reset
+  as the RTL's synchronous reset does.
+- Scan. The four hclk spare flops stand at positions 1, 138, 213 and 248 of
+  chain 0's 316 hclk flops, ahead of its one lockup latch, so they add no clock
+  change. The chains hold 1,085 and 1,084 flops. The IRQ_TEST flop is first on
+  chain 0, between ``scan_in[0]`` and ``u_regs.raw_limit[6]``, and the change
+  keeps its QN on the scan net, so it stays in the chain and shift is as
+  before.
+- Four-state simulation. While ``hresetn`` is low, both and2 gates and the ao22
+  give 0 whatever the flops hold, and each oai21 passes the base's read value
+  while its CTRL select is off. An unknown QN before the first edge therefore
+  reaches no output or register, and an unknown scan input is not selected
+  while ``scan_en`` is low. Free spares give known outputs from their ties.
+- Density. Nine groups stand in lane 0's dictionary and 14 in lane 1's. The
+  cell area in a 10 um square around each rises by 1.1 to 3.0 points, to at
+  most 63.7%, and the two dictionary areas rise from 50.1% to 50.4% and from
+  55.2% to 55.8%. The dictionary's latency at SS after the tree stage's repair
+  is 344.3 to 376.5 ps against release 1.4's 342.5 to 376.6 ps, and the tree
+  stage inserts 82 hold buffers against 87.
+- Routing of the change. The reserved tracks are on M6 and M7 and the trunks on
+  M5 and M6, while the new nets are at most 29 um long in the corner at x 5 to
+  27 um and y 85 to 106 um. M1 to M4 serve them, and a spare under a trunk
+  keeps its pin access. The reviewer did not route them.
+- Power and IR drop. On release 1.4's sign-off power table an ungated SDFHx1
+  takes 0.97 uW on clk and 0.50 uW on hclk, so the 59 spare flops take about
+  0.055 mW. The 12 logic spares of a group leak about 9.5 nW and a flop 2.6 nW,
+  about 0.9 uW in all (the plan gives 2 uW). The tree has 409 buffers against
+  release 1.4's 554 at the same stage, so about 55.3 mW is expected against
+  56.0 mW, and 0.1% more power leaves release 1.4's IR drop of 0.50% as it is.
+- Count and share. The trial holds 947 spares in 74 groups, 2.7% of its 35,138
+  functional cells after the tree, within 1.5% to 3%. After routing it has
+  35,054 functional cells and 118 hold buffers against release 1.4's 35,267 and
+  235, and the routing ECO's first hold repair inserted 773 buffers against
+  791. The final counts were not reached.
+
+The filled-track readings, the final cell and hold-buffer counts and the
+change's own routing were not worked, because the routing ECO stopped. The
+trial's routing also left one trunk net (``clknet_5_2_0_clk``) with M4 wire at
+(57.8, 69.7) um in lane 0's dictionary, where release 1.4 had none, but no
+spare lies within 9.8 um of it, so it is not laid to the spares. Rows C1 to C7
+are the faults that the reviewer showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - high
+     - One TIELOx1 drives all 24 or 25 inputs of its group, and the router
+       closes rings of wire through the pins of the tied cells. After routing,
+       the wiring check finds 47 faults, every one a loop on a tie net (38 of
+       the 74). The routing ECO routes them again in three rounds and then
+       stops on the same 38 nets after its first hold repair, so the base has
+       no final layout and the change has no start. The ECO stage's own wiring
+       check would meet the same rings on every tie net that it routes again.
+     - The rings close on M1 through two or more inputs of one cell, so they
+       carry no signal and open nothing. The wiring repair now reports a loop on
+       a net driven by a tie cell and leaves it, and routes again every other
+       fault as before (the released layouts had no loop). The base's routing
+       ECO then passed with 62 loops on 52 tie nets reported, and sign-off's
+       routing, LVS and DRC items read the layout with them.
+     - Wiring check of the base's routing ECO (sp-t2), the ECO stage's wiring
+       check on the change, sign-off's routing and LVS items
+   * - C2
+     - high
+     - The spare stage holds the free logic cells and the tie nets
+       (dont_touch), and the hold is kept in the database (the tree-stage and
+       routed databases of the trial). The database refuses to connect a pin of
+       a held cell and to disconnect a pin from a held net. The ECO stage
+       clears neither, so it stops at its first connection. Connecting the
+       change on the tree-stage database in memory failed in both ways until
+       the hold was cleared on the seven logic spares taken and on the tie
+       nets.
+     - Done as proposed: the ECO stage releases the hold on the spares that it
+       takes and on their groups' tie nets, connects them, and holds them again.
+     - The ECO stage's report on the base's final layout, and sign-off's
+       equivalence and frozen items on the change
+   * - C3
+     - high
+     - The reach argument fails between the page buffers and at the notch.
+       Steps 3 and 4 measure coverage from the grid points, while a group lands
+       at the nearest free run that fits. The rows between the page buffers are
+       6.37 um wide, and a group is 5.45 um wide with no flop, 6.91 um with one
+       and 8.37 um with two, so every group with a flop whose point falls
+       between page buffers is placed around them. Group ``r8c7`` lands 83.9 um
+       from its point, ``r8c10`` (whose point lies in the notch) 72.1 um,
+       ``r0c11`` 61.2 um, ``r8c5`` 53.8 um, ``r7c5`` 53.5 um and ``r6c5`` 46.5
+       um. After the tree stage, 2,302 to 2,378 of the 35,138 functional cells,
+       by kind, lie farther than 25 um from the nearest logic spare of that
+       kind, at worst 61.4 um. Of the 2,345 beyond a tie cell, 1,916 lie
+       between lane 0's page buffers and 411 between lane 1's. Of 8,305 clk
+       registers, 550 have no clk spare flop within 25 um, at worst 64.4 um
+       (``u_lane0.u_packer.word_count[0]``). The hclk flops reach every hclk
+       register within 18.1 um.
+     - Each group is now a block of three rows about 2.5 um wide, which fits the
+       channels, and coverage is measured from the placed blocks' centres to
+       row places sampled over the whole L, not to the first placement's
+       cells. Every group holds a clk flop. On sp-t2 the farthest logic spare
+       of any kind is 20.1 um from a functional cell and the farthest spare
+       flop 19.4 um from a register of its clock.
+     - Spare-cell check (reach and flop reach) on the base's final layout
+   * - C4
+     - medium
+     - The spare flops stay free for the tree builder, so the repairs may size
+       them. The tree stage's repair resized ``spare_r4c0_flop_hclk`` (the flop
+       that the change takes for IRQ_TEST) and ``spare_r8c5_flop_clk`` to
+       SDFHx2, while the plan's mix and the spare-cell check require SDFHx1.
+       Each later repair can do the same, or swap a flop to SLVT.
+     - The flop role takes any SDFH drive of the LVT set, as the specification
+       now says, because holding a flop from the tree stage on would stop the
+       repairs from buffering its scan link. An SLVT swap would still fail the
+       check.
+     - Spare-cell check (names and masters) on the base's final layout
+   * - C5
+     - low
+     - The base keeps every target of release 1.4, which includes at most 1,500
+       hold buffers, and also sets its own at most 2,459. The 2,459 and the
+       37,726 functional cells are release 1.4's exact counts with no margin,
+       although release 1.4's run record puts a difference of 28 hold buffers
+       (2,431 against 2,459) within the spread between runs.
+     - The base's hold-buffer target is its own, at most 2,459, which replaces
+       release 1.4's 1,500 for this layout, and no bound is widened. sp-t2 has
+       2,494 and the attempt sp-t3 2,491, so the target stands open in the
+       pending list with its classes, as the run record gives them.
+     - make hold-buffers and the cell count on the base's final layout
+   * - C6
+     - low
+     - The plan says that ``hwdata[0]`` and ``hwdata[1]`` meet hold in the base
+       with their input buffers alone. In release 1.4's final layout all three
+       bits carry hold buffers of the routing ECO. ``hwdata[0]`` into
+       ``u_regs.ctrl[0]`` passes ``hold3507`` (9.9 ps) and holds +22.7 ps,
+       ``hwdata[1]`` passes ``hold5034`` (10.7 ps) before its input buffer, and
+       ``hwdata[2]`` into ``u_regs.raw_limit[2]`` passes two (19.2 ps) and
+       holds +26.6 ps, +7.4 ps without them. The new paths meet the 10 ps
+       target because of their two spare gates (reviewer's timing, +34.6 and
+       +55.5 ps), and the ECO stage times them with the tracks empty, while
+       release 1.4's routing ECO repaired hold with the tracks filled.
+     - The reason is corrected in the specification. The change's paths are
+       timed with the tracks filled by the filled-track check on the change's
+       layout, in every reading.
+     - ECO stage's paths report, and the filled-track timing of the change
+   * - C7
+     - low
+     - The plan's table of the change names eight logic spares (two each of
+       inv, ao22, and2 and or2), with the read-back on inv, ao22 and or2. The
+       change file uses seven: one inv, two and2, one ao22, one or2 and two
+       oai21 around the existing inverter in front of ``hrdata[2]``'s output
+       buffer. The path from ``hwdata[2]`` to the ``irq`` register runs on
+       about 70 um of wire against the plan's 60 um.
+     - The specification's table now gives the change file's nine spares.
+     - Equivalence of the change with the resynthesized patched copy, and the
+       ECO stage's report of the spares used

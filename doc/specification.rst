@@ -1477,32 +1477,42 @@ The spare stage (``flow/spares.tcl``) runs after a first global placement of
 the functional cells and before the chains are stitched, and finds each place
 by query:
 
-1. A square grid of 19 um over the core. A point is kept where a functional
-   cell lies within 9.5 um of it, so that the grid follows the L and stays
-   off the page buffers and the notch.
+1. Every other point of a square grid of 19 um over the core, those whose row
+   and column add up to an even number. Their diamonds of 19 um Manhattan
+   radius tile the plane, so this lattice covers the L with half the groups of
+   the full grid. A point is kept where a free row place lies within 9.5 um of
+   it, so the lattice follows the L and stays off the page buffers and the
+   notch.
 2. One group more beside each of the register slave (``u_regs``), the control
    crossing (``u_ctrl_cdc``), the gather (``u_gather``) and each lane's
    control (``u_lane0.u_control``, ``u_lane1.u_control``), at the mean place
    of the unit's registers, where fixes to registers, interrupts, the
    crossing and the page sequencing land.
-3. A group at every functional cell still farther than 19 um from a group,
-   the farthest first, until none is left.
-4. A flop of a clock in the groups nearest to that clock's registers, until
-   every register has one within 19 um.
+3. A group at every row place still farther than 19 um from a group's
+   centre, the farthest first, until none is left. Row places are sampled
+   every 2 um on every fourth row, clear of the page buffers' 2.16 um halo and
+   of the notch, so the channels between the page buffers are covered as well
+   as the cells that the first placement put there.
+4. A clk flop in every group, and an hclk flop in the groups nearest to the
+   hclk registers, until every hclk register has one within 19 um.
 
-Each group is one run of cells on a row, at the free run nearest its point
-clear of taps, blockages and the page buffers with a 2.16 um halo. The 19 um
-reach from a group's point leaves 6 um for the run's own width (at most
-8.2 um, so 4.1 um from its centre) and for legalization, within the 25 um
-target. The spares are placed FIRM through the timing-driven placement, then
-legalized with every other cell and with the same padding rule (scan flops
-and wide cells one site either side), so no spare breaks a placement rule
-that a functional cell keeps.
+Each group is a block of three rows, about 2.5 um wide, at the free place
+nearest its point, clear of taps and of the other groups. The channels
+between the page buffers leave rows 6.37 um wide, so a group on one row
+(6.9 to 8.4 um) would not fit there: on the first trial such groups landed 46
+to 84 um from their points (review row C3). The 19 um reach to a group's
+centre leaves 6 um for the block's half size (about 1.7 um), the sampling
+(1.5 um) and legalization, within the 25 um target. The spares are placed
+FIRM through the timing-driven placement, then legalized with every other cell
+and with the same padding rule (scan flops and wide cells one site either
+side), so no spare breaks a placement rule that a functional cell keeps.
 
-On the first placement of the base the query gave 66 grid groups, five unit
-groups and three added groups, 74 in all, with clk flops in 55 and hclk flops
-in 4, 947 cells. Against about 37,000 functional cells that is 2.6%, inside
-the 1.5% to 3% target.
+On the second trial's placement the query gave 43 lattice groups, five unit
+groups and 34 added groups, most of them in the channels and along the L's
+edges, 82 in all with an hclk flop in 4, 1,070 cells. The functional cells
+rise from about 35,000 placed to about 37,400 routed (release 1.4: 37,726,
+most of the rise hold buffers), so the spares come to about 2.9%, inside the
+1.5% to 3% target, and 3.06% of the placed cells.
 
 Spare flops, ties and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1521,8 +1531,10 @@ Each group's TIELOx1 drives every input of the group's free logic cells and
 its flops' D, so every free output is known in simulation and silicon (inv,
 nand2, nor2, aoi21 and oai21 give 1; and2, or2, ao22, xor2, buf and delay
 give 0). Free outputs are left open. The tie net and the free logic cells are
-held (dont_touch) so that no repair sizes or buffers them. The flops stay free,
-because the tree builder stops on a held flop. The spare-cell check
+held (dont_touch) so that no repair sizes or buffers them, and the change's
+stage frees the ones that it uses. The flops stay free, because the tree builder
+stops on a held flop, so a repair may size one up (two of 59 were on the first
+trial), and any SDFH of the LVT set serves as a spare flop. The spare-cell check
 (``scripts/spare_check.py``) holds the final layout to the names, the count
 by kind, the reach of each kind and of each clock's flops, the tie-offs and
 the open outputs, and reports which spares a change has used.
@@ -1543,53 +1555,62 @@ need (+144.4 ps at SS).
 Cost
 ~~~~
 
-About 0.9 mW would be the spares' share if they switched like logic, but
-free spares hold constant inputs, so their share is leakage (about 2 uW at
-TT for 947 cells) and the spare flops' clock pins: about 60 clock pins at
-release 1.4's 0.83 uW each, 0.05 mW, with the tree buffers they add. The plan
-expects 55.3 mW against 56.0 mW. The spare flops join chains within a tree
-leaf, where links rarely need a hold buffer (release 1.4: 259 scan hold
-buffers for 8,620 flops), so the hold buffers should stay near release 1.4's
-2,459. The margin on that target is small, and the run record gives the
-classes. The functional cells should stay near release 1.4's 37,726, and
-this target is tight as well.
+Free spares hold constant inputs, so their share of the power is leakage
+(about 3 uW at TT for 1,070 cells) and the spare flops' clock pins: 86 clock
+pins at release 1.4's 0.83 uW each, 0.07 mW, with the tree buffers that they
+add. The plan expects 55.3 mW against 56.0 mW, and ``make spares-power-breakdown``
+gives the spares' share from the sign-off run. The spare flops join chains
+within a tree leaf, where links rarely need a hold buffer (release 1.4: 259
+scan hold buffers for 8,620 flops), so the hold buffers should stay near
+release 1.4's 2,459. The margin on that target is small, and the run record
+gives the classes. The functional cells should stay near release 1.4's
+37,726, and this target is tight as well.
 
 The interrupt test bit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The function is CTRL bit 2 as *Ocana-CMP interface* gives it. ``irq`` follows
-the write at the same edge as a write to IRQ_ENABLE does, and a write to CTRL
-starts the control crossing and sets CTRL_PENDING as before, whatever bits it
-changes. This is the smallest change of behavior: the crossing's word and the
+the write at the same edge as a write to IRQ_ENABLE does. The control crossing
+starts when the value that the core holds changes, and IRQ_TEST is not part of
+it, so a write that changes only IRQ_TEST starts no transfer and leaves
+CTRL_PENDING clear, as a write of the values already held does in release
+1.2. This is the smallest change of behavior: the crossing's word and the
 core are untouched, and the write decode of CTRL is reused as it stands. The
 RTL change is ``eco/irq_test/rtl.patch``, applied to a copy after the clock
 gate patch. It adds two registers, ``irq_test`` and ``previous_irq_test``
 (the value before a write, for a read in the write's data phase), and three
-terms:
+terms. The change file (``eco/irq_test/gates.tsv``) maps them onto nine
+spares:
 
-=================== ==================================================== =====================
-Term                Function                                             Spares
-=================== ==================================================== =====================
-Next IRQ_TEST       ``hresetn & (write_ctrl ? hwdata[2] : irq_test)``    inv (true value from
-                                                                         QN), ao22, and2, flop
-Previous IRQ_TEST   ``hresetn & irq_test``                               and2, flop
-Read-back           CTRL read selects of bits 0 and 1 with the current   inv, ao22, or2 into
-                    and previous value, ORed into ``hrdata[2]``          ``hrdata[2]``'s driver
-``irq``             old next state ORed with the next IRQ_TEST           or2 into the ``irq``
-                                                                         register's D
-=================== ==================================================== =====================
+===================== ========== ==========================================================
+Gate                  Spare      Function
+===================== ========== ==========================================================
+``irq_test``          hclk flop  D is the next IRQ_TEST, QN stays on its scan link
+``irq_test_true``     inv        IRQ_TEST from the flop's QN
+``write_data``        and2       ``hresetn & hwdata[2]``
+``previous_next``     and2       ``hresetn & irq_test``, the previous flop's D
+``write_mux``         ao22       ``write_ctrl ? write_data : previous_next``, the next
+                                 IRQ_TEST with its reset
+``previous_irq_test`` hclk flop  D is ``previous_next``
+``irq_next``          or2        the ``irq`` register's old D ORed with the next IRQ_TEST
+``read_current``      oai21      IRQ_TEST's read term, into the inverter in front of
+                                 ``hrdata[2]``'s read mux output
+``read_previous``     oai21      the previous value's read term, into ``hrdata[2]``'s
+                                 output buffer
+===================== ========== ==========================================================
 
-``write_ctrl`` and its inverse, ``hresetn`` after its input buffer, and the
-CTRL read selects already exist in the base's netlist, where they drive the
-CTRL bits 0 and 1, so the change taps them and adds no decode. That is two
-hclk flops and eight logic spares (two each of inv, ao22, and2 and or2),
-which the spare groups beside the register slave and on the grid around it
-hold. The ECO stage (``flow/spare_eco.tcl``) reads the gates and connections
-from a file of their own (``eco/irq_test/gates.tsv``), picks for each gate
-the nearest free spare of its kind to its drivers and loads, frees its
-inputs from the tie net, connects it, routes only the changed nets, checks
-the wiring as release 1.5's routing ECO does, extracts and reports. The next
-metal-only change reuses the stage with a new file.
+``write_ctrl`` and its inverse, ``hresetn`` behind its input buffer, the CTRL
+read selects and the inverter in front of ``hrdata[2]`` already exist in the
+base's netlist, where they serve CTRL bits 0 and 1, so the change taps them
+and adds no decode. The previous flop's D also serves as the held value in the
+write mux, because ``hresetn & irq_test`` is what IRQ_TEST keeps when CTRL is
+not written. The ECO stage (``flow/spare_eco.tcl``) reads the gates and
+connections from the change file, picks for each gate the nearest free spare
+of its kind to the centre of its drivers and loads, frees its inputs from the
+tie net, connects it, routes only the changed nets, checks the wiring as
+release 1.5's routing ECO does, extracts and reports, and fails when any
+instance differs from the base's. The next metal-only change reuses the stage
+with a new file.
 
 New path classes
 ~~~~~~~~~~~~~~~~
@@ -1616,9 +1637,10 @@ previous IRQ_TEST and to        the ECO's 10 ps target            Hold: two to t
 Hold at FF on each new path can be fixed only with the ``delay`` and ``buf``
 spares near it, so the stage times the new paths at FF after routing and puts
 a free ``delay`` spare into a path that misses, again by query, then routes
-again. ``hwdata[2]``'s input path has a minimum delay of 0 at the port, the
-same as ``hwdata[0]`` and ``hwdata[1]`` into CTRL, which meet hold in the base
-with their existing input buffers.
+again. ``hwdata[2]``'s input path has a minimum delay of 0 at the port, like
+``hwdata[0]`` and ``hwdata[1]`` into CTRL, which in release 1.4 needed hold
+buffers of the routing ECO (review row C6). The change's two spare gates on
+that path give it the delay that the buffers give the other bits.
 
 Sign-off and checks
 ~~~~~~~~~~~~~~~~~~~
