@@ -944,7 +944,7 @@ IRQ_TEST_STAGES := synth bench equivalence handoff own-checks abstract-check agg
   spare-check power-breakdown
 IRQ_TEST_TARGETS := $(addprefix irq-test-,$(IRQ_TEST_STAGES))
 
-.PHONY: irq-test-source irq-test irq-test-final $(IRQ_TEST_TARGETS)
+.PHONY: irq-test-source irq-test irq-test-final irq-test-checks irq-test-signoff $(IRQ_TEST_TARGETS)
 
 irq-test-source: $(IRQ_TEST_RESULTS)/stamps/source.sha
 
@@ -957,6 +957,29 @@ IRQ_TEST_LAYOUT := $(addprefix $(IRQ_TEST_RESULTS)/final.,odb def v gds)
 
 $(IRQ_TEST_TARGETS): irq-test-%: irq-test-source
 	$(MAKE) --no-print-directory $* $(IRQ_TEST_VARIABLES) $(addprefix -o ,$(IRQ_TEST_LAYOUT))
+
+# Layout checks of the change's layout, as the block's sign-off runs them, with the spares that it used
+IRQ_TEST_USED_SPARES := 9
+
+irq-test-checks: irq-test-source
+	status=0
+	python3 scripts/rule_check.py $(IRQ_TEST_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(IRQ_TEST_RESULTS)/final.def --scan-report $(SPARES_REPORTS)/scan_chains.txt \
+	  --settings $(SPARES_DIR)/settings.tcl || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(IRQ_TEST_VARIABLES) $(addprefix -o ,$(IRQ_TEST_LAYOUT)) || status=1
+	done
+	$(MAKE) --no-print-directory spare-check $(IRQ_TEST_VARIABLES) SPARE_CHECK_OPTIONS='--expect-used $(IRQ_TEST_USED_SPARES)' \
+	  $(addprefix -o ,$(IRQ_TEST_LAYOUT)) || status=1
+	if [ $$status -ne 0 ]; then echo "irq-test-checks: FAIL"; exit 1; fi
+	echo "irq-test-checks: PASS"
+
+# Sign-off of the change from its sources, then the project's own checks of its layout
+irq-test-signoff: irq-test-final irq-test-synth irq-test-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_irq_test.toml -j $(IRQ_TEST_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_irq_test.log || status=1
+	$(MAKE) --no-print-directory irq-test-checks || status=1
+	exit $$status
 
 # The metal-only ECO stage on the base's final database
 # Each gate of the change file takes the nearest free spare of its role, and only the touched nets
@@ -993,3 +1016,36 @@ $(IRQ_TEST_RESULTS)/final.gds: $(IRQ_TEST_RESULTS)/final.def scripts/def2gds.py
 	test -s $@
 	PICTURE_STAGE=final RESULTS=$(IRQ_TEST_RESULTS) REPORTS=$(IRQ_TEST_REPORTS) PICTURE=$(IRQ_TEST_REPORTS)/final.png PICTURE_WIDTH=800 \
 	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(IRQ_TEST_LOGS)/picture.log
+
+# Pictures of release 1.6
+# The spares of the ECO-ready layout, then the spares that the interrupt test bit used with the nets
+# that it routed again, over the whole die and in a corner of 60 um around them. Neither target makes
+# a layout. The change's full-size pictures stay in a temporary folder, so its build folder keeps
+# only what its ECO stage wrote.
+.PHONY: spares-picture irq-test-picture
+
+spares-picture:
+	test -s $(SPARES_RESULTS)/final.def || { echo "spares-picture: no $(SPARES_RESULTS)/final.def, run make spares-final first"; exit 1; }
+	mkdir -p runs
+	rm -f $(SPARES_REPORTS)/spares_cells.png
+	SPARE_PICTURE=base SPARE_RESULTS=$(SPARES_RESULTS) PICTURE=$(SPARES_REPORTS)/spares_cells.png \
+	  $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/spare_picture.tcl
+	test -s $(SPARES_REPORTS)/spares_cells.png
+	$(IMAGEMAGICK) $(SPARES_REPORTS)/spares_cells.png -resize 960x -dither None -colors 256 PNG8:runs/spares_cells.png
+	ls -l runs/spares_cells.png
+
+irq-test-picture:
+	for input in $(IRQ_TEST_RESULTS)/final.def $(IRQ_TEST_REPORTS)/spare_eco.rpt; do
+	  test -s $$input || { echo "irq-test-picture: no $$input, run make irq-test-final first"; exit 1; }
+	done
+	mkdir -p runs
+	work="$$(mktemp -d)"
+	trap 'rm -rf "$$work"' EXIT
+	SPARE_PICTURE=change SPARE_RESULTS=$(IRQ_TEST_RESULTS) SPARE_ECO_REPORT=$(IRQ_TEST_REPORTS)/spare_eco.rpt \
+	  PICTURE=$$work/irq_test_nets.png PICTURE_CORNER=$$work/irq_test_corner.png \
+	  $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/spare_picture.tcl
+	for picture in irq_test_nets irq_test_corner; do
+	  test -s $$work/$$picture.png
+	  $(IMAGEMAGICK) $$work/$$picture.png -resize 960x -dither None -colors 256 PNG8:runs/$$picture.png
+	done
+	ls -l runs/irq_test_nets.png runs/irq_test_corner.png
