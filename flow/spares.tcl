@@ -166,6 +166,39 @@ proc spare_find_block {x y width rows} {
   return $best
 }
 
+# Keep the place beside each page buffer's clock pin free
+# The tree stage sets a page buffer's clock gate 1.5 um outside the macro's clock pin and 4 um below
+# it. A spare block there pushed lane 1's gate 65 um away in legalization on the second trial, and
+# the gate's wire then cost that page buffer 60 ps of its lead at FF.
+proc spare_gate_keepouts {width height} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
+      set driver [$net getFirstOutput]
+      set clock_port [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+      if {!$clock_port && ($driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]])} continue
+      set pin_box [$iterm getBBox]
+      set pin_x [spare_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      set pin_y [spare_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set macro_box [$inst getBBox]
+      set side [expr {$pin_x - [spare_um [$macro_box xMin]] < [spare_um [$macro_box xMax]] - $pin_x ? -1 : 1}]
+      set x [expr {$pin_x + 1.5 * $side}]
+      set y [expr {$pin_y - 4.0}]
+      set first [expr {int(floor(($y - $height / 2.0) / $::spare_row_height))}]
+      set last [expr {int(floor(($y + $height / 2.0) / $::spare_row_height))}]
+      for {set index $first} {$index <= $last} {incr index} {
+        spare_mark $index [expr {$x - $width / 2.0}] [expr {$x + $width / 2.0}]
+      }
+      incr count
+    }
+  }
+  puts "spares: $count page buffer clock gate places kept free"
+}
+
 # Sample points along the free spans, every fourth row and every 2 um
 proc spare_samples {} {
   set points {}
@@ -292,6 +325,7 @@ proc spares_insert {pitch reach units report_file} {
     set box [$inst getBBox]
     spare_mark [expr {round([spare_um [$box yMin]] / $::spare_row_height)}] [spare_um [$box xMin]] [spare_um [$box xMax]]
   }
+  spare_gate_keepouts 12.0 12.0
   set samples [spare_samples]
   set registers [spare_registers]
   puts "spares: [llength $samples] row places sampled, registers of [join [dict keys $registers] {, }]"
