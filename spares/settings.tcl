@@ -30,3 +30,20 @@ proc flow_step_place_start {} {
 proc flow_step_place_repair {} {
   spares_release
 }
+
+# Hold the page buffer lead at FF to 60 ps at the tree stage
+# The tree's repair and routing took up to 7 ps of lane 1's lead at FF (55 ps after the tree, 48.6 ps
+# routed on sp-t5), against the 51 ps that this layout must keep.
+dict set flow_settings lead_fast_ps 60.0
+
+# Repair setup to 120 ps after the tree and in routing, and to 110 ps in the routing ECO
+# With the reserved tracks filled and the shared clock path held to its routed credit, lane 1's CRC-32
+# lost 136 ps on sp-t5 (+101.7 ps empty, -34.6 ps held), and the input stream's control into the
+# gather lost 83 ps of its +81.5 ps with the tracks filled.
+dict set flow_settings cts_setup_margin 120
+dict set flow_settings route_setup_margin 120
+dict set flow_settings eco_setup_margin 110
+dict set flow_settings eco_hold_repair_options {-setup_margin 110}
+proc flow_step_eco_repair {} {
+  repair_timing -setup -setup_margin [flow_setting eco_setup_margin 0]
+}
