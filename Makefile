@@ -952,8 +952,9 @@ $(IRQ_TEST_RESULTS)/stamps/source.sha: FORCE
 	$(call patched_copy,$(IRQ_TEST_SOURCE),$(IRQ_TEST_PATCHES))
 
 # The layout is the metal-only ECO's, which irq-test-final makes, so these targets read it as it
-# stands and never run the block's stages in its folder.
-IRQ_TEST_LAYOUT := $(addprefix $(IRQ_TEST_RESULTS)/final.,odb def v gds)
+# stands and never run the block's stages or the ECO stage in its folder. Their stamps are taken as
+# old, so that a new layout still makes the views and reports that follow from it.
+IRQ_TEST_LAYOUT := $(IRQ_TEST_RESULTS)/stamps/final.sha $(IRQ_TEST_RESULTS)/stamps/spare_eco.sha
 
 $(IRQ_TEST_TARGETS): irq-test-%: irq-test-source
 	$(MAKE) --no-print-directory $* $(IRQ_TEST_VARIABLES) $(addprefix -o ,$(IRQ_TEST_LAYOUT))
