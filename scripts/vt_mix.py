@@ -23,7 +23,7 @@ def main():
 
     print(f"vt_mix: reading {args.layout}", flush=True)
     try:
-        _, cells = classify(read_instances(args.layout))
+        _, cells = classify([master for _, master in read_instances(args.layout)])
     except (ParseError, OSError) as error:
         print(f"vt_mix: cannot check: {error}")
         print("vt_mix: FAIL (could not count)")
