@@ -44,6 +44,21 @@ ocana_cmp_1ghz_low_power,setup_slack_ns,0.065372
 ocana_cmp_1ghz_low_power,synth_cells,32585
 ocana_cmp_1ghz_low_power,timed_endpoints,37299
 ocana_cmp_1ghz_low_power,wire_length_um,323018
+ocana_cmp_irq_test,bench_cycles,12945
+ocana_cmp_irq_test,bench_throughput_bytes_per_cycle,8
+ocana_cmp_irq_test,cell_area_um2,6289.68
+ocana_cmp_irq_test,core_area_um2,43348.4
+ocana_cmp_irq_test,die_area_um2,43454.5
+ocana_cmp_irq_test,excepted_endpoints,770
+ocana_cmp_irq_test,exceptions,16
+ocana_cmp_irq_test,hold_slack_ns,0.013783
+ocana_cmp_irq_test,max_delays_ns,13.676
+ocana_cmp_irq_test,period_ns,1.176
+ocana_cmp_irq_test,power_mw,55.1854
+ocana_cmp_irq_test,setup_slack_ns,0.199145
+ocana_cmp_irq_test,synth_cells,32275
+ocana_cmp_irq_test,timed_endpoints,37475
+ocana_cmp_irq_test,wire_length_um,321617
 ocana_cmp_low_power,bench_cycles,12945
 ocana_cmp_low_power,bench_throughput_bytes_per_cycle,8
 ocana_cmp_low_power,cell_area_um2,6174.22
@@ -74,3 +89,18 @@ ocana_cmp_raw_limit,setup_slack_ns,0.121823
 ocana_cmp_raw_limit,synth_cells,32573
 ocana_cmp_raw_limit,timed_endpoints,37285
 ocana_cmp_raw_limit,wire_length_um,317253
+ocana_cmp_spares,bench_cycles,12945
+ocana_cmp_spares,bench_throughput_bytes_per_cycle,8
+ocana_cmp_spares,cell_area_um2,6289.68
+ocana_cmp_spares,core_area_um2,43348.4
+ocana_cmp_spares,die_area_um2,43454.5
+ocana_cmp_spares,excepted_endpoints,770
+ocana_cmp_spares,exceptions,16
+ocana_cmp_spares,hold_slack_ns,0.013783
+ocana_cmp_spares,max_delays_ns,13.676
+ocana_cmp_spares,period_ns,1.176
+ocana_cmp_spares,power_mw,55.1854
+ocana_cmp_spares,setup_slack_ns,0.199144
+ocana_cmp_spares,synth_cells,32685
+ocana_cmp_spares,timed_endpoints,37471
+ocana_cmp_spares,wire_length_um,321359
