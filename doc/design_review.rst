@@ -912,9 +912,11 @@ are the faults that the reviewer showed.
        although release 1.4's run record puts a difference of 28 hold buffers
        (2,431 against 2,459) within the spread between runs.
      - The base's hold-buffer target is its own, at most 2,459, which replaces
-       release 1.4's 1,500 for this layout, and no bound is widened. sp-t2 has
-       2,494 and the attempt sp-t3 2,491, so the target stands open in the
-       pending list with its classes, as the run record gives them.
+       release 1.4's 1,500 for this layout, and no bound is widened. sp-t2 had
+       2,494 and sp-t3 2,491, 402 of them in front of the page buffers, whose
+       gate a spare block had pushed away. With that place kept free of
+       spares, sp-final has 2,392 (226 in front of the page buffers) and
+       37,650 functional cells.
      - make hold-buffers and the cell count on the base's final layout
    * - C6
      - low

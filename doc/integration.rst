@@ -651,3 +651,59 @@ Hold buffers                                 4,312            2,154            g
 
 The view set passed the integration check (60 timing rows at slow, typical
 and fast, within 2% or 3 ps of the block's own timing).
+
+Release 1.6: the ECO-ready layout and the interrupt test bit
+-----------------------------------------------------------
+
+Release 1.6 is release 1.4's function laid out again at 850 MHz with spare
+cells designed in, ``ocana_cmp_spares``, and the interrupt test bit (CTRL.IRQ_TEST
+of the interface specification) made on that layout as a metal-only change,
+``ocana_cmp_irq_test``. The change's layout is the block that you take at
+850 MHz. Both have release 1.2's ports, pins and their places, outline and
+notch, page buffers and their places, power grid, reserved tracks, abstract
+obstructions and constraints (``constraints/func.sdc`` and ``shift.sdc``), so
+the views drop in where release 1.2's or 1.4's stood. Take the views of one
+release only.
+
+===================== =============================================== ==========================================
+Release               Views                                           Made by
+===================== =============================================== ==========================================
+Release 1.6, base     ``build/ocana_cmp_spares/handoff/``             ``make spares-handoff``
+Release 1.6, change   ``build/ocana_cmp_irq_test/handoff/``           ``make irq-test-handoff``
+===================== =============================================== ==========================================
+
+What the chip sees beyond release 1.4:
+
+* CTRL bit 2 (IRQ_TEST) forces ``irq`` high while it is set. Firmware can test
+  the interrupt line with it. Release 1.5, the block taken at 1 GHz, has no
+  such bit: there CTRL bit 2 reads 0 and a write to it is ignored.
+* The netlist, GDS and parasitics hold the spare cells, 1,070 of them in 82
+  groups, as ordinary instances named ``spare_<group>_<role>``. Free spares
+  have their inputs on their group's TIELOx1 and their outputs open, so they
+  switch nothing. Your chip-level LVS and power analysis see them like any
+  cell.
+* The spare flops are clocked by their clock's tree and stitched into the
+  scan chains, so the chains are longer than release 1.4's by the spare flops
+  that each holds. Take the chain order from the base's
+  ``reports/scan_chains.txt``. A free spare flop captures 0 in every
+  functional cycle and shifts like any other flop.
+
+How the next metal-only change is made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A late fix on this block keeps every base layer's mask: cells, their places
+and fill stay, and the fix uses the spare cells and new wiring alone. You
+write the RTL change as a patch in a folder of its own under ``eco/``, as
+``eco/irq_test/rtl.patch`` is, and map its gates onto spare roles in a change
+file like ``eco/irq_test/gates.tsv``: each gate with its role and pins, each
+pin on a net of the base (by a register's pin, a port, a cell pin or a net
+name of the synthesized netlist) or on a new net of the change, and each pin
+of the base that moves to a new net. The ECO stage (``flow/spare_eco.tcl``,
+run as ``make irq-test-final`` runs it) takes for each gate the nearest free
+spare of its role, frees it from its tie net, connects it, routes the changed
+nets alone, checks the wiring, extracts and times the new paths, and stops if
+any instance differs from the base. Sign-off's frozen item then compares the
+layout with the base's final DEF on base layers, ports, pins, pin order and
+outline, and equivalence proves it against the patched copy resynthesized.
+The spare-cell check reports which spares the change took and what reach the
+free ones keep.

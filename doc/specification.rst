@@ -1543,14 +1543,39 @@ Settings
 ~~~~~~~~
 
 The base takes release 1.4's settings by reference (``low_power/settings.tcl``)
-and adds only the spare stage: the 50 um tree spans, the dictionary's feed
-runs of eight, the chains stitched in the tree's order and the LVT step stay.
-Release 1.5's stitch rule at clock changes is in the shared stitch script and
-so applies here too. Release 1.5's two other measures are not taken. The
-32 ps hold pad on the paths from the stream inputs is a setting of the 1 GHz
-grade's constraints that release 1.4 does not have, and the hold repairs that
-keep 65 ps of setup answer a 1 GHz setup margin that release 1.4 does not
-need (+144.4 ps at SS).
+and adds the spare stage: the 50 um tree spans, the dictionary's feed runs of
+eight, the chains stitched in the tree's order and the LVT step stay. Release
+1.5's stitch rule at clock changes is in the shared stitch script and so
+applies here too. The trials (spares run record) set three more, each the
+fix of a measured miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Reason
+   * - Spares kept off a 12 um square beside each page buffer's clock pin
+     - The tree stage sets each page buffer's gate just outside the clock pin.
+       A spare block there pushed lane 1's gate 65 um away in legalization, its
+       lead at FF fell to 24.3 ps and 402 hold buffers went in front of the
+       page buffers (sp-t2).
+   * - Page buffer lead at FF aimed at 60 ps after the tree (release 1.4:
+       55 ps)
+     - The tree's repair and routing took up to 7 ps of lane 1's lead (48.6 ps
+       routed on sp-t5), against the 51 ps that the layout must keep.
+   * - Setup repaired to 120 ps after the tree and in routing, and to 110 ps
+       in the routing ECO, whose hold repairs keep that margin (release 1.4:
+       10 ps, and no setup repair in the ECO)
+     - With the reserved tracks filled and the shared clock path held to its
+       routed credit, lane 1's CRC-32 lost 136 ps on sp-t5 (+101.7 ps empty,
+       -34.6 ps held), more than release 1.4's 43 ps, because the tree with
+       the spare flops is about 25 ps deeper at SS. Release 1.5 met the same
+       reading with repairs to 70 and 65 ps at 1 GHz.
+
+Release 1.5's 32 ps hold pad on the paths from the stream inputs is a
+setting of the 1 GHz grade's constraints that release 1.4 does not have, and
+is not taken.
 
 Cost
 ~~~~

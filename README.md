@@ -12,9 +12,21 @@ speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-The block that chip integration takes at 850 MHz is release 1.2 (commit
-2e4efa3): release 1.1 with the RAW_LIMIT register, made as an engineering
-change (ECO) on release 1.1's signed-off layout. Both are **signed off**: in
+Release 1.6 (commit RELEASE16) makes the 850 MHz block ready for metal-only
+changes and makes one. `ocana_cmp_spares` is release 1.4's function laid out
+anew with 1,070 spare cells in 82 groups designed in, and `ocana_cmp_irq_test`
+adds the interrupt test bit (CTRL.IRQ_TEST) to it on metal and vias alone:
+nine spares take the new logic and no cell is added, removed, moved or
+resized. Both are **signed off** (SIGNOFF PASS, record and release runs).
+The base meets every target of its own, and the change every target but one:
+after it took nine spares in the register slave's corner, the free spares
+there no longer reach every cell and hclk register within 25 um (see What is
+open). Chip integration takes `ocana_cmp_irq_test` (release 1.6) at 850 MHz
+and release 1.5 at 1 GHz, which has no interrupt test bit.
+
+Release 1.2 (commit 2e4efa3) is release 1.1 with the RAW_LIMIT register,
+made as an engineering change (ECO) on release 1.1's signed-off layout, and
+was the block taken at 850 MHz until release 1.6. Both are **signed off**: in
 one clean clone at 3f8e88f, `make signoff` of release 1.1 and
 `make eco-signoff` of the ECO ended SIGNOFF PASS with every own check
 passing, and their final DEFs kept their sha256 (release 1.3 record).
@@ -26,9 +38,8 @@ workload takes 55.2 mW against 69.6 mW. Sign-off passes on it
 (SIGNOFF PASS, record and release runs), and every own check but one: it
 holds 2,459 hold buffers against its own target of at most 1,500. That miss
 stands in [signoff/pending](signoff/pending) and under What is open, so
-release 1.4 is **signed off but not closed**, and chip integration keeps
-taking release 1.2 at 850 MHz; release 1.4 is a drop-in alternative with
-the same pins, constraints and views.
+release 1.4 is **signed off but not closed**; release 1.6 takes its place
+and release 1.2's at 850 MHz.
 
 Release 1.3 (commit f9f0522) is the 1 GHz grade of release 1.2, a layout
 of its own in the same outline. Sign-off passes on it, and every own check
@@ -46,8 +57,7 @@ release 1.3 misses (setup with the shared clock path held, +12.5 ps against
 -46.7 ps). Sign-off passes on it (SIGNOFF PASS, record and release runs) and
 so does every own check, so release 1.5 is **signed off and closed**, and it
 is the block that chip integration takes at 1 GHz, with the same pins,
-constraints and view set as release 1.3. At 850 MHz chip integration keeps
-taking release 1.2.
+constraints and view set as release 1.3.
 
 ## Targets
 
@@ -204,6 +214,7 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
+| Spare reach on the interrupt test bit's layout (release 1.6) | after the change, the free spares reach every functional cell within 33.1 um (and2) and every hclk register within 38.4 um, against 25 um; the base meets 19.8 and 20.8 um | the change took nine spares in the register slave's corner, five of them from the slave's own group, and two of the base's four hclk spare flops; a base with two groups beside the slave and two hclk flops for every hclk register (sp-t7) missed its hold-buffer and cell targets (see the [spares record](runs/spares.rst)) |
 | Hold buffers of the low-power layout (release 1.4) | 2,459 against at most 1,500 (lp-final); release 1.2 has 2,984 | the routing ECO's hold repair with the reserved tracks filled doubles the bus wires' coupling on each capture clock and drops it on each launch clock and on the ports' reference register, so the tree's filled spread lands on every input bit (765 port buffers) and on lane 1's page buffer paths (595); five trials with three kinds of fix are in the [low-power record](runs/low-power.rst) |
 | Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
 | Mutants 95, 99 and 104 of releases 1.4 and 1.5 (the gated copy) | 3 of 20 control mutants survive (85% against 70%) | the same three as in release 1.1's draw, below; `make low-power-mutant-proofs` on the gated copy proves 95 and 104 equal to the design by induction, and its bounded search finds mutant 99's differing STATUS read at step 43, as on the block's RTL |
@@ -480,6 +491,13 @@ and nothing there is committed.
 | `make grade-low-power-final`, `make grade-low-power-STAGE` | the 1 GHz low-power layout from synthesis to the GDS into `build/ocana_cmp_1ghz_low_power/`, or any block target or own check of that name (such as `grade-low-power-handoff`, `grade-low-power-port-skew`) on the grade's constraints and the layout's settings |
 | `make grade-low-power-checks` | the rule, floorplan and own checks (at most 3,000 hold buffers, fewer than 39,766 routed cells, a 51 ps lead), the abstract check and the filled-track timing of that layout |
 | `make grade-low-power-signoff` | that layout, its views, `signoff run signoff/ocana_cmp_1ghz_low_power.toml` (with `SIGNOFF_OPTIONS`) and `make grade-low-power-checks` |
+| `make spares-final`, `make spares-STAGE` | the ECO-ready layout from synthesis to the GDS into `build/ocana_cmp_spares/`, with the spare stage, or any block target or own check of that name (such as `spares-handoff`, `spares-spare-check`) on release 1.4's constraints and the layout's settings |
+| `make spares-checks` | the rule, floorplan and own checks (at most 2,459 hold buffers, at most 37,726 functional cells with the spares apart, a 51 ps lead), the spare-cell check, the abstract check and the filled-track timing of that layout |
+| `make spares-signoff` | that layout, its views, `signoff run signoff/ocana_cmp_spares.toml` (with `SIGNOFF_OPTIONS`) and `make spares-checks` |
+| `make irq-test-source`, `make irq-test-synth`, `make irq-test-bench` | the interrupt test bit's patched copy under `build/ocana_cmp_irq_test/src`, its synthesis (the reference of equivalence) and its testbench runs |
+| `make irq-test-final` | the base (made or checked), then the metal-only ECO stage on its final database into `build/ocana_cmp_irq_test/` |
+| `make irq-test-checks`, `make irq-test-signoff`, `make irq-test-STAGE` | the change's own checks (the spare-cell check with its nine used spares), its sign-off with `signoff/ocana_cmp_irq_test.toml`, or any own check or view target on its layout (such as `irq-test-handoff`) |
+| `make spares-picture`, `make irq-test-picture` | the spares of the base, and the spares and nets of the change, as pictures in `runs/` |
 | `make mutant-proofs`, `make low-power-mutant-proofs` | the proofs of the surviving mutants on the block's RTL, or on release 1.4's gated copy (which release 1.5 shares) |
 | `make wiring-repair-test` | cuts a routed net's wire on a copy of the final layout in memory, and sees the routing ECO's wiring check find it and route it again |
 | `make power-breakdown` | a sign-off run's power by group and by unit (`POWER_RUN`, and `POWER_BEFORE` for a second run beside it) |
@@ -489,7 +507,7 @@ and nothing there is committed.
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
 and the lock, design and bench checks of release 1.2's, the 1 GHz
 grade's and the low-power layout's patched copies beside the flow through placement, the locked
-limits and design checks of the 1 GHz low-power layout (whose function is the low-power layout's copy), the layout checks and their own bad-input
+limits and design checks of the 1 GHz low-power layout and of the ECO-ready layout (whose function is the low-power layout's copy), the lock, design and bench checks of the interrupt test bit's copy, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -504,11 +522,12 @@ on the placed DEF. `.ci/run` calls it.
 | `grade/1ghz/` | the 1 GHz grade's constraints, design file and layout settings |
 | `low_power/` | the low-power layout's clock gate patch, design file and layout settings |
 | `grade/1ghz_low_power/` | the 1 GHz low-power layout's design file and layout settings, which source the grade's and the low-power layout's |
+| `spares/` | the ECO-ready layout's design file and layout settings, which source the low-power layout's |
 | `flow/` | the layout stages, one Tcl script each, the rule procedures and the settings that a grade overrides |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade, of the low-power layout and of the 1 GHz low-power layout, the locked limits and the open items |
-| `eco/` | the raw-limit ECO: patches to the frozen sources, the design file of the patched copy, and the patch logic with its bindings |
+| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade, of the low-power layout, of the 1 GHz low-power layout, of the ECO-ready layout and of the interrupt test bit, the locked limits and the open items |
+| `eco/` | the raw-limit ECO (patches to the frozen sources, the design file of the patched copy, the patch logic with its bindings) and the interrupt test bit (patches, design file and the metal-only change file) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs the project writes for its own checks, and the proofs of surviving mutants |
