@@ -707,3 +707,26 @@ layout with the base's final DEF on base layers, ports, pins, pin order and
 outline, and equivalence proves it against the patched copy resynthesized.
 The spare-cell check reports which spares the change took and what reach the
 free ones keep.
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the change's record run and the base's release run (release 1.6
+record), beside release 1.4's:
+
+============================================ ================ ================ ================
+Figure                                       Release 1.4      Base             Change
+============================================ ================ ================ ================
+Setup at SS, func                            +144.4 ps        +199.1 ps        +199.1 ps
+Hold at FF                                   +13.8 ps         +13.8 ps         +13.8 ps
+Power, sustained workload                    55.2 mW          55.185 mW        55.185 mW
+Page buffer clock lead at FF                 52.5 to 64.3 ps  53.9 to 66.8 ps  53.9 to 66.8 ps
+Scan chain length                            1,077 to 1,078   1,087 to 1,088   1,087 to 1,088
+Placed standard cells (with spares)          37,726           38,720           38,720
+============================================ ================ ================ ================
+
+Two own checks are open (README, What is open): the base has one buried V0
+on a spare's tie net, which the change's layout does not have, and the
+change leaves the free spares near the register slave beyond 25 um of some
+cells and hclk registers, so the next change in that corner may need longer
+wires or a spare from farther away.

@@ -62,3 +62,55 @@ End                                 Setup func Hold func Setup shift
 The ``irq`` output path is the base's (register to port), within its 1,250 ps
 budget, and no delay spare was needed. The whole layout's worst slacks moved
 by at most 0.1 ps.
+
+Frozen item and sign-off
+------------------------
+
+The record run (``make irq-test-signoff SIGNOFF_OPTIONS=--record``) and the
+release run (``signoff run signoff/ocana_cmp_irq_test.toml --release`` at
+2a31f12) both ended SIGNOFF PASS, 30 and 31 passed (release 1.6 record).
+Sign-off's frozen item against sp-final's final DEF, from the record run:
+
+======================= =========
+Figure                  irq-final
+======================= =========
+base layers changed     0
+ports, pins, pin order  0, 0, 0
+outline changed         0
+cells added             0
+cells removed           0
+cells moved             0
+cells resized           0
+nets rerouted           1,162
+======================= =========
+
+Sign-off counts 1,162 nets rerouted against the stage's 24 changed nets: it
+counts every net whose wires differ from the base's, and the router's
+search and repair moved wires of neighbouring nets in the windows that it
+routed. No cell moved. The record run's other figures: setup +199.1 ps
+(``func``) and +994.3 ps (``shift``) at SS, hold +13.8 ps at FF and
++38.0 ps at SS, power 55.185 mW, IR 0.52% on VDD, 38,720 placed cells,
+32,275 synthesized cells in the patched copy's synthesis, mutants 100% and
+85% (survivors 95, 99, 104), coverage 100% of lines and branches, and the
+four faults caught (the two of the base, IRQ_TEST not reaching ``irq`` and
+IRQ_TEST not read back after a write).
+
+Own checks (``make irq-test-checks``, in the record run): rule check,
+floorplan check, scan shift, four-state simulation, port skew (53.9 to
+66.8 ps at FF), Vt mix, cell count, hold buffers (2,392), V0 check (0 buried
+of 6,983), abstract check and filled-track timing (setup +111.1 ps, held
++70.0 ps; hold +5.2 ps at FF on ``spare_regs_flop_hclk`` D, +20.2 ps at SS)
+passed. The spare-cell check failed on the reach that the change left::
+
+  reach           FAIL MISS  farthest free logic spare 33.13 um from a functional cell, limit 25.0 um
+  flop reach      FAIL MISS  farthest free spare flop 38.39 um from a register of its clock, limit 25.0 um
+  used            PASS       9 spares used, 9 expected
+
+An analysis of sp-final's DEF after the record run (a scratch script, not
+committed) found that a pick that weighs the reach left behind would have
+kept every logic kind within 22.1 um, with spares up to 30 um from the
+gates' drawn places, but that no two of the base's four hclk spare flops can
+be taken and leave every hclk register within 25 um (27.2 um at best).
+The hclk reach after a change that takes two hclk flops therefore needs more
+hclk spare flops in the base; sp-t7 tried that with a second group beside
+the register slave and missed its own hold-buffer and cell targets.

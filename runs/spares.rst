@@ -76,7 +76,8 @@ own checks named were run on each trial's final layout by hand, as
      - As sp-t6a with 120 ps and 110 ps
      - Held reading +70.0 ps, filled +111.1 ps, hold at FF filled +7.3 ps,
        leads at FF 53.9 to 66.8 ps, 2,392 hold buffers, 37,650 functional
-       cells. Every own check passes.
+       cells. Every own check passes but the V0 check (one buried V0 on a
+       spare's tie net, below).
 
 The hold-buffer target was missed on sp-t2 to sp-t4 by the page buffers'
 inputs and by the spread of the tree, and met once the page buffer gates kept
@@ -122,3 +123,75 @@ The other class holds 347 and 299 buffers on each lane's dictionary shift,
 100 in the distributor and 96 from the gather to the output ports. The tree
 stage put in 238 and routing 194, and the routing ECO 1,960: 776 on the
 extracted layout and 1,184 with the reserved tracks filled.
+
+Sign-off and own checks
+-----------------------
+
+The release run (``signoff run signoff/ocana_cmp_spares.toml --release`` at
+2a31f12, release 1.6 record) ended SIGNOFF PASS, 30 passed. Its figures:
+setup +199.1 ps in ``func`` and +994.3 ps in ``shift`` at SS, hold +13.8 ps
+at FF and +38.0 ps at SS, power 55.185 mW, static IR drop 0.52% on VDD
+(3.64 mV), DRC 0 beyond the stock classes (30,359 stock markers in the 92
+windows drawn), mutants 100% and 85% (survivors 95, 99, 104), coverage 100%
+of lines and branches, 38,720 placed standard cells (at most 38,857), 32,676
+synthesized cells.
+
+``make spares-checks`` on sp-final in the working tree after the machine's
+build folder was lost and sp-final rebuilt byte for byte (same sha256): rule
+check, floorplan check, scan shift (8 chains of 1,087 and 1,088 flops, 1
+lockup latch), four-state simulation, port skew (leads at FF 53.9 to
+66.8 ps), Vt mix (SLVT 544 of 38,720, 1.40%, none in the clock network),
+cell count (37,650, 76 short of 37,726, 1,070 apart), hold buffers (2,392),
+spare-cell check, abstract check and filled-track timing (setup +111.1 ps,
++70.0 ps with the shared clock path held; hold +7.3 ps at FF from flops and
++21.9 ps at SS) passed. The V0 check failed::
+
+  via0_check:   V0 141.5550 67.0870 141.5730 67.1050 spare_r3c7_aoi21 spare_r3c7_tie_lo
+  via0_check: FAIL 1 of 6981 V0s beside routed M1 have M1 past every side (37 s)
+
+The routing ECO's V0 repair routed ``spare_r3c7_tie_lo`` again for the V0 of
+``spare_r3c7_or2``, and the new route buried the V0 of ``spare_r3c7_aoi21``
+beside it; the repair runs once and does not check its own routes. The
+change's ECO stage checks V0s after its routes, routed that net again, and
+its layout passes the V0 check. The miss stands in ``signoff/pending``.
+The record written earlier in this file said that every own check passed
+on sp-t6b; the V0 check had not been read on that run.
+
+Power
+-----
+
+By ``scripts/power_breakdown.py`` on a sign-off run with ``--only`` timing,
+power, IR, DRC, coverage, mutants, goals and size (``--out
+build/signoff_sp_fig``) on sp-final, in mW at TT on the sustained workload:
+
+====================================== ====== =======
+Group                                  Count  Power
+====================================== ====== =======
+Page buffers (stated)                  8      32.000
+Page buffer clock pins                 8      3.479
+Page buffers (other Liberty)           8      1.141
+Clock tree buffers                     465    3.914
+Clock gates and page buffer gates      138    0.278
+Register clock pins                    8,618  7.116
+Registers (other)                      8,618  2.824
+Hold buffers                           2,392  0.320
+Spare flops                            86     0.090
+Spare logic and ties                   984    0.001
+Other logic                            26,037 4.022
+Total                                         55.185
+====================================== ====== =======
+
+The spares take 0.091 mW, 0.16% of the block: the spare flops' clock pins,
+since every spare flop is clocked. Release 1.4 took 55.18 mW on the same
+workload.
+
+Worst paths
+-----------
+
+At SS in ``func`` the worst setup end is ``s_axis_tready`` (+199.1 ps
+sign-off, +194.7 ps on the filled-track check's empty reading); with the
+reserved tracks filled the most changed end is lane 1's
+``out_data[49]`` (384.0 to 181.7 ps), and with the shared clock path held
+the worst is +70.0 ps. The worst hold at FF with the tracks filled is lane 1's
+output page buffer input ``u_obuf1.u_macro/wd_in[25]`` at +7.3 ps (45.4 ps
+empty), and at SS ``u_lane1.u_reader.word[57]`` D at +21.9 ps.
