@@ -125,7 +125,7 @@ $(VIA0_POSITIONS): $(RESULTS)/6_route.def scripts/via0_check.py scripts/def2gds.
 	mv $@.new $@
 
 $(STAMPS)/eco.sha: $(RESULTS)/6_route.odb $(VIA0_POSITIONS) FORCE
-	@$(call stamp_inputs,$< $(VIA0_POSITIONS) flow/eco.tcl flow/via0.tcl flow/wiring.tcl flow/aggressors.tcl $(ECO_HOOKS) scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
+	@$(call stamp_inputs,$< $(VIA0_POSITIONS) flow/eco.tcl flow/via0.tcl flow/wiring.tcl scripts/via0_check.py scripts/def2gds.py flow/aggressors.tcl $(ECO_HOOKS) scripts/rule_check.py $(FLOW_COMMON) $(SDC),$(PNR) flow/eco.tcl $(ECO_RULE_CHECK))
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha | $(LOGS) $(REPORTS)
 	$(call run_stage,flow/eco.tcl,6_eco,$@)

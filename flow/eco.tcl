@@ -261,6 +261,21 @@ set file [open $results/6_route_via0.txt]
 set via0_positions [split [string trim [read $file]] "\n"]
 close $file
 set via0_nets [via0_repair $via0_positions]
+
+# Check the V0s again after the repair, and route again the nets that bury one, up to the rounds
+# that the settings give (one by default: the positions above only)
+set via0_rounds [flow_setting eco_via0_rounds 1]
+set via0_left {}
+for {set via0_round 2} {$via0_round <= $via0_rounds} {incr via0_round} {
+  set via0_left [via0_find $results 6_eco_via0 $platform_dir]
+  puts "eco: V0 round $via0_round, [llength $via0_left] V0s buried"
+  if {![llength $via0_left]} break
+  foreach name [via0_repair $via0_left] {
+    if {$name ni $via0_nets} {
+      lappend via0_nets $name
+    }
+  }
+}
 set jogged_after [dict size [jogged_trunks]]
 
 # Check the layout and save it before extraction
@@ -336,6 +351,9 @@ puts $file [format "Setup at the slow corner: worst %.1f ps: %s" $setup_worst \
 puts $file "Cells: [llength $cells_before] before, [llength $cells_after] after, $added added, $removed removed"
 puts $file "check_drc: $violations violations"
 puts $file "V0s buried by the routing: [llength $via0_positions], [llength $via0_nets] nets routed again"
+if {$via0_rounds > 1} {
+  puts $file "V0 checks after the repair: at most [expr {$via0_rounds - 1}], the last found [llength $via0_left] buried"
+}
 puts $file "check_placement: no faults"
 puts $file "Trunk nets with wire off M5 and M6: $jogged_before before, $jogged_after after,\
   [expr {$round - 1}] rounds of routing them again"

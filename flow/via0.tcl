@@ -77,3 +77,31 @@ proc via0_repair {positions} {
   puts "via0: routed [llength $names] nets again: $names"
   return $names
 }
+
+# Find the V0s that the routed layout buries in M1, as via0_repair takes them
+# The check reads the cells' own layouts, so the layout is written and merged into a GDS first, under
+# the given name in the results folder, and both files are taken off again.
+proc via0_find {results name platform_dir} {
+  write_def $results/$name.def
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  exec klayout -zz -rd def=$results/$name.def -rd gds=$results/$name.gds \
+    -rd platform_dir=$platform_dir -r scripts/def2gds.py >@ stdout 2>@ stderr
+  set positions_file $results/${name}_via0.txt
+  file delete $positions_file
+  set status 0
+  if {[catch {exec $python scripts/via0_check.py $results/$name.gds --positions $positions_file >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS"} {
+      error "via0: the V0 check did not run: $message"
+    }
+    set status [lindex $code 2]
+  }
+  if {$status > 1 || ![file exists $positions_file]} {
+    error "via0: the V0 check failed to run, status $status"
+  }
+  set file [open $positions_file]
+  set positions [split [string trim [read $file]] "\n"]
+  close $file
+  file delete $results/$name.gds $results/$name.def
+  return $positions
+}

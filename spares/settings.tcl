@@ -26,6 +26,11 @@ proc flow_step_place_start {} {
   spares_hold
 }
 
+# Check the V0s again after the routing ECO's V0 repair, and route again what it buried
+# On sp-final the one-pass repair routed spare_r3c7_tie_lo again for one V0 and buried the V0 of
+# spare_r3c7_aoi21 beside it.
+dict set flow_settings eco_via0_rounds 3
+
 # Legalize the spares with the padding of every cell
 proc flow_step_place_repair {} {
   spares_release
