@@ -352,24 +352,116 @@ proc gate_points {name} {
   list [mean_point $known] [llength $known]
 }
 
-# Nearest free spare of a role to a point
+# Clock port of a register's clock pin, traced back through the tree's buffers, inverters and
+# clock gates (every corner's library is read here, so a cell is looked up in the first)
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Points that each role's spares must reach: every functional cell for a logic role, and every
+# register of the clock for a flop role, with the reach that the spare-cell check holds them to
+set reach [expr {round([flow_setting spare_reach_um 25.0] * $dbu)}]
+set functional_points {}
+set clock_points {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+  lappend functional_points [center $inst]
+  if {[regexp {^(SDFH|DFF)} $master]} {
+    dict lappend clock_points [clock_port [$inst findITerm CLK]] [center $inst]
+  }
+}
+puts "spare_eco: [llength $functional_points] functional cells, registers of [join [dict keys $clock_points] {, }]"
+
+# Points that would lose their last free spare of a role within the reach if one were taken
+proc reach_lost {role candidate} {
+  if {[string match flop_* $role]} {
+    set clock [string range $role 5 end]
+    set points [expr {[dict exists $::clock_points $clock] ? [dict get $::clock_points $clock] : {}}]
+  } else {
+    set points $::functional_points
+  }
+  set others {}
+  foreach inst [dict get $::spares $role] {
+    if {$inst ne $candidate && ![dict exists $::taken $inst] && [is_free $inst]} {
+      lappend others [center $inst]
+    }
+  }
+  lassign [center $candidate] cx cy
+  set lost 0
+  foreach point $points {
+    lassign $point x y
+    if {abs($x - $cx) + abs($y - $cy) > $::reach} continue
+    set covered 0
+    foreach other $others {
+      if {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1]) <= $::reach} {
+        set covered 1
+        break
+      }
+    }
+    incr lost [expr {!$covered}]
+  }
+  return $lost
+}
+
+# Nearest free spare of a role to a point that leaves the role's reach as it was
+# A spare that is the only one of its role within the reach of some point is passed over, so that
+# the next change still finds every kind near every cell. When every free spare is, the one that
+# leaves the fewest points beyond the reach is taken, the nearest of those, and the stage says so.
 proc nearest_spare {role target} {
   lassign $target tx ty
-  set best NULL
-  set best_distance {}
+  set candidates {}
   foreach inst [dict get $::spares $role] {
     if {[dict exists $::taken $inst] || ![is_free $inst]} continue
     lassign [center $inst] x y
-    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    lappend candidates [list $inst [expr {abs($x - $tx) + abs($y - $ty)}]]
   }
-  if {$best eq "NULL"} {
+  if {![llength $candidates]} {
     error "spare_eco: no free spare of role $role is left"
   }
-  list $best $best_distance
+  set best {}
+  set best_lost {}
+  set passed 0
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set lost [reach_lost $role [lindex $candidate 0]]
+    if {$lost == 0} {
+      set best $candidate
+      set best_lost 0
+      break
+    }
+    if {$best eq "" || $lost < $best_lost} {
+      set best $candidate
+      set best_lost $lost
+    }
+    incr passed
+  }
+  if {$best_lost} {
+    puts "spare_eco: every free $role spare is the only one within the reach of some cell;\
+      [[lindex $best 0] getName] leaves the fewest, $best_lost, beyond it"
+  } elseif {$passed} {
+    puts "spare_eco: $passed nearer free $role spares passed over, each the only one of its role within the reach of some cell"
+  }
+  return $best
 }
 
 # Pick the spares
@@ -645,35 +737,23 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Route again the nets whose pin access buries a cell's V0 in M1
-# The check reads the cells' own layouts, so the routed layout is merged into a GDS first.
-write_def $results/spare_eco_route.def
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec klayout -zz -rd def=$results/spare_eco_route.def -rd gds=$results/spare_eco_route.gds \
-  -rd platform_dir=$platform_dir -r scripts/def2gds.py >@ stdout 2>@ stderr
-set via0_file $results/spare_eco_via0.txt
-file delete $via0_file
-set status 0
-if {[catch {exec $python scripts/via0_check.py $results/spare_eco_route.gds --positions $via0_file >@ stdout 2>@ stderr} message options]} {
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] ne "CHILDSTATUS"} {
-    error "spare_eco: the V0 check did not run: $message"
-  }
-  set status [lindex $code 2]
-}
-if {$status > 1 || ![file exists $via0_file]} {
-  error "spare_eco: the V0 check failed to run, status $status"
-}
-set file [open $via0_file]
-set via0_positions [split [string trim [read $file]] "\n"]
-close $file
+# The check runs again after each repair, since a net routed again can bury another V0, up to the
+# rounds that the settings give.
 set via0_nets {}
-if {[llength $via0_positions]} {
-  set via0_nets [via0_repair $via0_positions]
-  foreach name $via0_nets {
+for {set via0_round 1} {$via0_round <= [flow_setting eco_via0_rounds 1]} {incr via0_round} {
+  set positions [via0_find $results spare_eco_route $platform_dir]
+  puts "spare_eco: V0 round $via0_round, [llength $positions] V0s buried"
+  if {$via0_round == 1} {
+    set via0_positions $positions
+  }
+  if {![llength $positions]} break
+  foreach name [via0_repair $positions] {
     dict set routed $name 1
+    if {$name ni $via0_nets} {
+      lappend via0_nets $name
+    }
   }
 }
-file delete $results/spare_eco_route.gds $results/spare_eco_route.def
 
 # Time the layout again and report the change's paths
 flow_extract_for_timing $rcx_rules_file
