@@ -700,9 +700,12 @@ pin on a net of the base (by a register's pin, a port, a cell pin or a net
 name of the synthesized netlist) or on a new net of the change, and each pin
 of the base that moves to a new net. The ECO stage (``flow/spare_eco.tcl``,
 run as ``make irq-test-final`` runs it) takes for each gate the nearest free
-spare of its role, frees it from its tie net, connects it, routes the changed
-nets alone, checks the wiring, extracts and times the new paths, and stops if
-any instance differs from the base. Sign-off's frozen item then compares the
+spare of its role that is not the last of its role within 25 um of some cell
+(of some register of its clock, for a flop), so that the next change still
+finds every kind near every cell; it frees the spare from its tie net,
+connects it, routes the changed nets alone, checks the wiring and the V0s,
+extracts and times the new paths, and stops if any instance differs from the
+base. Sign-off's frozen item then compares the
 layout with the base's final DEF on base layers, ports, pins, pin order and
 outline, and equivalence proves it against the patched copy resynthesized.
 The spare-cell check reports which spares the change took and what reach the
@@ -725,8 +728,9 @@ Scan chain length                            1,077 to 1,078   1,087 to 1,088   1
 Placed standard cells (with spares)          37,726           38,720           38,720
 ============================================ ================ ================ ================
 
-Two own checks are open (README, What is open): the base has one buried V0
-on a spare's tie net, which the change's layout does not have, and the
-change leaves the free spares near the register slave beyond 25 um of some
-cells and hclk registers, so the next change in that corner may need longer
-wires or a spare from farther away.
+One own check is open (README, What is open): the change takes two of the
+base's four hclk spare flops, and the two left lie up to 29.6 um from some
+hclk registers (19 of 312 beyond 25 um), so a next change that adds an hclk
+register bit in the register slave's corner takes a flop up to about 30 um
+away, or, after two more such bits, none is left. Every logic kind stays
+within 25 um of every cell after the change (22.8 um at most).

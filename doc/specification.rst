@@ -1546,7 +1546,7 @@ The base takes release 1.4's settings by reference (``low_power/settings.tcl``)
 and adds the spare stage: the 50 um tree spans, the dictionary's feed runs of
 eight, the chains stitched in the tree's order and the LVT step stay. Release
 1.5's stitch rule at clock changes is in the shared stitch script and so
-applies here too. The trials (spares run record) set three more, each the
+applies here too. The trials (spares run record) set four more, each the
 fix of a measured miss:
 
 .. list-table::
@@ -1572,6 +1572,12 @@ fix of a measured miss:
        -34.6 ps held), more than release 1.4's 43 ps, because the tree with
        the spare flops is about 25 ps deeper at SS. Release 1.5 met the same
        reading with repairs to 70 and 65 ps at 1 GHz.
+   * - The routing ECO checks the V0s again after its V0 repair and routes
+       again the nets that bury one, up to three rounds (releases 1.1 to
+       1.5: one pass on the positions found before the ECO)
+     - On sp-t6b the repair routed a spare group's tie net again for one V0,
+       and the new route buried the V0 of the next cell on the same net; the
+       V0 check failed on that one V0 of 6,981.
 
 Release 1.5's 32 ps hold pad on the paths from the stream inputs is a
 setting of the 1 GHz grade's constraints that release 1.4 does not have, and
@@ -1630,12 +1636,34 @@ base's netlist, where they serve CTRL bits 0 and 1, so the change taps them
 and adds no decode. The previous flop's D also serves as the held value in the
 write mux, because ``hresetn & irq_test`` is what IRQ_TEST keeps when CTRL is
 not written. The ECO stage (``flow/spare_eco.tcl``) reads the gates and
-connections from the change file, picks for each gate the nearest free spare
-of its kind to the centre of its drivers and loads, frees its inputs from the
-tie net, connects it, routes only the changed nets, checks the wiring as
-release 1.5's routing ECO does, extracts and reports, and fails when any
-instance differs from the base's. The next metal-only change reuses the stage
-with a new file.
+connections from the change file, picks for each gate a free spare of its
+kind by query, frees its inputs from the tie net, connects it, routes only the
+changed nets, checks the wiring and the V0s as release 1.5's routing ECO does,
+extracts and reports, and fails when any instance differs from the base's.
+The next metal-only change reuses the stage with a new file.
+
+The pick takes the nearest free spare of the kind to the centre of the gate's
+drivers and loads that is not the last free spare of its kind within 25 um of
+some functional cell (for a flop, of some register of its clock), so that a
+change leaves the reach as the base holds it for the next one. Where every
+free spare of the kind is such a last one, it takes the spare that leaves the
+fewest cells beyond the reach, the nearest of those, and the stage says so.
+The nearest spare alone, as first written, left cells 33.1 um from a free
+and2 and hclk registers 38.4 um from a free hclk flop on sp-t6b, because the
+base's groups stand one reach apart, so most spares are the last of their
+kind for some cell. The pick costs wire: a gate can take a spare up to about
+30 um from its drivers and loads instead of 10 to 20 um, which the change's
+paths, all of hclk with 2,500 ps, carry with a wide margin (interrupt test
+bit's run record).
+
+A register bit of the register slave takes two hclk flops (its value and its
+value before a write). The base holds four hclk flops, in the groups nearest
+the 312 hclk registers, each register with one within 19 um; no two of them
+can be taken with every hclk register left within 25 um of a free one (27.2 um
+at best on sp-t6b), so a change of a register bit leaves the hclk flop reach
+beyond the target. A base with more hclk flops (sp-t7 and sp-t9 in the spares
+run record) met that reach after the change but missed the hold-buffer and
+cell targets, so the base keeps four (open in the README).
 
 New path classes
 ~~~~~~~~~~~~~~~~

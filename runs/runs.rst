@@ -45,9 +45,12 @@ glp-t9        scratch  routing ECO  +64.8    0      +14.5     0           0     
 glp-t12       scratch  routing ECO  +19.0    0      +14.0     0           0     n/a        `1 GHz low-power layout`_
 glp-final     3f0ae6c  sign-off     +65.4    0      +13.8     0           0     17,566     `1 GHz low-power layout`_
 release-1.5   e8ea2c0  sign-off     +65.4    0      +13.8     0           0     17,566     `Release 1.5`_
-sp-final      a815971  sign-off     +199.1   0      +13.8     0           0     n/a        `ECO-ready layout`_
-irq-final     a815971  sign-off     +199.1   0      +13.8     0           0     n/a        `Interrupt test bit`_
-release-1.6   2a31f12  sign-off     +199.1   0      +13.8     0           0     n/a        `Release 1.6`_
+sp-t6b        a815971  sign-off     +199.1   0      +13.8     0           0     n/a        `ECO-ready layout`_
+irq-t6b       a815971  sign-off     +199.1   0      +13.8     0           0     n/a        `Interrupt test bit`_
+release-1.6a  2a31f12  sign-off     +199.1   0      +13.8     0           0     n/a        `Release 1.6`_
+sp-t9         scratch  routing ECO  +173.6   0      +14.1     0           0     n/a        `ECO-ready layout`_
+sp-final      14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `ECO-ready layout`_
+irq-final     14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `Interrupt test bit`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -74,9 +77,12 @@ committed settings at eight threads. The glp rows are the 1 GHz low-power
 layout: trials tN of its record, each a ``make grade-low-power-final`` run at
 eight threads with the settings that the record lists, and glp-final is the
 release clone's build of the committed settings. sp-final is the ECO-ready
-layout of release 1.6, whose trials sp-t1 to sp-t7 its record lists, and
-irq-final the metal-only change on it; their area column is left empty, as
-the two were not measured with taps counted.
+layout of release 1.6, whose trials sp-t1 to sp-t9 its record lists, and
+irq-final the metal-only change on it; sp-t6b and irq-t6b are the two as
+first released at 2a31f12 (release-1.6a, release 1.6's first release run),
+before the routing ECO's second V0 check and the change's pick that keeps each kind's
+reach. Their area column is left empty, as they were not measured with taps
+counted.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst

@@ -54,11 +54,11 @@ ocana_cmp_irq_test,exceptions,16
 ocana_cmp_irq_test,hold_slack_ns,0.013783
 ocana_cmp_irq_test,max_delays_ns,13.676
 ocana_cmp_irq_test,period_ns,1.176
-ocana_cmp_irq_test,power_mw,55.1854
-ocana_cmp_irq_test,setup_slack_ns,0.199145
+ocana_cmp_irq_test,power_mw,55.1856
+ocana_cmp_irq_test,setup_slack_ns,0.199144
 ocana_cmp_irq_test,synth_cells,32275
 ocana_cmp_irq_test,timed_endpoints,37475
-ocana_cmp_irq_test,wire_length_um,321617
+ocana_cmp_irq_test,wire_length_um,321707
 ocana_cmp_low_power,bench_cycles,12945
 ocana_cmp_low_power,bench_throughput_bytes_per_cycle,8
 ocana_cmp_low_power,cell_area_um2,6174.22

@@ -7,10 +7,11 @@ release outline with the same page buffers, pins and rules, and with 1,070
 spare cells in 82 groups (specification, Release 1.6). This record gives the
 trials that set the spare stage and the layout's settings, the spares' places,
 the hold buffers by class, power and the worst paths. The final layout,
-sp-final, is trial sp-t6b: ``make spares-final`` at eight threads in a clean
-clone with the settings now committed, whose build folder was then taken into
-the working tree, where ``make spares-final`` found nothing to do. Its final
-DEF has sha256 ``80cf782e...f2d6``.
+sp-final, is trial sp-t6b with the routing ECO's V0s checked again after its
+repair: ``make spares-final`` at eight threads in the working tree at
+154103c. Its cells and places are sp-t6b's, and only the routes of the nets
+that the second V0 round routed again differ. Its final DEF has sha256
+``e056feab...deeb2``.
 
 .. image:: spares_cells.png
    :width: 960
@@ -72,12 +73,38 @@ own checks named were run on each trial's final layout by hand, as
        and the ECO's hold repairs held to that margin
      - Held reading +47.5 ps, filled +70.4 ps, 2,316 hold buffers, 37,651
        functional cells.
-   * - sp-t6b (sp-final)
+   * - sp-t6b
      - As sp-t6a with 120 ps and 110 ps
      - Held reading +70.0 ps, filled +111.1 ps, hold at FF filled +7.3 ps,
        leads at FF 53.9 to 66.8 ps, 2,392 hold buffers, 37,650 functional
        cells. Every own check passes but the V0 check (one buried V0 on a
-       spare's tie net, below).
+       spare's tie net, below). The change on it left cells 33.1 um from a
+       free and2 and hclk registers 38.4 um from a free hclk flop
+       (interrupt test bit's run record).
+   * - sp-t7
+     - sp-t6b with a second group beside the register slave and hclk flops
+       in enough groups that two could be taken with every hclk register
+       left within reach of a free one
+     - 2,658 hold buffers and 38,018 functional cells, both over. Not kept.
+       (A trial sp-t8 of the same session was lost with the machine's build
+       folder before it was read, and is not counted.)
+   * - sp-t9
+     - sp-t6b with an hclk flop in each of every hclk register's three
+       nearest groups (six groups, against four), from a copy of the tree
+       whose spare stage took that rule; no other change
+     - 2,903 hold buffers (296 scan, 183 page buffer outputs, 457 page
+       buffer inputs, 14 crossings, 767 ports, 1,186 other) and 38,167
+       functional cells, both over, with leads at FF 54.2 to 67.7 ps after
+       the tree as on sp-t6b; and a spare clk flop's QN drove a buffer of
+       the setup repair, which the spare-cell check's open-output rule
+       failed. The change made on it met both reaches (24.9 um logic,
+       23.9 um hclk flop). Not kept: two extra flops in two groups moved
+       the placement enough to cost 511 hold buffers.
+   * - sp-final
+     - sp-t6b with the routing ECO's V0s checked again after its repair, up
+       to three rounds
+     - The second round found the one buried V0 of sp-t6b and routed its net
+       again; the third found none. Cells, places and timing as sp-t6b.
 
 The hold-buffer target was missed on sp-t2 to sp-t4 by the page buffers'
 inputs and by the spread of the tree, and met once the page buffer gates kept
@@ -127,42 +154,48 @@ extracted layout and 1,184 with the reserved tracks filled.
 Sign-off and own checks
 -----------------------
 
-The release run (``signoff run signoff/ocana_cmp_spares.toml --release`` at
-2a31f12, release 1.6 record) ended SIGNOFF PASS, 30 passed. Its figures:
+The record run (``make spares-signoff SIGNOFF_OPTIONS=--record`` at 14f829c,
+release 1.6 record) ended SIGNOFF PASS, 29 passed, and every figure that it
+records came out as on sp-t6b, so ``runs/signoff.csv`` did not change:
 setup +199.1 ps in ``func`` and +994.3 ps in ``shift`` at SS, hold +13.8 ps
 at FF and +38.0 ps at SS, power 55.185 mW, static IR drop 0.52% on VDD
 (3.64 mV), DRC 0 beyond the stock classes (30,359 stock markers in the 92
 windows drawn), mutants 100% and 85% (survivors 95, 99, 104), coverage 100%
-of lines and branches, 38,720 placed standard cells (at most 38,857), 32,676
-synthesized cells.
+of lines and branches, 38,720 placed standard cells (at most 38,857), 32,685
+synthesized cells. The release run's figures are in the release 1.6 record.
 
-``make spares-checks`` on sp-final in the working tree after the machine's
-build folder was lost and sp-final rebuilt byte for byte (same sha256): rule
-check, floorplan check, scan shift (8 chains of 1,087 and 1,088 flops, 1
-lockup latch), four-state simulation, port skew (leads at FF 53.9 to
-66.8 ps), Vt mix (SLVT 544 of 38,720, 1.40%, none in the clock network),
-cell count (37,650, 76 short of 37,726, 1,070 apart), hold buffers (2,392),
-spare-cell check, abstract check and filled-track timing (setup +111.1 ps,
-+70.0 ps with the shared clock path held; hold +7.3 ps at FF from flops and
-+21.9 ps at SS) passed. The V0 check failed::
+The same make target then ran ``make spares-checks`` on sp-final, and every
+own check passed: rule check, floorplan check, scan shift (8 chains of 1,087
+and 1,088 flops, 1 lockup latch), four-state simulation, port skew (leads at
+FF 53.9 to 66.8 ps), Vt mix (SLVT 544 of 38,720, 1.40%, none in the clock
+network), cell count (37,650, 76 short of 37,726, 1,070 apart), hold buffers
+(2,392), V0 check (none of 6,978 V0s beside routed M1 buried), spare-cell
+check, abstract check and filled-track timing (setup +111.1 ps, +70.0 ps with
+the shared clock path held; hold +7.3 ps at FF from flops and +21.9 ps at
+SS).
+
+On sp-t6b the V0 check had failed on one V0::
 
   via0_check:   V0 141.5550 67.0870 141.5730 67.1050 spare_r3c7_aoi21 spare_r3c7_tie_lo
   via0_check: FAIL 1 of 6981 V0s beside routed M1 have M1 past every side (37 s)
 
-The routing ECO's V0 repair routed ``spare_r3c7_tie_lo`` again for the V0 of
-``spare_r3c7_or2``, and the new route buried the V0 of ``spare_r3c7_aoi21``
-beside it; the repair runs once and does not check its own routes. The
-change's ECO stage checks V0s after its routes, routed that net again, and
-its layout passes the V0 check. The miss stands in ``signoff/pending``.
-The record written earlier in this file said that every own check passed
-on sp-t6b; the V0 check had not been read on that run.
+The routing ECO's V0 repair had routed ``spare_r3c7_tie_lo`` again for the
+V0 of ``spare_r3c7_or2``, and the new route buried the V0 of
+``spare_r3c7_aoi21`` beside it; the repair ran once and did not check its own
+routes. On sp-final the ECO checks the V0s again after the repair: its report
+gives 17 V0s buried before the ECO and 16 nets routed again, and its log finds
+one V0 buried in the second round and none in the third. An earlier version
+of this record said that every own check passed on sp-t6b; the V0 check had
+not been read on that run.
 
 Power
 -----
 
 By ``scripts/power_breakdown.py`` on a sign-off run with ``--only`` timing,
 power, IR, DRC, coverage, mutants, goals and size (``--out
-build/signoff_sp_fig``) on sp-final, in mW at TT on the sustained workload:
+build/signoff_sp_fig``) on sp-t6b, whose cells and places sp-final keeps and
+whose power of 55.185 mW sp-final's record run gave again, in mW at TT on the
+sustained workload:
 
 ====================================== ====== =======
 Group                                  Count  Power

@@ -12,19 +12,21 @@ speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-Release 1.6 (release commit 2a31f12) makes the 850 MHz block ready for metal-only
+Release 1.6 makes the 850 MHz block ready for metal-only
 changes and makes one. `ocana_cmp_spares` is release 1.4's function laid out
 anew with 1,070 spare cells in 82 groups designed in, and `ocana_cmp_irq_test`
 adds the interrupt test bit (CTRL.IRQ_TEST) to it on metal and vias alone:
 nine spares take the new logic and no cell is added, removed, moved or
-resized. Both are **signed off** (SIGNOFF PASS, record and release runs).
-Two own checks miss, and both stand in
-[signoff/pending](signoff/pending) and under What is open, so release 1.6
-is **signed off but not closed**: the base has one buried V0 on a spare's
-tie net (the change's layout has none), and after the change took nine
-spares in the register slave's corner, the free spares there no longer reach
-every cell and hclk register within 25 um. Chip integration takes `ocana_cmp_irq_test` (release 1.6) at 850 MHz
-and release 1.5 at 1 GHz, which has no interrupt test bit.
+resized. Both are **signed off** (SIGNOFF PASS, record and release runs),
+and every own check of the base passes. One own check of the change misses,
+and it stands in [signoff/pending](signoff/pending) and under What is open,
+so release 1.6 is **signed off but not closed**: the change takes two of the
+base's four hclk spare flops, and the two left lie up to 29.6 um from some
+hclk registers against 25 um. Chip integration takes `ocana_cmp_irq_test`
+(release 1.6) at 850 MHz and release 1.5 at 1 GHz, which has no interrupt
+test bit. The first release of 1.6 (2a31f12) had a buried V0 on the base and
+a wider reach miss on the change; both layouts were made again since
+(release 1.6 record).
 
 Release 1.2 (commit 2e4efa3) is release 1.1 with the RAW_LIMIT register,
 made as an engineering change (ECO) on release 1.1's signed-off layout, and
@@ -65,32 +67,32 @@ constraints and view set as release 1.3.
 
 ### Release 1.6 (ECO-ready layout and interrupt test bit) beside release 1.4
 
-The base's figures are those of its release run (sp-final, `signoff run
-signoff/ocana_cmp_spares.toml --release` at 2a31f12, final DEF sha256
-`80cf782e...f2d6`) and of `make spares-checks` on the same layout; the
-change's are those of `make irq-test-signoff SIGNOFF_OPTIONS=--record` and
-its own checks in the same run (irq-final, final DEF sha256
-`bffada0b...2e1a`); release 1.4's are those of its release (lp-final). The
+The base's figures are those of its record run (sp-final, `make spares-signoff
+SIGNOFF_OPTIONS=--record` at 14f829c, final DEF sha256 `e056feab...deeb2`)
+with its own checks in the same run; the change's are those of
+`make irq-test-signoff SIGNOFF_OPTIONS=--record` at 14f829c and its own
+checks in the same run (irq-final, final DEF sha256 `26910971...f8a1`);
+release 1.4's are those of its release (lp-final). The
 [release record](runs/release-1.6.rst) gives the runs.
 
 | Target | Specification | Release 1.4 | Base (sp-final) | Change (irq-final) |
 |---|---|---|---|---|
 | Setup at SS, func and shift | no negative slack at 1.176 ns; shift at 10 ns | +144.4 ps, +996.1 ps | +199.1 ps, +994.3 ps | +199.1 ps, +994.3 ps |
-| Hold at FF and at SS | no negative slack | +13.8 ps, +38.1 ps | +13.8 ps, +38.0 ps | +13.8 ps, +38.0 ps |
-| Timing with reserved tracks filled, hold at FF and SS (from flops) | no negative slack | +7.4 ps, +21.5 ps | +7.3 ps, +21.9 ps | +7.3 ps, +21.9 ps (+5.2 ps, +20.2 ps to the spare flops' D) |
-| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +123.9 ps (+101.8 ps) | +111.1 ps (+70.0 ps) | +111.1 ps (+70.0 ps) |
-| Power, sustained workload | at most 56.0 mW | 55.2 mW | 55.185 mW, spares 0.091 mW | 55.185 mW |
+| Hold at FF and at SS | no negative slack | +13.8 ps, +38.1 ps | +13.8 ps, +38.0 ps | +13.8 ps, +37.2 ps |
+| Timing with reserved tracks filled, hold at FF and SS (from flops) | no negative slack | +7.4 ps, +21.5 ps | +7.3 ps, +21.9 ps | +7.3 ps, +21.9 ps (+4.9 ps, +15.8 ps to a used spare flop's D) |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +123.9 ps (+101.8 ps) | +111.1 ps (+70.0 ps) | +111.7 ps (+70.0 ps) |
+| Power, sustained workload | at most 56.0 mW | 55.2 mW | 55.185 mW, spares 0.091 mW | 55.186 mW |
 | Hold buffers | at most 2,459 | 2,459 | 2,392 (253 scan, 4 page buffer outputs, 226 inputs, 8 crossings, 822 ports, 1,079 other) | 2,392 |
 | Routed standard cells | functional at most 37,726; spares 1.5% to 3% apart | 37,726 | 37,650 and 1,070 spares (2.84%) in 82 groups | the same cells; 9 spares used |
-| Spare reach | every logic kind and a spare flop of each clock within 25 um | n/a | 19.82 um, flops 20.84 um | **33.13 um, flops 38.39 um, open** |
+| Spare reach | every logic kind and a spare flop of each clock within 25 um | n/a | 19.82 um, flops 20.84 um | 22.76 um, **flops 29.56 um, open** |
 | SRAM clock lead at FF | at least 51 ps | 52.5 to 64.3 ps | 53.9 to 66.8 ps | 53.9 to 66.8 ps |
-| Metal-only change | frozen item; cells added, removed, moved, resized 0 | n/a | n/a | pass; 0, 0, 0, 0; 1,162 nets rerouted by sign-off's count (24 changed) |
+| Metal-only change | frozen item; cells added, removed, moved, resized 0 | n/a | n/a | pass; 0, 0, 0, 0; 339 nets rerouted by sign-off's count (22 changed) |
 | SLVT share | at most 28%, none in the clock network | 0.64% | 1.40% (544 cells, none in the clock network) | 1.40% |
 | Synthesized cells | at most 100,000 | 32,685 | 32,685 | 32,275 (the patched copy) |
 | Static IR drop, VDD | within 3% | 0.50% (3.53 mV) | 0.52% (3.64 mV) | 0.52% (3.64 mV) |
 | Scan | eight chains, within one flop | 1,077 and 1,078 flops | 1,087 and 1,088 flops, 1 lockup latch, all shifted | the same |
-| V0 check | no buried V0 | pass | **1 buried V0, open** | pass (0 of 6,983) |
-| DRC | no class beyond a stock block's | 0 (30,503 stock markers) | 0 (30,359 stock markers) | 0 (30,368 stock markers) |
+| V0 check | no buried V0 | pass | pass (0 of 6,978) | pass (0 of 6,984) |
+| DRC | no class beyond a stock block's | 0 (30,503 stock markers) | 0 (30,359 stock markers) | 0 (30,364 stock markers) |
 | Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 | 8.000 |
 | Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% | the same |
 | Equivalence, RTL, crossings, LVS, gate simulation, rule check | pass; 0/0/0 | pass | pass | pass |
@@ -248,8 +250,7 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Buried V0 on the ECO-ready layout (release 1.6 base) | 1 of 6,981 V0s beside routed M1 (`spare_r3c7_aoi21` on `spare_r3c7_tie_lo`); the change's layout has 0 | the routing ECO's V0 repair routed that tie net again for another V0 and its new route buried its neighbour's; the repair runs once and does not check its own routes. Next step: check after the repair and route again, as the change's ECO stage does; not yet tried |
-| Spare reach on the interrupt test bit's layout (release 1.6) | after the change, the free spares reach every functional cell within 33.1 um (and2) and every hclk register within 38.4 um, against 25 um; the base meets 19.8 and 20.8 um | the change took nine spares in the register slave's corner, five of them from the slave's own group, and two of the base's four hclk spare flops; a base with two groups beside the slave and two hclk flops for every hclk register (sp-t7) missed its hold-buffer and cell targets (see the [spares record](runs/spares.rst)) |
+| Spare flop reach on the interrupt test bit's layout (release 1.6) | after the change, a free hclk spare flop lies within 29.56 um of every hclk register (19 of 312 beyond 25 um); every logic kind stays within 22.76 um; the base meets 19.8 and 20.8 um | the change takes two hclk flops and the base holds four, of which no two can be taken with every hclk register left within 25 um (27.2 um at best). Three attempts: the nearest-spare pick (38.4 um), and two bases with more hclk flops (sp-t7, sp-t9), which met the reach after the change but missed the hold-buffer and cell targets (2,658 and 2,903 hold buffers against 2,459; see the [spares record](runs/spares.rst)) |
 | Hold buffers of the low-power layout (release 1.4) | 2,459 against at most 1,500 (lp-final); release 1.2 has 2,984 | the routing ECO's hold repair with the reserved tracks filled doubles the bus wires' coupling on each capture clock and drops it on each launch clock and on the ports' reference register, so the tree's filled spread lands on every input bit (765 port buffers) and on lane 1's page buffer paths (595); five trials with three kinds of fix are in the [low-power record](runs/low-power.rst) |
 | Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
 | Mutants 95, 99 and 104 of releases 1.4 and 1.5 (the gated copy) | 3 of 20 control mutants survive (85% against 70%) | the same three as in release 1.1's draw, below; `make low-power-mutant-proofs` on the gated copy proves 95 and 104 equal to the design by induction, and its bounded search finds mutant 99's differing STATUS read at step 43, as on the block's RTL |
@@ -274,7 +275,15 @@ filled and the shared clock path held (+12.5 ps, on a path that loses
 81.3 ps in that reading), hold at FF with the tracks filled (+11.5 ps) and
 the page buffer lead at FF (56.0 ps against its own 51 ps); its power and lead
 rest on the same typical-only view, and its routing ECO needed the wiring
-check's second round for one net (`_13909_`).
+check's second round for one net (`_13909_`). In release 1.6 the thinnest
+met figures are the base's hold-buffer and functional-cell margins (2,392
+against 2,459, and 37,650 against 37,726; two trials with more spare flops
+went over both), hold at FF with the tracks filled (+7.3 ps on the base,
++4.9 ps on the change's spare flop that keeps the value before a write), and
+a logic spare reach of 22.76 um after the change; the change's spares sit up
+to 31.4 um from their drivers and loads, because the pick keeps each kind's
+reach, and the routing ECO leaves 48 loops on 39 of the spares' tie nets as
+routed (50 on 41 after the change).
 
 ## Release 1.5
 
