@@ -39,11 +39,13 @@ was judged (sign-off printed ``signoff 1.6d``):
    check's flop reach alone (below). It wrote three changed figures to
    ``runs/signoff.csv`` (power 55.1856 mW, setup 0.199144 ns, wire length
    321,707 um).
-7. At the commit that adds these records, ``signoff run
+7. At 975267a, the release commit, which adds these records, ``signoff run
    signoff/ocana_cmp_spares.toml --release -j 8 --out
    build/signoff_release_spares`` and then ``signoff run
    signoff/ocana_cmp_irq_test.toml --release -j 8 --out
    build/signoff_release_irq_test`` ran on the two builds, one at a time.
+8. A clean clone at 975267a ran ``.ci/run`` with an empty HOME beside the
+   release runs: it passed in 268 s.
 
 ====================================== =================================================================
 Final DEF                              sha256
@@ -94,3 +96,39 @@ The change's, at 14f829c, which exited 2 on the spare-cell check::
   irq-test-checks: FAIL
 
 The miss stands in ``signoff/pending``.
+
+The base's release run
+----------------------
+
+At 975267a it exited 0::
+
+  PASS  drc          3 of 3 items passed, 904 s
+          note: 30359 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 956 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 134 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ocana_cmp_spares: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The change's release run
+------------------------
+
+At 975267a it exited 0::
+
+  PASS  frozen       5 of 5 items passed, 128 s
+  PASS  drc          3 of 3 items passed, 1208 s
+          note: 30364 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 1247 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 315 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ocana_cmp_irq_test: 31 passed; not applicable: antenna, rebuilt, levels
+
+The first release
+-----------------
+
+At 2a31f12 the release runs of sp-t6b and irq-t6b ended SIGNOFF PASS, 30 and
+31 passed, record 17 of 17 each, and CI passed in a clean clone in 500 s.
+Their own checks then failed on sp-t6b's one buried V0 and on the reach that
+irq-t6b left (33.13 um for the logic kinds, 38.39 um for the hclk flops);
+the interrupt test bit's and the spares records give both.

@@ -51,6 +51,7 @@ release-1.6a  2a31f12  sign-off     +199.1   0      +13.8     0           0     
 sp-t9         scratch  routing ECO  +173.6   0      +14.1     0           0     n/a        `ECO-ready layout`_
 sp-final      14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `ECO-ready layout`_
 irq-final     14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `Interrupt test bit`_
+release-1.6   975267a  sign-off     +199.1   0      +13.8     0           0     n/a        `Release 1.6`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any

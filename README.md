@@ -12,7 +12,7 @@ speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-Release 1.6 makes the 850 MHz block ready for metal-only
+Release 1.6 (release commit 975267a) makes the 850 MHz block ready for metal-only
 changes and makes one. `ocana_cmp_spares` is release 1.4's function laid out
 anew with 1,070 spare cells in 82 groups designed in, and `ocana_cmp_irq_test`
 adds the interrupt test bit (CTRL.IRQ_TEST) to it on metal and vias alone:
@@ -72,8 +72,9 @@ SIGNOFF_OPTIONS=--record` at 14f829c, final DEF sha256 `e056feab...deeb2`)
 with its own checks in the same run; the change's are those of
 `make irq-test-signoff SIGNOFF_OPTIONS=--record` at 14f829c and its own
 checks in the same run (irq-final, final DEF sha256 `26910971...f8a1`);
-release 1.4's are those of its release (lp-final). The
-[release record](runs/release-1.6.rst) gives the runs.
+release 1.4's are those of its release (lp-final). The release runs at
+975267a gave the same figures; the [release record](runs/release-1.6.rst)
+gives the runs.
 
 | Target | Specification | Release 1.4 | Base (sp-final) | Change (irq-final) |
 |---|---|---|---|---|
