@@ -1018,6 +1018,73 @@ $(IRQ_TEST_RESULTS)/final.gds: $(IRQ_TEST_RESULTS)/final.def scripts/def2gds.py
 	PICTURE_STAGE=final RESULTS=$(IRQ_TEST_RESULTS) REPORTS=$(IRQ_TEST_REPORTS) PICTURE=$(IRQ_TEST_REPORTS)/final.png PICTURE_WIDTH=800 \
 	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(IRQ_TEST_LOGS)/picture.log
 
+# Word crossing repair at 850 MHz (ocana_cmp_crossing) and at 1 GHz (ocana_cmp_1ghz_crossing)
+# Each copy is the source of the block that it repairs with the crossing's patches applied last: the
+# interrupt test bit's copy at 850 MHz, and release 1.4's gated copy at 1 GHz.
+CROSSING_DIR := eco/crossing
+CROSSING_PATCHES := $(sort $(wildcard $(CROSSING_DIR)/*.patch))
+CROSSING_RESULTS := build/ocana_cmp_crossing
+CROSSING_REPORTS := $(CROSSING_RESULTS)/reports
+CROSSING_SOURCE := $(CROSSING_RESULTS)/src
+CROSSING_DESIGN_JSON := $(CROSSING_DIR)/design.json
+CROSSING_THREADS := 8
+CROSSING_VARIABLES = RESULTS=$(CROSSING_RESULTS) RTL='$(addprefix $(CROSSING_SOURCE)/,$(RTL))' \
+  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_SETTINGS=$(SPARES_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(SPARES_SOURCES)' \
+  THREADS=$(CROSSING_THREADS) DESIGN_JSON=$(CROSSING_DESIGN_JSON) BENCH_DIR=$(CROSSING_RESULTS)/bench \
+  OWN=$(CROSSING_RESULTS)/own FOURSTATE_MODEL=$(CROSSING_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(CROSSING_RESULTS)/handoff HANDOFF_WORK=$(CROSSING_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(CROSSING_RESULTS)/aggressor PROOF_DIR=$(CROSSING_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(SPARES_RESULTS)/6_route.def --expect-min 1 --expect-max 2459 --report $(CROSSING_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 37726 --apart spare_*' PORT_SKEW_LEAD_PS=51.0 SCAN_CHAINS=$(SPARES_REPORTS)/scan_chains.txt \
+  POWER_RUN=build/signoff/ocana_cmp_crossing
+CROSSING_STAGES := synth bench equivalence handoff own-checks abstract-check aggressor-timing mutant-proofs $(OWN_CHECKS) \
+  spare-check power-breakdown
+CROSSING_TARGETS := $(addprefix crossing-,$(CROSSING_STAGES))
+
+GRADE_CROSSING_DIR := grade/$(GRADE)_crossing
+GRADE_CROSSING_RESULTS := build/ocana_cmp_$(GRADE)_crossing
+GRADE_CROSSING_REPORTS := $(GRADE_CROSSING_RESULTS)/reports
+GRADE_CROSSING_SOURCE := $(GRADE_CROSSING_RESULTS)/src
+GRADE_CROSSING_DESIGN_JSON := $(GRADE_CROSSING_DIR)/design.json
+GRADE_CROSSING_THREADS := 8
+GRADE_CROSSING_VARIABLES = RESULTS=$(GRADE_CROSSING_RESULTS) RTL='$(addprefix $(GRADE_CROSSING_SOURCE)/,$(RTL))' \
+  FUNC_SDC=$(GRADE_DIR)/func.sdc SHIFT_SDC=$(GRADE_DIR)/shift.sdc FLOW_SETTINGS=$(GRADE_LOW_POWER_DIR)/settings.tcl \
+  FLOW_SETTINGS_SOURCES='$(GRADE_LOW_POWER_SOURCES)' \
+  THREADS=$(GRADE_CROSSING_THREADS) DESIGN_JSON=$(GRADE_CROSSING_DESIGN_JSON) BENCH_DIR=$(GRADE_CROSSING_RESULTS)/bench \
+  OWN=$(GRADE_CROSSING_RESULTS)/own FOURSTATE_MODEL=$(GRADE_CROSSING_SOURCE)/model/cmp_model_pkg.sv \
+  HANDOFF=$(GRADE_CROSSING_RESULTS)/handoff HANDOFF_WORK=$(GRADE_CROSSING_RESULTS)/handoff_work \
+  AGGRESSOR_WORK=$(GRADE_CROSSING_RESULTS)/aggressor PROOF_DIR=$(GRADE_CROSSING_RESULTS)/proofs \
+  HOLD_BUFFERS_OPTIONS='--before $(GRADE_LOW_POWER_RESULTS)/6_route.def --expect-min 1 --expect-max 3000 --report $(GRADE_CROSSING_REPORTS)/hold_buffers.rpt' \
+  CELL_COUNT_OPTIONS='--planned 39765' PORT_SKEW_LEAD_PS=51.0 SCAN_CHAINS=$(GRADE_LOW_POWER_REPORTS)/scan_chains.txt \
+  POWER_RUN=build/signoff/ocana_cmp_$(GRADE)_crossing
+GRADE_CROSSING_STAGES := synth bench equivalence handoff own-checks abstract-check aggressor-timing mutant-proofs $(OWN_CHECKS) \
+  power-breakdown
+GRADE_CROSSING_TARGETS := $(addprefix grade-crossing-,$(GRADE_CROSSING_STAGES))
+
+.PHONY: crossing-source grade-crossing-source $(CROSSING_TARGETS) $(GRADE_CROSSING_TARGETS)
+
+crossing-source: $(CROSSING_RESULTS)/stamps/source.sha
+
+$(CROSSING_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(CROSSING_SOURCE),$(IRQ_TEST_PATCHES) $(CROSSING_PATCHES))
+
+grade-crossing-source: $(GRADE_CROSSING_RESULTS)/stamps/source.sha
+
+$(GRADE_CROSSING_RESULTS)/stamps/source.sha: FORCE
+	$(call patched_copy,$(GRADE_CROSSING_SOURCE),$(GRADE_LOW_POWER_PATCHES) $(CROSSING_PATCHES))
+
+# The layouts are the ECO stages', which crossing-final and grade-crossing-final make, so these
+# targets read them as they stand, as the interrupt test bit's targets do.
+CROSSING_LAYOUT := $(CROSSING_RESULTS)/stamps/final.sha $(CROSSING_RESULTS)/stamps/spare_eco.sha
+GRADE_CROSSING_LAYOUT := $(GRADE_CROSSING_RESULTS)/stamps/final.sha $(GRADE_CROSSING_RESULTS)/stamps/spare_eco.sha
+
+$(CROSSING_TARGETS): crossing-%: crossing-source
+	$(MAKE) --no-print-directory $* $(CROSSING_VARIABLES) $(addprefix -o ,$(CROSSING_LAYOUT))
+
+$(GRADE_CROSSING_TARGETS): grade-crossing-%: grade-crossing-source
+	$(MAKE) --no-print-directory $* $(GRADE_CROSSING_VARIABLES) $(addprefix -o ,$(GRADE_CROSSING_LAYOUT))
+
 # Pictures of release 1.6
 # The spares of the ECO-ready layout, then the spares that the interrupt test bit used with the nets
 # that it routed again, over the whole die and in a corner of 60 um around them. Neither target makes

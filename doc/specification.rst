@@ -382,10 +382,15 @@ Three rules make a reset of either side alone safe:
   the destination is running, because a transfer may be open and the
   destination may be capturing the word. The reset only sets the force flag.
   Only when both sides have been in reset for 15 source cycles does the
-  source return its request to the idle value, with the held copy still
-  untouched. The wait lets a toggle that was in flight settle on both sides
-  first; without it, resets that start and end close together let the source
-  see itself idle while the destination is still capturing. Fifteen cycles
+  source return its request to the idle value, and on the same edge it loads
+  the held copy with its word, which by then is the source's reset value
+  (CTRL 0 with RAW_LIMIT 4,096, or counters of 0 with BUSY 0). Where the
+  request was 1, the return is a transfer of that value, so a destination
+  that leaves reset before the return arrives captures the reset value and
+  never the word from before the reset. The wait lets a toggle that was in
+  flight settle on both sides first; without it, resets that start and end
+  close together let the source see itself idle while the destination is
+  still capturing. Fifteen cycles
   cover the synchronizers both ways for clock ratios up to about 4:1, which
   holds for ``clk`` and ``hclk``. This clearing gives a four-state simulation
   a defined start, so both resets must overlap by at least 32 ``hclk`` cycles
