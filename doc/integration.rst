@@ -10,10 +10,11 @@ in the specification.
 
 Every figure here names the layout run that made it. The tables below give
 release 1.1, the layout of route-3 (its final DEF is byte-identical), so that
-a later run can replace them in one place. Release 1.2, the block that you
-take, is release 1.1 with the RAW_LIMIT register added by an engineering
-change on that layout. It has the same ports, pins, outline, page buffers
-and power grid, and its own figures are in `Release 1.2`_.
+a later run can replace them in one place. Release 1.2 is release 1.1 with
+the RAW_LIMIT register added by an engineering change on that layout. It has
+the same ports, pins, outline, page buffers and power grid, and its own
+figures are in `Release 1.2`_. You take ``ocana_cmp_irq_test`` (release 1.6)
+at 850 MHz and ``ocana_cmp_1ghz_low_power`` (release 1.5) at 1 GHz.
 
 Views
 -----
@@ -288,8 +289,20 @@ AHB-Lite input with the 1,250 ps budget. Its setup and hold are in the
 models.
 
 At power-up, hold ``rst_n`` and ``hresetn`` low together for at least 32
-``hclk`` cycles. A core reset sets IRQ_STATUS.CORE_RESET only if ``rst_n``
-is held low for at least three ``hclk`` cycles.
+``hclk`` cycles. A core reset in which ``rst_n`` is held low for at least
+three ``hclk`` cycles always sets IRQ_STATUS.CORE_RESET, and a shorter one
+may or may not.
+
+A four-state simulation of the netlist needs a known value in the eight
+``settle_count`` flops of the two word crossings, whose instance names begin
+with ``u_ctrl_cdc.settle_count[`` and ``u_stat_cdc.settle_count[``. These
+flops have no reset. Without a known value they stay unknown through the
+power-up reset, the crossings never return their requests to idle, and
+``s_axis_tready`` is unknown after the reset. Deposit any value on them 8
+``hclk`` cycles after both resets fall, within the power-up overlap above. A
+deposit or an initial value at time zero does not hold, because the flops
+load an unknown value until each crossing has synchronized the other side's
+reset. The silicon and a simulation of the RTL need no deposit.
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. The
 functional constraints and the models take both as constant 0, so the
@@ -534,9 +547,9 @@ and the settings in ``low_power/``. ``make low-power-handoff`` builds its
 views, the same files as `Views`_, into
 ``build/ocana_cmp_low_power/handoff/``, and ends with the same integration
 check. Release 1.4 misses one of its own targets (at most 1,500 hold
-buffers, see the README), so release 1.2 stays the block that you take at
-850 MHz. Release 1.4 is a drop-in alternative with the same pins and
-constraints; take the views of one release only.
+buffers, see the README), so it is not the block that you take at 850 MHz.
+Release 1.4 is a drop-in alternative with the same pins and constraints;
+take the views of one release only.
 
 ===================== ======================================== ==========================================
 Release               Views                                    Constraints
@@ -653,7 +666,7 @@ The view set passed the integration check (60 timing rows at slow, typical
 and fast, within 2% or 3 ps of the block's own timing).
 
 Release 1.6: the ECO-ready layout and the interrupt test bit
------------------------------------------------------------
+------------------------------------------------------------
 
 Release 1.6 is release 1.4's function laid out again at 850 MHz with spare
 cells designed in, ``ocana_cmp_spares``, and the interrupt test bit (CTRL.IRQ_TEST

@@ -7,7 +7,9 @@ AXI4-Stream. An AHB-Lite slave gives you control, status, counters and an
 interrupt. This document states everything that you can see at the ports and
 registers, so that you can build a model or a testbench from it.
 
-This document describes release 1.2, the block that chip integration takes.
+This document describes release 1.2 and the later releases, which keep its
+ports and registers. Chip integration takes ``ocana_cmp_irq_test`` (release
+1.6) at 850 MHz and ``ocana_cmp_1ghz_low_power`` (release 1.5) at 1 GHz.
 Release 1.2 adds one register, RAW_LIMIT, to release 1.1 and changes no port.
 It is made as an engineering change on release 1.1's signed-off layout:
 ``make`` alone rebuilds release 1.1, from which the change starts, and
@@ -85,7 +87,8 @@ coded and checked as 4,096 bytes of which the tail is zero.
 ``s_axis_tready`` is low while the core is in reset, after a core reset until
 the control word has reached the core (see `Control crossing`_), while both
 input buffers of the lane whose turn it is are busy, while a short page is
-being padded, and at a page boundary while ``CTRL.PAUSE`` is set. It may go
+being padded, and at the first beat of a page while ``CTRL.PAUSE`` is set.
+The dropped tail of a long page is still taken while PAUSE is set. It may go
 low and high at any beat; you must hold a beat until it is taken.
 
 Output stream
@@ -231,13 +234,20 @@ Offset  Name            Access Reset         Function
 0x008   STATUS          RO     see below     Core state
 0x00C   IRQ_STATUS      W1C    0x00000000    Interrupt causes
 0x010   IRQ_ENABLE      RW     0x00000000    Interrupt enables, same bits as IRQ_STATUS
-0x014   PAGES_IN        RO     0x00000000    Pages framed at the input
-0x018   PAGES_OUT       RO     0x00000000    Page packets sent, abort beats aside
-0x01C   RAW_PAGES       RO     0x00000000    Page packets sent raw
-0x020   FRAMING_ERRORS  RO     0x00000000    Pages framed with the framing flag
-0x024   BYTES_OUT       RO     0x00000000    Sum of LENGTH over the page packets sent, modulo 2^32
+0x014   PAGES_IN        RO     0x00000000    Pages framed at the input, counted when beat 255 of
+                                             the page is written
+0x018   PAGES_OUT       RO     0x00000000    Page packets sent, abort beats aside, counted when
+                                             the last beat of the packet is taken
+0x01C   RAW_PAGES       RO     0x00000000    Page packets sent raw, counted as PAGES_OUT
+0x020   FRAMING_ERRORS  RO     0x00000000    Pages framed with the framing flag, counted as
+                                             PAGES_IN
+0x024   BYTES_OUT       RO     0x00000000    Sum of LENGTH over the page packets sent, modulo
+                                             2^32, counted as PAGES_OUT
 0x028   RAW_LIMIT       RW     0x00001000    Largest coded length sent coded, see below
 ======= =============== ====== ============= =====================================================
+
+Beat 255 of a short page is written after its padding, and beat 255 of a long
+page before its dropped tail.
 
 CTRL
 
@@ -280,7 +290,8 @@ Bit   Name         Function
 ===== ============ ================================================================
 0     CORE_RESET   The core is in reset (synchronized to ``hclk``)
 1     CTRL_PENDING A CTRL or RAW_LIMIT value has not yet reached the core
-2     BUSY         A page is in the core, or beats are being dropped (snapshot)
+2     BUSY         A page is in the core, or beats are being dropped (snapshot). An
+                   abort beat that waits on the output does not set it.
 ===== ============ ================================================================
 
 IRQ_STATUS and IRQ_ENABLE
@@ -299,9 +310,9 @@ Bit   Name         Sets when
 while CTRL.IRQ_TEST is set (release 1.6).
 Writing 1 to an IRQ_STATUS bit clears it. The first snapshot after
 ``hresetn`` sets no cause, and neither does a core reset that is already under
-way when ``hresetn`` rises. A core reset shows in STATUS.CORE_RESET and sets
-IRQ_STATUS.CORE_RESET only if ``rst_n`` is held low for at least three
-``hclk`` cycles.
+way when ``hresetn`` rises. A core reset in which ``rst_n`` is held low for
+at least three ``hclk`` cycles always shows in STATUS.CORE_RESET and sets
+IRQ_STATUS.CORE_RESET. A shorter one may or may not.
 
 Transfers
 ~~~~~~~~~
@@ -320,10 +331,13 @@ The core uses a copy of CTRL and RAW_LIMIT that crosses from ``hclk`` to
 write that changes PAUSE, FORCE_RAW or RAW_LIMIT sets STATUS.CTRL_PENDING until
 the new value has reached the core, and a write of the values already held
 sets nothing; a later write during a transfer is sent after it, and only
-the last value counts. The core samples its copy when it takes the first beat
-of a page, and the page keeps that value: FORCE_RAW and the raw limit apply to
-the whole of each page whose first beat comes after the value arrived, and
-PAUSE stops the input at the next page boundary.
+the last value counts. After the last write, while the core is out of reset,
+the value reaches the core and STATUS.CTRL_PENDING clears within two
+transfers of at most 8 ``clk`` plus 8 ``hclk`` cycles each. The core samples
+its copy when it takes the first beat of a page, and the page keeps that
+value: FORCE_RAW and the raw limit apply to the whole of each page whose first
+beat comes after the value arrived, and PAUSE stops the input at the next page
+boundary.
 
 Counter crossing
 ~~~~~~~~~~~~~~~~
@@ -331,25 +345,37 @@ Counter crossing
 The counters and STATUS.BUSY live in the core and reach the registers as a
 snapshot word under a handshake, so a read always returns values that the
 core held together in one cycle. A snapshot is sent whenever a value has
-changed and the previous transfer has ended, which takes at most 8 ``clk``
-cycles plus 8 ``hclk`` cycles. The counters wrap at 2^32 and are cleared only
-by a core reset.
+changed and the previous transfer has ended. Each transfer takes at most 8
+``clk`` cycles plus 8 ``hclk`` cycles, and a change reaches the registers
+within two transfers, except during a core reset (see `Core reset`_). The
+counters wrap at 2^32 and are cleared only by a core reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==================================================== =========================================================
-Case                                                 Outcome
-==================================================== =========================================================
-A write of 1 to an IRQ_STATUS bit and a new cause    The bit stays set: the cause wins
-for the same bit in one cycle
-A write to CTRL while an earlier value is in transit The later value is sent when the transfer ends;
-                                                     CTRL_PENDING stays set until then
-A CTRL or RAW_LIMIT change in the middle of a page   Applies from the next page that starts after the value
-                                                     arrives; the current page keeps its value
-A counter update while a snapshot is in transit      Sent in the next snapshot
-Two lanes finishing pages in one cycle               Packets still leave in page order
-==================================================== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A write of 1 to an IRQ_STATUS bit and a new cause for the same bit in
+       one cycle
+     - The bit stays set: the cause wins
+   * - A write to CTRL while an earlier value is in transit
+     - The later value is sent when the transfer ends; CTRL_PENDING stays set
+       until then
+   * - A CTRL or RAW_LIMIT change in the middle of a page
+     - Applies from the next page that starts after the value arrives; the
+       current page keeps its value
+   * - A read whose address phase ends at the ``hclk`` edge at which a
+       snapshot or an interrupt cause arrives
+     - The read returns the new value. A counter read in the first cycle
+       after ``hresetn`` rises can thus return a snapshot instead of 0.
+   * - A counter update while a snapshot is in transit
+     - Sent in the next snapshot
+   * - Two lanes finishing pages in one cycle
+     - Packets still leave in page order
 
 Resets
 ------
@@ -364,25 +390,31 @@ Core reset
 ``clk`` edge after ``rst_n`` falls until the second edge after it rises. While
 it is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and every page
 in the core is lost. The counters and the sequence number return to 0, and
-the core's copy of CTRL and RAW_LIMIT is cleared until the current values
-arrive again, and no page is taken before they do.
+the core's copy of CTRL and RAW_LIMIT is cleared until a control word sent
+after the core entered reset arrives, and no page is taken before it does.
 
 After a core reset:
 
 * The first beat on the output stream is an abort beat: a header with ABORT
-  set, LENGTH, SEQUENCE and CRC 0, ``m_axis_tlast`` high and
-  ``m_axis_tuser`` high. It is sent after every core reset, whether or not a
-  packet was cut. If you are inside a packet when it comes, drop that packet.
+  set and every other bit 0, ``m_axis_tlast`` high and ``m_axis_tuser``
+  high. It is sent after every core reset, whether or not a packet was cut.
+  If you are inside a packet when it comes, drop that packet.
   ``m_axis_tuser`` is low on every other beat, so the abort beat can never be
   taken as payload.
-* ``s_axis_tready`` stays low until the core holds the current CTRL and
-  RAW_LIMIT values.
+* ``s_axis_tready`` stays low until the core holds a control word sent after
+  the core entered reset. A CTRL or RAW_LIMIT write that has not reached the
+  core when the core leaves reset applies from the first page that starts
+  after it arrives.
 * An input packet that the reset cut continues as a new page from the first
   beat taken after the reset. Where fewer than 256 of its beats remain, that
   page ends on its ``s_axis_tlast`` as a short, flagged page.
 
 The register slave keeps working through a core reset. STATUS.CORE_RESET shows
-it, and IRQ_STATUS.CORE_RESET sets.
+it, and IRQ_STATUS.CORE_RESET sets, within the limit on short resets given
+under IRQ_STATUS and IRQ_ENABLE. The counter registers and STATUS.BUSY keep
+the last snapshot that arrived before the reset, BUSY 1 included, until the
+core's first snapshot after the reset brings 0. They read 0 instead if a
+fabric reset comes in between.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -390,8 +422,9 @@ Fabric reset
 ``hresetn`` is sampled on ``hclk``. While it is low, the slave takes no
 transfer and drives ``hreadyout`` high and ``hresp`` low. It returns the
 registers to their reset values, including the counter copies, which read 0
-until the next snapshot arrives (at most 8 ``clk`` plus 8 ``hclk`` cycles
-after ``hresetn`` rises). Pages in the core are untouched, and the core
+until the next snapshot arrives (within two transfers after ``hresetn``
+rises, see `Counter crossing`_, or after the core leaves reset if it is in
+reset then). Pages in the core are untouched, and the core
 receives the reset values of CTRL (0) and RAW_LIMIT (4,096) as an ordinary
 update and applies them from the next page framed. A transfer in the first ``hclk`` cycle after ``hresetn``
 rises is taken normally.

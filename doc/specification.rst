@@ -197,7 +197,11 @@ waiting.
 The workload run (test=workload) measures the rate at the input over at least
 16 pages in steady state, with the input always valid and the output always
 ready, and prints it as the line ``FIGURE throughput_bytes_per_cycle N``. The
-specification's limit is 7.9 bytes per cycle.
+specification's limit is 7.9 bytes per cycle, and it applies to the rate over
+the whole run. Over long runs the lanes take 1,024 cycles a page and the rate
+is 8.0 bytes per cycle. A window of 16 pages that mixes raw and coded
+pages reads lower, because a raw page holds its input buffer until it is
+sent.
 
 Page buffers
 ------------
@@ -393,8 +397,14 @@ Three rules make a reset of either side alone safe:
   still capturing. Fifteen cycles
   cover the synchronizers both ways for clock ratios up to about 4:1, which
   holds for ``clk`` and ``hclk``. This clearing gives a four-state simulation
-  a defined start, so both resets must overlap by at least 32 ``hclk`` cycles
-  at power-up.
+  of the RTL a defined start, so both resets must overlap by at least 32
+  ``hclk`` cycles at power-up. There the count of those cycles
+  (``settle_count``) starts at 0, because its unknown condition takes the
+  else branch. In a four-state simulation of the netlist the count has no
+  reset and stays unknown, the request is never cleared, and
+  ``s_axis_tready`` is unknown after the power-up reset. The
+  integration notes (Resets and test pins) say what such a simulation needs.
+  The silicon is not affected.
 * A side leaving reset starts a transfer only once the other side's
   synchronized toggle shows it idle, so no transfer completes on a stale
   acknowledge. A source reset's cleared values, the reset CTRL value or
@@ -404,10 +414,11 @@ Three rules make a reset of either side alone safe:
   flag. The source sees the valid flag low and sends its current word again
   once the destination is running.
 
-After a core reset the core therefore holds CTRL 0, not valid, until the
-current value arrives, and ``s_axis_tready`` stays low until then. After a
-fabric reset the counter copies read 0 until the next snapshot, which takes
-at most 8 ``clk`` plus 8 ``hclk`` cycles. No side ever captures a mixed word.
+After a core reset the core therefore holds CTRL 0, not valid, until a word
+sent after it entered reset arrives, and ``s_axis_tready`` stays low until
+then. After a fabric reset the counter copies read 0 until the next snapshot,
+which comes within two transfers of at most 8 ``clk`` plus 8 ``hclk`` cycles
+each once the core is out of reset. No side ever captures a mixed word.
 
 Test
 ----
