@@ -275,9 +275,9 @@ if {[file exists flow/scan.tcl]} {
 }
 
 # Keep the signal layers and the placer out of the notch, which belongs to the
-# NAND ECC decoder. This comes after the reserved tracks, whose proc clears
-# every M6 and M7 obstruction of the block before it lays its own. M8 and M9
-# carry only the grid, which stops at the notch: an obstruction there would
+# NAND ECC decoder. This comes after the reserved tracks, whose proc skips a
+# layer that already holds an obstruction on its first reserved track. M8 and
+# M9 carry only the grid, which stops at the notch: an obstruction there would
 # hold the straps under the notch a wide-metal spacing (1 um) away.
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]

@@ -46,9 +46,13 @@ foreach inst [$block getInsts] {
 }
 
 # Index the spare cells by role, and each group's tie net
+# A layout without spares takes a new cell of the spare role's master for each gate (ECO_NEW_CELLS),
+# placed on free sites near its drivers and loads with every start cell held where it is.
+set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS)}]
+set new_cell_prefix [expr {[info exists ::env(ECO_CELL_PREFIX)] ? $::env(ECO_CELL_PREFIX) : "eco_"}]
 set tie_nets {}
 set spares {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$new_cells ? {} : [$block getInsts]}] {
   if {![regexp {^spare_([^_]+)_(.+)$} [$inst getName] -> group role]} continue
   if {$role eq "tie"} {
     foreach iterm [$inst getITerms] {
@@ -60,7 +64,27 @@ foreach inst [$block getInsts] {
     dict lappend spares $role $inst
   }
 }
-puts "spare_eco: [dict size $tie_nets] spare groups, roles [lsort [dict keys $spares]]"
+if {$new_cells} {
+  source flow/spares.tcl
+  foreach {role master} $::spare_roles {
+    if {$role eq "tie"} continue
+    set db_master [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
+    if {$db_master eq "NULL"} {
+      error "spare_eco: no master ${master}_ASAP7_75t_L for role $role"
+    }
+    dict set spares $role $db_master
+  }
+  puts "spare_eco: new cells of the roles [lsort [dict keys $spares]]"
+} else {
+  puts "spare_eco: [dict size $tie_nets] spare groups, roles [lsort [dict keys $spares]]"
+}
+
+proc role_master {role} {
+  if {$::new_cells} {
+    return [dict get $::spares $role]
+  }
+  [lindex [dict get $::spares $role] 0] getMaster
+}
 
 proc is_buffer {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -177,7 +201,7 @@ proc base_net {ref} {
 }
 
 # Read the change: a gate per line as name, role and PIN=REFERENCE fields, and the pins of the
-# start layout that move to a new net as move, pin and net
+# start layout that move to a new net as move, a pin or every load of a net, and the new net
 set gates {}
 set moves {}
 set file [open $::env(ECO_GATES)]
@@ -221,7 +245,10 @@ set new_drivers {}
 set new_loads {}
 dict for {name gate} $gates {
   lassign $gate role pins
-  set master [[lindex [dict get $spares $role] 0] getMaster]
+  if {$new_cells && [string match flop_* $role]} {
+    error "spare_eco: gate $name: a new flop would need a clock leaf and a scan place"
+  }
+  set master [role_master $role]
   dict for {pin ref} $pins {
     set mterm [$master findMTerm $pin]
     if {$mterm eq "NULL"} {
@@ -244,13 +271,35 @@ dict for {name gate} $gates {
     }
   }
 }
+# A move of a net takes every load of that net in the start layout, its ports included.
 set moved_pins {}
 foreach move $moves {
   lassign $move pin_ref net_ref
   if {![dict exists $new_drivers $net_ref]} {
     error "spare_eco: $pin_ref moves to $net_ref, which no gate drives"
   }
-  lappend moved_pins [list [base_pin $pin_ref] $net_ref $pin_ref]
+  if {![string match net:* $pin_ref]} {
+    lappend moved_pins [list [base_pin $pin_ref] $net_ref $pin_ref]
+    continue
+  }
+  set net [base_net $pin_ref]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend moved_pins [list $iterm $net_ref "pin:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend moved_pins [list $bterm $net_ref "port:[$bterm getName]"]
+      incr loads
+    }
+  }
+  if {!$loads} {
+    error "spare_eco: $pin_ref has no load to move"
+  }
+  puts "spare_eco: $loads loads of [$net getName] move to $net_ref"
 }
 dict for {ref names} $new_loads {
   if {![dict exists $new_drivers $ref]} {
@@ -383,7 +432,7 @@ proc clock_port {iterm} {
 set reach [expr {round([flow_setting spare_reach_um 25.0] * $dbu)}]
 set functional_points {}
 set clock_points {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$new_cells ? {} : [$block getInsts]}] {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
   lappend functional_points [center $inst]
@@ -391,7 +440,9 @@ foreach inst [$block getInsts] {
     dict lappend clock_points [clock_port [$inst findITerm CLK]] [center $inst]
   }
 }
-puts "spare_eco: [llength $functional_points] functional cells, registers of [join [dict keys $clock_points] {, }]"
+if {!$new_cells} {
+  puts "spare_eco: [llength $functional_points] functional cells, registers of [join [dict keys $clock_points] {, }]"
+}
 
 # Points that would lose their last free spare of a role within the reach if one were taken
 proc reach_lost {role candidate} {
@@ -464,6 +515,43 @@ proc nearest_spare {role target} {
   return $best
 }
 
+# Place a new cell on the free sites nearest a point
+# The fill within a few um of the point is taken out, and the legalizer moves the new cell alone,
+# with every other cell locked. The fill goes back into the gaps once the layout is routed.
+set fill_window [expr {round(6.0 * $dbu)}]
+set fill_removed 0
+if {$new_cells} {
+  rules_padding
+}
+proc place_new_cell {role name target} {
+  lassign $target tx ty
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    lassign [center $inst] x y
+    if {abs($x - $tx) <= $::fill_window && abs($y - $ty) <= $::fill_window / 2} {
+      odb::dbInst_destroy $inst
+      incr ::fill_removed
+    }
+  }
+  set master [dict get $::spares $role]
+  set inst [odb::dbInst_create $::block $master $::new_cell_prefix$name]
+  $inst setLocation [expr {$tx - [$master getWidth] / 2}] [expr {$ty - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set held_cells {}
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "LOCKED"} continue
+    lappend held_cells [list $other [$other getPlacementStatus]]
+    $other setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach held $held_cells {
+    lassign $held other status
+    $other setPlacementStatus $status
+  }
+  lassign [center $inst] x y
+  list $inst [expr {abs($x - $tx) + abs($y - $ty)}]
+}
+
 # Pick the spares
 # Each round takes the gate that knows most of its drivers and loads, so that a gate whose
 # neighbours are other gates of the change goes where they went.
@@ -486,7 +574,11 @@ while {[llength $waiting]} {
     error "spare_eco: gates [join $waiting] connect to nothing placed"
   }
   set role [lindex [dict get $gates $best] 0]
-  lassign [nearest_spare $role $best_target] inst distance
+  if {$new_cells} {
+    lassign [place_new_cell $role $best $best_target] inst distance
+  } else {
+    lassign [nearest_spare $role $best_target] inst distance
+  }
   dict set picked $best $inst
   dict set taken $inst 1
   lassign $best_target tx ty
@@ -495,6 +587,12 @@ while {[llength $waiting]} {
   puts [format "spare_eco: %s (%s) takes %s at (%.2f %.2f), %.2f um from its drivers and loads at (%.2f %.2f)" \
     $best $role [$inst getName] [um $x] [um $y] [um $distance] [um $tx] [um $ty]]
   set waiting [lsearch -all -inline -exact -not $waiting $best]
+}
+
+if {$new_cells} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
 }
 
 # Time the start layout on extracted parasitics
@@ -715,7 +813,11 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[string match *dbBTerm* $pin]} {
       error "spare_eco: hold at port $end_label would need a delay between the port and its driver"
     }
-    lassign [nearest_spare delay [center [$pin getInst]]] delay distance
+    if {$new_cells} {
+      lassign [place_new_cell delay "hold_[llength $delays]" [center [$pin getInst]]] delay distance
+    } else {
+      lassign [nearest_spare delay [center [$pin getInst]]] delay distance
+    }
     dict set taken $delay 1
     set old [$pin getNet]
     set net_name [$delay getName]_out
@@ -755,18 +857,54 @@ for {set via0_round 1} {$via0_round <= [flow_setting eco_via0_rounds 1]} {incr v
   }
 }
 
+# Fill the gaps around the new cells
+# Plain fillers only, as in the final stage, because a decap's M1 would meet the routed M1 wires.
+if {$new_cells} {
+  set fill_list {}
+  foreach master [lsearch -all -inline $filler_masters FILLER*] {
+    lappend fill_list $master [regsub {_L$} $master _SL]
+  }
+  set cells_before_fill [llength [$block getInsts]]
+  filler_placement $fill_list
+  global_connect
+  puts "spare_eco: $fill_removed fill cells taken out around the new cells,\
+    [expr {[llength [$block getInsts]] - $cells_before_fill}] put in"
+  check_placement -verbose
+}
+
 # Time the layout again and report the change's paths
 flow_extract_for_timing $rcx_rules_file
 set after [timing_figures]
 set violations [wiring_drc_count]
 
 # Compare every instance with the start
+# New cells of the change are expected where the layout has no spares, and fill is not counted there.
 set added {}
 set changed {}
+set expected {}
+foreach pick $picks {
+  lappend expected [lindex $pick 2]
+}
+foreach delay $delays {
+  lappend expected [lindex $delay 1]
+}
+set start_count 0
+dict for {name record} $start_cells {
+  if {!$new_cells || ![[[ord::get_db] findMaster [lindex $record 0]] isFiller]} {
+    incr start_count
+  }
+}
+set end_count 0
+set unexpected 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$new_cells && [[$inst getMaster] isFiller]} continue
+  incr end_count
   if {![dict exists $start_cells $name]} {
     lappend added $name
+    if {!$new_cells || $name ni $expected} {
+      incr unexpected
+    }
     continue
   }
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -774,11 +912,11 @@ foreach inst [$block getInsts] {
     lappend changed "$name: [dict get $start_cells $name] -> $now"
   }
 }
-set removed [expr {[dict size $start_cells] + [llength $added] - [llength [$block getInsts]]}]
+set removed [expr {$start_count + [llength $added] - $end_count}]
 
 set report $reports/spare_eco.rpt
 set file [open $report w]
-puts $file "Spare cells of $::env(ECO_GATES)"
+puts $file "[expr {$new_cells ? "New cells" : "Spare cells"}] of $::env(ECO_GATES)"
 puts $file [format "%-20s %-10s %-28s %17s %17s %9s" gate role spare "drawn to (um)" "spare at (um)" "distance"]
 foreach pick $picks {
   lassign $pick name role spare tx ty x y distance
@@ -844,7 +982,7 @@ foreach name $added {
 foreach line $changed {
   puts $file "  changed $line"
 }
-if {[llength $added] || $removed || [llength $changed]} {
+if {$unexpected || $removed || [llength $changed]} {
   lappend faults "instances differ from the start"
 }
 if {$violations} {
