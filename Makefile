@@ -1085,6 +1085,113 @@ $(CROSSING_TARGETS): crossing-%: crossing-source
 $(GRADE_CROSSING_TARGETS): grade-crossing-%: grade-crossing-source
 	$(MAKE) --no-print-directory $* $(GRADE_CROSSING_VARIABLES) $(addprefix -o ,$(GRADE_CROSSING_LAYOUT))
 
+# Layout checks of the crossing repair, as each block's sign-off runs them
+# At 850 MHz the spare-cell check counts the interrupt test bit's nine spares and the repair's five.
+CROSSING_USED_SPARES := 14
+
+.PHONY: crossing-checks crossing-signoff grade-crossing-checks grade-crossing-signoff
+
+crossing-checks: crossing-source
+	status=0
+	python3 scripts/rule_check.py $(CROSSING_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(CROSSING_RESULTS)/final.def --scan-report $(SPARES_REPORTS)/scan_chains.txt \
+	  --settings $(SPARES_DIR)/settings.tcl || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(CROSSING_VARIABLES) $(addprefix -o ,$(CROSSING_LAYOUT)) || status=1
+	done
+	$(MAKE) --no-print-directory spare-check $(CROSSING_VARIABLES) SPARE_CHECK_OPTIONS='--expect-used $(CROSSING_USED_SPARES)' \
+	  $(addprefix -o ,$(CROSSING_LAYOUT)) || status=1
+	if [ $$status -ne 0 ]; then echo "crossing-checks: FAIL"; exit 1; fi
+	echo "crossing-checks: PASS"
+
+crossing-signoff: crossing-final crossing-synth crossing-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_crossing.toml -j $(CROSSING_THREADS) $(SIGNOFF_OPTIONS) | tee build/signoff_crossing.log || status=1
+	$(MAKE) --no-print-directory crossing-checks || status=1
+	exit $$status
+
+grade-crossing-checks: grade-crossing-source
+	status=0
+	python3 scripts/rule_check.py $(GRADE_CROSSING_RESULTS)/final.def || status=1
+	python3 scripts/floorplan_check.py $(GRADE_CROSSING_RESULTS)/final.def --scan-report $(GRADE_LOW_POWER_REPORTS)/scan_chains.txt \
+	  --settings $(GRADE_LOW_POWER_DIR)/settings.tcl || status=1
+	for check in own-checks abstract-check aggressor-timing; do
+	  $(MAKE) --no-print-directory $$check $(GRADE_CROSSING_VARIABLES) $(addprefix -o ,$(GRADE_CROSSING_LAYOUT)) || status=1
+	done
+	if [ $$status -ne 0 ]; then echo "grade-crossing-checks: FAIL"; exit 1; fi
+	echo "grade-crossing-checks: PASS"
+
+grade-crossing-signoff: grade-crossing-final grade-crossing-synth grade-crossing-handoff
+	status=0
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_crossing.toml -j $(GRADE_CROSSING_THREADS) $(SIGNOFF_OPTIONS) \
+	  | tee build/signoff_$(GRADE)_crossing.log || status=1
+	$(MAKE) --no-print-directory grade-crossing-checks || status=1
+	exit $$status
+
+# Layouts of the crossing repair
+# At 850 MHz the repair is a metal-only change on the interrupt test bit's layout, made with its free
+# spare cells. The 1 GHz layout has no spares, so its change adds new cells of the same roles on free
+# sites near their nets, with every start cell left in place, and puts the fill back around them.
+CROSSING_START := $(IRQ_TEST_RESULTS)/final.odb
+CROSSING_GATES := $(CROSSING_DIR)/gates.tsv
+CROSSING_LOGS := $(CROSSING_RESULTS)/logs
+CROSSING_SETTINGS := $(IRQ_TEST_SETTINGS)
+CROSSING_STAGE_INPUTS := $(CROSSING_START) $(CROSSING_GATES) $(IRQ_TEST_STAGE) flow/via0.tcl flow/wiring.tcl $(ECO_HOOKS) \
+  scripts/def2gds.py scripts/via0_check.py scripts/rule_check.py $(FLOW_COMMON) $(SPARES_DIR)/settings.tcl $(SPARES_SOURCES) $(SDC)
+
+GRADE_CROSSING_START := $(GRADE_LOW_POWER_RESULTS)/final.odb
+GRADE_CROSSING_GATES := $(GRADE_CROSSING_DIR)/gates.tsv
+GRADE_CROSSING_LOGS := $(GRADE_CROSSING_RESULTS)/logs
+GRADE_CROSSING_SETTINGS := FUNC_SDC=$(GRADE_DIR)/func.sdc SHIFT_SDC=$(GRADE_DIR)/shift.sdc \
+  FLOW_SETTINGS=$(GRADE_LOW_POWER_DIR)/settings.tcl ECO_NEW_CELLS=1 ECO_CELL_PREFIX=crossing_
+GRADE_CROSSING_STAGE_INPUTS := $(GRADE_CROSSING_START) $(GRADE_CROSSING_GATES) $(IRQ_TEST_STAGE) flow/spares.tcl flow/via0.tcl \
+  flow/wiring.tcl $(ECO_HOOKS) scripts/def2gds.py scripts/via0_check.py scripts/rule_check.py $(FLOW_COMMON) \
+  $(GRADE_LOW_POWER_DIR)/settings.tcl $(GRADE_LOW_POWER_SOURCES) $(GRADE_DIR)/func.sdc $(GRADE_DIR)/shift.sdc
+
+.PHONY: crossing-final grade-crossing-final
+
+# Each start layout is made or checked first, by its own make
+crossing-final: irq-test-final
+	$(MAKE) --no-print-directory $(CROSSING_RESULTS)/final.gds
+
+grade-crossing-final: grade-low-power-final
+	$(MAKE) --no-print-directory $(GRADE_CROSSING_RESULTS)/final.gds
+
+$(CROSSING_RESULTS)/stamps/spare_eco.sha: $(CROSSING_START) FORCE
+	@$(call stamp_inputs,$(CROSSING_STAGE_INPUTS),$(CROSSING_SETTINGS) $(PNR) $(IRQ_TEST_STAGE))
+
+$(GRADE_CROSSING_RESULTS)/stamps/spare_eco.sha: $(GRADE_CROSSING_START) FORCE
+	@$(call stamp_inputs,$(GRADE_CROSSING_STAGE_INPUTS),$(GRADE_CROSSING_SETTINGS) $(PNR) $(IRQ_TEST_STAGE))
+
+$(CROSSING_RESULTS)/final.odb: THREADS := $(CROSSING_THREADS)
+$(CROSSING_RESULTS)/final.odb: $(CROSSING_RESULTS)/stamps/spare_eco.sha
+	mkdir -p $(CROSSING_LOGS) $(CROSSING_REPORTS)
+	$(CROSSING_SETTINGS) ECO_START=$(CROSSING_START) ECO_GATES=$(CROSSING_GATES) ECO_RESULTS=$(CROSSING_RESULTS) \
+	  ECO_REPORTS=$(CROSSING_REPORTS) $(PNR) $(IRQ_TEST_STAGE) 2>&1 | tee $(CROSSING_LOGS)/spare_eco.log
+	test -s $@
+	echo >> $(CROSSING_REPORTS)/spare_eco.rpt
+	python3 scripts/rule_check.py $(CROSSING_RESULTS)/final.def 2>&1 | tee -a $(CROSSING_REPORTS)/spare_eco.rpt
+
+$(GRADE_CROSSING_RESULTS)/final.odb: THREADS := $(GRADE_CROSSING_THREADS)
+$(GRADE_CROSSING_RESULTS)/final.odb: $(GRADE_CROSSING_RESULTS)/stamps/spare_eco.sha
+	mkdir -p $(GRADE_CROSSING_LOGS) $(GRADE_CROSSING_REPORTS)
+	$(GRADE_CROSSING_SETTINGS) ECO_START=$(GRADE_CROSSING_START) ECO_GATES=$(GRADE_CROSSING_GATES) \
+	  ECO_RESULTS=$(GRADE_CROSSING_RESULTS) ECO_REPORTS=$(GRADE_CROSSING_REPORTS) $(PNR) $(IRQ_TEST_STAGE) 2>&1 \
+	  | tee $(GRADE_CROSSING_LOGS)/spare_eco.log
+	test -s $@
+	echo >> $(GRADE_CROSSING_REPORTS)/spare_eco.rpt
+	python3 scripts/rule_check.py $(GRADE_CROSSING_RESULTS)/final.def 2>&1 | tee -a $(GRADE_CROSSING_REPORTS)/spare_eco.rpt
+
+$(CROSSING_RESULTS)/final.def $(CROSSING_RESULTS)/final.v: $(CROSSING_RESULTS)/final.odb ;
+$(GRADE_CROSSING_RESULTS)/final.def $(GRADE_CROSSING_RESULTS)/final.v: $(GRADE_CROSSING_RESULTS)/final.odb ;
+
+$(CROSSING_RESULTS)/final.gds $(GRADE_CROSSING_RESULTS)/final.gds: %/final.gds: %/final.def scripts/def2gds.py
+	mkdir -p $*/logs $*/reports
+	$(call gds_merge,$*/final.def,$@) 2>&1 | tee $*/logs/gds.log
+	test -s $@
+	PICTURE_STAGE=final RESULTS=$* REPORTS=$*/reports PICTURE=$*/reports/final.png PICTURE_WIDTH=800 \
+	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $*/logs/picture.log
+
 # Pictures of release 1.6
 # The spares of the ECO-ready layout, then the spares that the interrupt test bit used with the nets
 # that it routed again, over the whole die and in a corner of 60 um around them. Neither target makes
