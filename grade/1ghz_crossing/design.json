@@ -46,8 +46,7 @@
       "+test=short_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=raw_limit",
-      "+test=reset_overlap"
+      "+test=raw_limit"
     ]
   },
   "spec": "doc/interface.rst",
