@@ -234,6 +234,14 @@ ci:
 	$(SIGNOFF) run signoff/ocana_cmp_irq_test.toml --only lock,design,bench -j 2 --out $(CI_DIR)/irq_test_function \
 	  > $(CI_DIR)/irq_test_function.log 2>&1 &
 	irq_test_function_job=$$!
+	$(MAKE) --no-print-directory crossing-source
+	$(SIGNOFF) run signoff/ocana_cmp_crossing.toml --only lock,design,bench -j 2 --out $(CI_DIR)/crossing_function \
+	  > $(CI_DIR)/crossing_function.log 2>&1 &
+	crossing_function_job=$$!
+	$(MAKE) --no-print-directory grade-crossing-source
+	$(SIGNOFF) run signoff/ocana_cmp_$(GRADE)_crossing.toml --only lock,design,bench -j 2 --out $(CI_DIR)/grade_crossing_function \
+	  > $(CI_DIR)/grade_crossing_function.log 2>&1 &
+	grade_crossing_function_job=$$!
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence NETLIST=$(RESULTS)/4_place.v
@@ -261,6 +269,12 @@ ci:
 	wait $$irq_test_function_job || status=$$?
 	cat $(CI_DIR)/irq_test_function.log
 	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/irq_test_function.log && [ $$status -eq 0 ]
+	wait $$crossing_function_job || status=$$?
+	cat $(CI_DIR)/crossing_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/crossing_function.log && [ $$status -eq 0 ]
+	wait $$grade_crossing_function_job || status=$$?
+	cat $(CI_DIR)/grade_crossing_function.log
+	grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/grade_crossing_function.log && [ $$status -eq 0 ]
 
 # Own checks of the routed design
 # Run these after 'make final'. They read the layout as it stands and never rebuild it.
@@ -1191,6 +1205,29 @@ $(CROSSING_RESULTS)/final.gds $(GRADE_CROSSING_RESULTS)/final.gds: %/final.gds: 
 	test -s $@
 	PICTURE_STAGE=final RESULTS=$* REPORTS=$*/reports PICTURE=$*/reports/final.png PICTURE_WIDTH=800 \
 	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $*/logs/picture.log
+
+# Pictures of the crossing repair
+# The change's cells and the nets that it routed again, over the die and in a corner of 60 um
+.PHONY: crossing-picture grade-crossing-picture
+
+crossing-picture grade-crossing-picture: %-picture:
+	results=$(if $(filter grade-%,$@),$(GRADE_CROSSING_RESULTS),$(CROSSING_RESULTS))
+	name=$(subst -,_,$*)
+	title="$(if $(filter grade-%,$@),Crossing repair at 1 GHz on seven new cells of release 1.5's layout,Crossing repair at 850 MHz as a metal-only change on the spares of release 1.6)"
+	for input in $$results/final.def $$results/reports/spare_eco.rpt; do
+	  test -s $$input || { echo "$@: no $$input, run make $*-final first"; exit 1; }
+	done
+	mkdir -p runs
+	work="$$(mktemp -d)"
+	trap 'rm -rf "$$work"' EXIT
+	SPARE_PICTURE=change SPARE_RESULTS=$$results SPARE_ECO_REPORT=$$results/reports/spare_eco.rpt SPARE_PICTURE_TITLE="$$title, without fill." \
+	  PICTURE=$$work/nets.png PICTURE_CORNER=$$work/corner.png \
+	  $(PICTURE_RUN) -threads $(PICTURE_THREADS) -gui flow/spare_picture.tcl
+	for picture in nets corner; do
+	  test -s $$work/$$picture.png
+	  $(IMAGEMAGICK) $$work/$$picture.png -resize 960x -dither None -colors 256 PNG8:runs/$${name}_$$picture.png
+	done
+	ls -l runs/$${name}_nets.png runs/$${name}_corner.png
 
 # Pictures of release 1.6
 # The spares of the ECO-ready layout, then the spares that the interrupt test bit used with the nets

@@ -57,7 +57,7 @@ if {$view eq "change"} {
     error "spare picture: expected $net_count nets routed again, read [llength $rerouted]"
   }
   foreach name $used {
-    if {![regexp {^spare_} $name] || [$block findInst $name] eq "NULL"} {
+    if {[$block findInst $name] eq "NULL"} {
       error "spare picture: used spare $name is not in the layout"
     }
   }
@@ -94,8 +94,15 @@ foreach inst [$block getInsts] {
     dict incr counts logic
   }
 }
+# A change on a layout without spares uses new cells of its own names
+foreach name $used {
+  if {![string match spare_* $name]} {
+    gui::highlight_inst $name 4
+    dict incr counts used
+  }
+}
 set group_count [dict size $groups]
-if {$group_count == 0} {
+if {$group_count == 0 && $view eq "base"} {
   error "spare picture: no spare cells in $results/final.def"
 }
 if {[dict get $counts used] != [llength $used]} {
@@ -156,11 +163,17 @@ if {$view eq "base"} {
   legend 1 1 "#ff40ff" "spare flops on hclk ([dict get $counts flop_hclk])"
   legend 0 2 white "Release 1.6 ECO-ready layout: spare cells over the cells of the block (grey), without fill."
 } else {
-  legend 0 0 "#ff4040" "spares used by the change ([dict get $counts used])"
+  legend 0 0 "#ff4040" "cells of the change ([dict get $counts used])"
   legend 0 1 "#00ff00" "nets routed again ([llength $rerouted])"
-  legend 1 0 "#00ffff" "free spare logic and tie cells ([dict get $counts logic])"
-  legend 1 1 "#ffff00" "free spare flops, clk [dict get $counts flop_clk], hclk [dict get $counts flop_hclk]"
-  legend 0 2 white "Interrupt test bit as a metal-only change on the $group_count spare groups of release 1.6, without fill."
+  if {$group_count} {
+    legend 1 0 "#00ffff" "other spare logic and tie cells ([dict get $counts logic])"
+    legend 1 1 "#ffff00" "other spare flops, clk [dict get $counts flop_clk], hclk [dict get $counts flop_hclk]"
+  }
+  if {[info exists ::env(SPARE_PICTURE_TITLE)]} {
+    legend 0 2 white $::env(SPARE_PICTURE_TITLE)
+  } else {
+    legend 0 2 white "Interrupt test bit as a metal-only change on the $group_count spare groups of release 1.6, without fill."
+  }
 }
 save_image -area [list -6 -24 [expr {$die_width + 6}] [expr {$die_height + 6}]] -width $width $output
 puts "spare picture: $output"
@@ -171,7 +184,10 @@ if {$view eq "base"} {
 # Name the used roles of each group beside the group
 set named {}
 foreach name $used {
-  regexp $pattern $name -> group role
+  if {![regexp $pattern $name -> group role]} {
+    set group $name
+    set role ""
+  }
   set box [[$block findInst $name] getBBox]
   set x [expr {[$box xMax] / double($dbu)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -186,14 +202,15 @@ foreach name $used {
 }
 dict for {group entry} $named {
   lassign $entry roles x y
-  add_label -position [list [expr {$x + 3.0}] $y] -anchor "left center" -color "#ff8080" -size 16 "$group: [join $roles {, }]"
+  set text [expr {[llength $roles] ? "$group: [join $roles {, }]" : $group}]
+  add_label -position [list [expr {$x + 3.0}] $y] -anchor "left center" -color "#ff8080" -size 16 $text
 }
 
 # Title the corner
 add_label -position [list [expr {$left + 1.0}] [expr {$top - 1.5}]] -anchor "left center" -color white -size 16 \
   [format "Corner of the change, %.0f um square at (%.1f, %.1f) um" $side $left $bottom]
 add_label -position [list [expr {$left + 1.0}] [expr {$top - 4.0}]] -anchor "left center" -color white -size 16 \
-  "Used spares red, nets routed again green, cells other than spares hidden"
+  "Cells of the change red, nets routed again green, other cells hidden"
 
 # Hide the other standard cells, whose outlines bury the labels at this scale
 gui::set_display_controls "Instances/StdCells/*" visible false
