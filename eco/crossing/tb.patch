@@ -1,6 +1,6 @@
 --- a/tb/ocana_cmp_tb.sv
 +++ b/tb/ocana_cmp_tb.sv
-@@ -3033,2 +3033,184 @@
+@@ -3033,2 +3033,229 @@
  
 +  // Overlapping core and fabric resets
 +
@@ -161,10 +161,55 @@
 +             page_first_cycle < rise_cycle ? "low" : "high");
 +  endtask
 +
++  // Counter crossing: a core reset alone keeps the last snapshot in the registers
++  // The fabric is running, so the counter crossing never settles, and the registers must show the
++  // counters and BUSY from before the reset for as long as the core stays in it.
++  task automatic core_reset_keeps_counters(int pages, cmp_page page);
++    bit [11:0] addresses [6] = '{ADDR_PAGES_IN, ADDR_PAGES_OUT, ADDR_RAW_PAGES, ADDR_FRAMING_ERRORS,
++                                 ADDR_BYTES_OUT, ADDR_STATUS};
++    bit [31:0] snapshot [6];
++    bit [31:0] in_reset [6];
++    string what;
++    what = $sformatf("core reset alone after %0d %s", pages, pages == 1 ? "page" : "pages");
++    reset_both(1'b0);
++    for (int count = 1; count <= pages; count++) begin
++      send_page(page);
++      wait_pages_in(count, what);
++    end
++    wait_hclk(32);
++    foreach (addresses[i]) begin
++      bus_read(addresses[i], snapshot[i]);
++    end
++
++    @(posedge hclk);
++    @(negedge clk);
++    rst_n = 1'b0;
++    wait_hclk(40);
++    foreach (addresses[i]) begin
++      bus_read(addresses[i], in_reset[i]);
++    end
++    for (int i = 0; i < 5; i++) begin
++      if (in_reset[i] !== snapshot[i]) begin
++        fail($sformatf("%s: register 0x%03x reads %0d in the reset, %0d before it", what, addresses[i], in_reset[i],
++                       snapshot[i]));
++      end
++    end
++    if (in_reset[5][0] !== 1'b1 || in_reset[5][2] !== snapshot[5][2]) begin
++      fail($sformatf("%s: STATUS reads 0x%08x in the reset, 0x%08x before it", what, in_reset[5], snapshot[5]));
++    end
++    $display("%0.1f ns reset_overlap: %s: PAGES_IN %0d, STATUS 0x%0x in the reset", $realtime, what, in_reset[0],
++             in_reset[5]);
++  endtask
++
 +  task automatic test_reset_overlap();
 +    cmp_page page;
 +    ready_mode = READY_ALWAYS;
 +    page = page_with_code_bits(8 * 2400);
++
++    $display("%0.1f ns reset_overlap: core resets alone, 40 cycles", $realtime);
++    for (int pages = 1; pages <= 2; pages++) begin
++      core_reset_keeps_counters(pages, page);
++    end
 +
 +    $display("%0.1f ns reset_overlap: fabric resets of 1 to %0d cycles inside a core reset", $realtime,
 +             OVERLAP_LENGTHS);
@@ -185,7 +230,7 @@
 +  endtask
 +
    // Main
-@@ -3132,3 +3314,6 @@
+@@ -3132,3 +3359,6 @@
        "core_reset": test_core_reset();
 -      "short_reset": test_short_reset();
 +      "short_reset": begin
