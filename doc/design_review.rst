@@ -945,3 +945,93 @@ are the faults that the reviewer showed.
      - The specification's table now gives the change file's nine spares.
      - Equivalence of the change with the resynthesized patched copy, and the
        ECO stage's report of the spares used
+
+Release 1.7: word crossing repair
+---------------------------------
+
+The plan for the word crossing repair, the specification's section on
+release 1.7 with its Word crossings section, was reviewed by a reviewer who
+had no part in it, after the first layouts were made and sign-off's
+equivalence had found the fault of cx-1 (the control word's return taken
+from ``hresetn`` instead of its inverse, fixed in cx-2). The reviewer had the
+requirements, the plan, the RTL patch, both change files, the testbench
+patch, the ECO stage, the synthesized netlists and the start and changed
+DEFs of cx-2 and gcx-1, and worked the cases from the DEFs. The cases found
+handled were these:
+
+- Gates. In both layouts each change file's nets are what the plan says: the
+  settle count's inverted outputs give "count at 15", ``_17076_`` and
+  ``net14`` carry the fabric reset and ``hresetn``, ``net2207`` and
+  ``net2090`` the core reset inverted, and the enable copies are the AND
+  terms of ``!src_rst && start``. After the change the old enables feed only
+  the new ORs, and the new enables feed every held bit, the request and the
+  force flag.
+- Other loads. The force flag's AO21 ORs in the source reset, and the request
+  passes an OA33 that forces 0 at the count of 15 in reset, so neither reads
+  the enable in reset, in reachable and unreachable states alike.
+- Timing of the rule. A cycle model of the counter crossing at the bench's
+  clock phases reproduces the test's windows without the repair (fabric
+  resets of 7 to 11 cycles at 850 MHz, 6 to 10 at 1 GHz) and 0 with it. No
+  capture can overlap a load of the held copy at clock ratios of 2.1 and 2.5,
+  because a destination that leaves reset before its acknowledge follows
+  clears the count first.
+- New cells. The seven cells at 1 GHz stand on rows with no overlap, with no
+  foreign M1 in their footprints, and only fill was taken out (34) or put
+  back (14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Finding
+     - Fix or answer
+     - Shown by
+   * - X1
+     - medium
+     - The stage's report counts only the nets that the change touched (16).
+       The router also changed wires of other nets in the windows that it
+       worked in: at 850 MHz 148 nets with wire or via changes and 334 with
+       small M1 patches changed, spread over the die, and at 1 GHz 38 and 14,
+       one of them a clock leaf net. Nothing in the stage holds untouched
+       routing.
+     - The run record gives both counts, the stage's and sign-off's frozen
+       count of nets rerouted. Timing, the wiring check and the routing rules
+       run again on the whole layout in the stage and in sign-off, and they
+       cover these changes.
+     - Sign-off's frozen and routing items and the DRC item
+   * - X2
+     - low
+     - The held copy now also changes in the settled reset, where the request
+       may already be 0 and the acknowledge not yet, so "changes only while
+       the source is idle" rests on the source's word staying at its reset
+       value in reset.
+     - The Word crossings section says so.
+     - Bench reset overlap test; equivalence
+   * - X3
+     - low
+     - The control sweep's parity at the return depends on the offset, since
+       the fabric sends again while the core shows no valid word, and the
+       bench never checks the parity that it reached.
+     - Both parities fail without the repair across the offsets (run
+       record), and the preambles were read once in a scratch bench. The
+       weakness is listed in the run record.
+     - Bench reset overlap test without the repair
+   * - X4
+     - low
+     - The bench compares few bits of the word: FORCE_RAW of the control word
+       and PAGES_IN and BUSY of the counter word. Mistakes on other held bits
+       rest on equivalence.
+     - Listed in the run record. Equivalence proves every held bit.
+     - Sign-off's equivalence item
+   * - X5
+     - low
+     - The new-cells comparison leaves every filler master aside, decap cells
+       included, and does not bound how far a new cell lands from its target.
+       The plan said "within 6 um" where the stage takes 6 um across and 3 um
+       up or down.
+     - The layout has no decap cells, and the stage reports each new cell's
+       distance (at most 0.85 um). The specification gives the window as the
+       stage takes it.
+     - ECO stage's report; sign-off's placement item

@@ -13,8 +13,8 @@ release 1.1, the layout of route-3 (its final DEF is byte-identical), so that
 a later run can replace them in one place. Release 1.2 is release 1.1 with
 the RAW_LIMIT register added by an engineering change on that layout. It has
 the same ports, pins, outline, page buffers and power grid, and its own
-figures are in `Release 1.2`_. You take ``ocana_cmp_irq_test`` (release 1.6)
-at 850 MHz and ``ocana_cmp_1ghz_low_power`` (release 1.5) at 1 GHz.
+figures are in `Release 1.2`_. You take ``ocana_cmp_crossing`` at 850 MHz and
+``ocana_cmp_1ghz_crossing`` at 1 GHz, the two blocks of release 1.7.
 
 Views
 -----
@@ -643,7 +643,8 @@ tracks, the abstract's obstructions and the port budgets (470, 590 and
   would gain less from the gates.
 * It meets every reading of timing with the reserved tracks filled, setup
   with the shared clock path held to its routed credit included (+12.5 ps,
-  which release 1.3 misses by 46.7 ps), so it is the block to take at
+  which release 1.3 misses by 46.7 ps). Release 1.7 repairs its word
+  crossings as ``ocana_cmp_1ghz_crossing``, which is the block to take at
   1 GHz.
 
 The clock figures, by the port skew check on glp-final, beside release
@@ -671,8 +672,8 @@ Release 1.6: the ECO-ready layout and the interrupt test bit
 Release 1.6 is release 1.4's function laid out again at 850 MHz with spare
 cells designed in, ``ocana_cmp_spares``, and the interrupt test bit (CTRL.IRQ_TEST
 of the interface specification) made on that layout as a metal-only change,
-``ocana_cmp_irq_test``. The change's layout is the block that you take at
-850 MHz. Both have release 1.2's ports, pins and their places, outline and
+``ocana_cmp_irq_test``. Release 1.7 repairs the change's word crossings as
+``ocana_cmp_crossing``, which is the block to take at 850 MHz. Both have release 1.2's ports, pins and their places, outline and
 notch, page buffers and their places, power grid, reserved tracks, abstract
 obstructions and constraints (``constraints/func.sdc`` and ``shift.sdc``), so
 the views drop in where release 1.2's or 1.4's stood. Take the views of one
@@ -688,7 +689,7 @@ Release 1.6, change   ``build/ocana_cmp_irq_test/handoff/``           ``make irq
 What the chip sees beyond release 1.4:
 
 * CTRL bit 2 (IRQ_TEST) forces ``irq`` high while it is set. Firmware can test
-  the interrupt line with it. Release 1.5, the block taken at 1 GHz, has no
+  the interrupt line with it. Release 1.5 and its repair at 1 GHz have no
   such bit: there CTRL bit 2 reads 0 and a write to it is ignored.
 * The netlist, GDS and parasitics hold the spare cells, 1,070 of them in 82
   groups, as ordinary instances named ``spare_<group>_<role>``. Free spares
@@ -747,3 +748,29 @@ hclk registers (19 of 312 beyond 25 um), so a next change that adds an hclk
 register bit in the register slave's corner takes a flop up to about 30 um
 away, or, after two more such bits, none is left. Every logic kind stays
 within 25 um of every cell after the change (22.8 um at most).
+
+Release 1.7: word crossing repair
+---------------------------------
+
+Release 1.7 repairs the word crossings of both blocks that you take. A
+destination of a crossing that left reset while the other side was still in
+a long reset could capture the word from before the reset, so the core could
+use CTRL and RAW_LIMIT from before a fabric reset, and the registers could
+show counters and BUSY from before a core reset. After the repair the
+destination captures the reset value in that case (interface, Resets).
+
+===================== ============================================== ==========================================
+Block                 Views                                          Made by
+===================== ============================================== ==========================================
+850 MHz               ``build/ocana_cmp_crossing/handoff/``          ``make crossing-handoff``
+1 GHz                 ``build/ocana_cmp_1ghz_crossing/handoff/``     ``make grade-crossing-handoff``
+===================== ============================================== ==========================================
+
+``ocana_cmp_crossing`` replaces ``ocana_cmp_irq_test`` at 850 MHz. It is a
+metal-only change of that layout, so its base layers, ports, pins, outline
+and constraints are release 1.6's, and five more spare cells are in use.
+``ocana_cmp_1ghz_crossing`` replaces ``ocana_cmp_1ghz_low_power`` at 1 GHz.
+It keeps release 1.5's placement, clock tree, ports, pins, outline and
+constraints and adds seven cells named ``crossing_<gate>`` on free sites,
+with fill taken out around them. Neither changes a port, a register or a
+timing budget, so the views drop in where the replaced block's stood.

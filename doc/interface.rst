@@ -8,8 +8,8 @@ interrupt. This document states everything that you can see at the ports and
 registers, so that you can build a model or a testbench from it.
 
 This document describes release 1.2 and the later releases, which keep its
-ports and registers. Chip integration takes ``ocana_cmp_irq_test`` (release
-1.6) at 850 MHz and ``ocana_cmp_1ghz_low_power`` (release 1.5) at 1 GHz.
+ports and registers. Chip integration takes ``ocana_cmp_crossing`` at 850 MHz
+and ``ocana_cmp_1ghz_crossing`` at 1 GHz (release 1.7).
 Release 1.2 adds one register, RAW_LIMIT, to release 1.1 and changes no port.
 It is made as an engineering change on release 1.1's signed-off layout:
 ``make`` alone rebuilds release 1.1, from which the change starts, and
@@ -18,7 +18,9 @@ It is made as an engineering change on release 1.1's signed-off layout:
 Release 1.6 adds one bit, CTRL.IRQ_TEST, to release 1.2's function (in the
 layout ``ocana_cmp_irq_test``) and changes no port. It is made as a metal-only
 change on the layout ``ocana_cmp_spares``, which has release 1.2's function.
-Every other release reads CTRL bit 2 as 0 and ignores a write to it.
+Release 1.7 changes no port or register. ``ocana_cmp_crossing`` keeps
+IRQ_TEST, and ``ocana_cmp_1ghz_crossing``, like every release other than 1.6,
+reads CTRL bit 2 as 0 and ignores a write to it.
 
 Ports
 -----
@@ -257,7 +259,7 @@ Bit   Name        Function
 0     PAUSE       The input stream takes no new page while set
 1     FORCE_RAW   Pages are sent raw while set
 2     IRQ_TEST    ``irq`` is high while set, whatever IRQ_STATUS and IRQ_ENABLE
-                  hold (release 1.6 only)
+                  hold (release 1.6 and ``ocana_cmp_crossing`` only)
 ===== =========== ================================================================
 
 IRQ_TEST lets firmware test the interrupt line. It stays in the register slave:
@@ -307,7 +309,7 @@ Bit   Name         Sets when
 ===== ============ ================================================================
 
 ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE, or
-while CTRL.IRQ_TEST is set (release 1.6).
+while CTRL.IRQ_TEST is set (release 1.6 and ``ocana_cmp_crossing``).
 Writing 1 to an IRQ_STATUS bit clears it. The first snapshot after
 ``hresetn`` sets no cause, and neither does a core reset that is already under
 way when ``hresetn`` rises. A core reset in which ``rst_n`` is held low for

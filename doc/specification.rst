@@ -367,8 +367,9 @@ shows no valid word, or the force flag is set, the source loads the held copy
 and flips the request on the same edge. When the destination sees the
 synchronized request differ from its acknowledge, it copies the held word,
 sets its valid flag and flips the acknowledge. The held copy changes only
-while the source is idle, so it is stable whenever the destination captures
-it. The source reports a pending transfer until the destination holds its
+while the source is idle, or while both sides are settled in reset, where the
+source's word stays at its reset value, so it is stable whenever the
+destination captures it. The source reports a pending transfer until the destination holds its
 current word, and this is STATUS.CTRL_PENDING for the control word. The
 synchronized reset state of the CTRL crossing's destination is
 STATUS.CORE_RESET.
@@ -1726,3 +1727,95 @@ the IRQ_TEST tests (``eco/irq_test/tb.patch``) as parts of the registers run,
 since sign-off runs at most 12. The project's own checks of release 1.4 run
 on both layouts, with the spare-cell check on both, the used spares
 reported on the change.
+
+Release 1.7: word crossing repair
+---------------------------------
+
+Release 1.7 mends the word crossings' return to idle (`Word crossings`_) in
+both blocks that chip integration takes. Before the repair the source kept
+its held copy when it returned its request to idle, so a destination that
+left reset before that return arrived could capture the word from before the
+reset. The RTL change is ``eco/crossing/rtl.patch``, applied last to each
+block's copy, and it gives two layouts:
+
+* ``ocana_cmp_crossing``, the interrupt test bit's block (release 1.6) with
+  the repair, at 850 MHz. It is a metal-only change on that block's routed
+  database, in ``build/ocana_cmp_crossing``, made with its free spares.
+* ``ocana_cmp_1ghz_crossing``, release 1.5's block with the repair, at
+  1 GHz. Release 1.5's layout has no spares, so the change adds new cells on
+  free sites of its routed database, in ``build/ocana_cmp_1ghz_crossing``,
+  and moves no cell.
+
+Each keeps every target of the block that it repairs, with the locked limits
+of its grade unchanged.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives each held bit a register behind a mux, whose select is the
+load enable (``!src_rst && start``, with an inverted copy). The repair makes
+that enable ``(!src_rst && start) || (src_rst && settle_count == 15)``. The
+request and the force flag read the same enable. In reset the request is
+either cleared by the settle count or kept, and the force flag is set, both
+whatever the enable, so every load of the enable moves to the new one and
+no other function changes. Sign-off's equivalence proves each layout against
+its patched copy resynthesized.
+
+The placer's repair left two copies of the control word's enable, so each
+gets its own OR. At 850 MHz the counter word's request logic already forms
+the new enable, inverted (``_33606_``), and one spare buffer takes it to the
+roots of the enable's buffer tree, whose other loads stay as they are.
+
+===================== =========== ============ ================================================
+Gate                  850 MHz     1 GHz        Function
+===================== =========== ============ ================================================
+``ctrl_settled``      nor2        or2          The control word's count at 15 (inverted at
+                                               1 GHz, ``ctrl_not_settled``)
+``ctrl_return``       and2        nor2         The count at 15 with ``hresetn`` low
+``ctrl_load``         or2         or2          The first enable copy ORed with the return
+``ctrl_load_copy``    or2         or2          The second enable copy ORed with the return
+``stat_load_n``       buf         n/a          The counter word's new enable, inverted, to the
+                                               roots of its tree
+``stat_not_settled``  n/a         or2          The counter word's count below 15
+``stat_return``       n/a         nor2         The count at 15 with the core in reset
+``stat_load``         n/a         or2          The counter word's enable ORed with the return
+===================== =========== ============ ================================================
+
+The change files are ``eco/crossing/gates.tsv`` and
+``grade/1ghz_crossing/gates.tsv``. Each names nets of its own start layout,
+whose synthesis and repairs differ. Every new path ends at a held register,
+a request or a force flag of the crossing, in the clock domain of its
+source. At 850 MHz the spare pick keeps each kind's reach (`The interrupt
+test bit`_), so some spares lie 30 to 50 um from their nets. That costs the
+hclk paths of the control word little against their 2,500 ps.
+
+New cells
+~~~~~~~~~
+
+Where a layout has no spares, the ECO stage takes a new cell of the spare
+role's master for each gate (``ECO_NEW_CELLS``). It removes the fill within
+6 um across and 3 um up or down of the centre of the gate's drivers and
+loads, and legalizes the new cell with every other cell locked. After routing it fills the gaps again with plain fillers,
+as the final stage does. The comparison with the start then allows exactly
+the new cells and leaves fill aside. Sign-off's frozen item keeps ports,
+pins, pin order, outline, placement and clock tree from release 1.5's final
+DEF, and the change's own goals are no cell moved and at most 14 added,
+twice the seven planned.
+
+Test
+~~~~
+
+The testbench's reset overlap test (``eco/crossing/tb.patch``) works both
+cases through the ports. A page is offered while the core leaves a 20-cycle
+reset, with FORCE_RAW written before, and a fabric reset starts at every
+offset from 0 to 23 ``hclk`` cycles into the core reset. The page must come
+out coded, unless the fabric reset starts so late that FORCE_RAW can still
+reach the core. The counters and STATUS are read with the core in reset
+after fabric resets of 1 to 20 cycles, with counters not 0 before, and must
+read 0 and BUSY 0. In a core reset of 40 cycles alone they must keep the
+values read before it. Each case starts from both resets held together, which
+returns both handshakes to idle, and runs twice: after one CTRL write or
+two, and after one page or two, so that the request enters the resets at 0
+and at 1. The test runs inside the short reset run, because sign-off takes
+at most twelve runs. Sign-off's fault ``return_keeps_held_word`` removes the
+load from the copy, and the bench must then fail.
