@@ -52,6 +52,9 @@ sp-t9         scratch  routing ECO  +173.6   0      +14.1     0           0     
 sp-final      14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `ECO-ready layout`_
 irq-final     14f829c  sign-off     +199.1   0      +13.8     0           0     n/a        `Interrupt test bit`_
 release-1.6   975267a  sign-off     +199.1   0      +13.8     0           0     n/a        `Release 1.6`_
+cx-1          94e5e6f  sign-off     +194.7   0      +14.0     0           0     n/a        `Crossing repair`_
+gcx-1         c1bca75  sign-off     +65.7    0      +13.8     0           0     n/a        `Crossing repair`_
+cx-2          1b41449  sign-off     +199.1   0      +13.8     0           0     n/a        `Crossing repair`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -83,7 +86,10 @@ irq-final the metal-only change on it; sp-t6b and irq-t6b are the two as
 first released at 2a31f12 (release-1.6a, release 1.6's first release run),
 before the routing ECO's second V0 check and the change's pick that keeps each kind's
 reach. Their area column is left empty, as they were not measured with taps
-counted.
+counted. The cx rows are the crossing repair at 850 MHz on irq-final (cx-1
+stopped on its equivalence fault, cx-2 released) and gcx-1 the repair at
+1 GHz on glp-final, with their stages' figures for cx-1 and sign-off's for
+the others.
 
 .. _First synthesis: synth-1.rst
 .. _First placement: place-1.rst
@@ -102,3 +108,4 @@ counted.
 .. _ECO-ready layout: spares.rst
 .. _Interrupt test bit: irq-test.rst
 .. _Release 1.6: release-1.6.rst
+.. _Crossing repair: crossing.rst

@@ -29,6 +29,21 @@ ocana_cmp_1ghz,setup_slack_ns,0.071804
 ocana_cmp_1ghz,synth_cells,32713
 ocana_cmp_1ghz,timed_endpoints,37283
 ocana_cmp_1ghz,wire_length_um,322663
+ocana_cmp_1ghz_crossing,bench_cycles,12945
+ocana_cmp_1ghz_crossing,bench_throughput_bytes_per_cycle,8
+ocana_cmp_1ghz_crossing,cell_area_um2,6145.32
+ocana_cmp_1ghz_crossing,core_area_um2,43348.4
+ocana_cmp_1ghz_crossing,die_area_um2,43454.5
+ocana_cmp_1ghz_crossing,excepted_endpoints,770
+ocana_cmp_1ghz_crossing,exceptions,16
+ocana_cmp_1ghz_crossing,hold_slack_ns,0.013791
+ocana_cmp_1ghz_crossing,max_delays_ns,13.5
+ocana_cmp_1ghz_crossing,period_ns,1
+ocana_cmp_1ghz_crossing,power_mw,58.8965
+ocana_cmp_1ghz_crossing,setup_slack_ns,0.065723
+ocana_cmp_1ghz_crossing,synth_cells,32704
+ocana_cmp_1ghz_crossing,timed_endpoints,37299
+ocana_cmp_1ghz_crossing,wire_length_um,323092
 ocana_cmp_1ghz_low_power,bench_cycles,12945
 ocana_cmp_1ghz_low_power,bench_throughput_bytes_per_cycle,8
 ocana_cmp_1ghz_low_power,cell_area_um2,6144.71
@@ -44,6 +59,21 @@ ocana_cmp_1ghz_low_power,setup_slack_ns,0.065372
 ocana_cmp_1ghz_low_power,synth_cells,32585
 ocana_cmp_1ghz_low_power,timed_endpoints,37299
 ocana_cmp_1ghz_low_power,wire_length_um,323018
+ocana_cmp_crossing,bench_cycles,12945
+ocana_cmp_crossing,bench_throughput_bytes_per_cycle,8
+ocana_cmp_crossing,cell_area_um2,6289.68
+ocana_cmp_crossing,core_area_um2,43348.4
+ocana_cmp_crossing,die_area_um2,43454.5
+ocana_cmp_crossing,excepted_endpoints,770
+ocana_cmp_crossing,exceptions,16
+ocana_cmp_crossing,hold_slack_ns,0.013783
+ocana_cmp_crossing,max_delays_ns,13.676
+ocana_cmp_crossing,period_ns,1.176
+ocana_cmp_crossing,power_mw,55.1859
+ocana_cmp_crossing,setup_slack_ns,0.199146
+ocana_cmp_crossing,synth_cells,32274
+ocana_cmp_crossing,timed_endpoints,37475
+ocana_cmp_crossing,wire_length_um,322092
 ocana_cmp_irq_test,bench_cycles,12945
 ocana_cmp_irq_test,bench_throughput_bytes_per_cycle,8
 ocana_cmp_irq_test,cell_area_um2,6289.68

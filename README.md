@@ -12,6 +12,21 @@ speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
+Release 1.7 repairs the word crossings of both
+blocks that chip integration takes. A crossing's destination that left reset
+while the other side was still in a long reset could capture the word from
+before the reset (specification, Release 1.7). `ocana_cmp_crossing` is the
+interrupt test bit's block with the repair, made at 850 MHz as a metal-only
+change on five of its free spares, and `ocana_cmp_1ghz_crossing` is release
+1.5's block with the repair, made at 1 GHz as a functional change that adds
+seven cells and moves none. Both are **signed off** (SIGNOFF PASS, record and
+release runs). Every own check of the 1 GHz block passes, so it is **signed
+off and closed**. The 850 MHz block keeps the interrupt test bit's one open
+own check, the hclk spare-flop reach (29.6 um against 25 um), since the
+repair takes no flop, so it is **signed off but not closed**. Chip
+integration takes `ocana_cmp_crossing` at 850 MHz and
+`ocana_cmp_1ghz_crossing` at 1 GHz.
+
 Release 1.6 (release commit 975267a) makes the 850 MHz block ready for metal-only
 changes and makes one. `ocana_cmp_spares` is release 1.4's function laid out
 anew with 1,070 spare cells in 82 groups designed in, and `ocana_cmp_irq_test`
@@ -22,9 +37,8 @@ and every own check of the base passes. One own check of the change misses,
 and it stands in [signoff/pending](signoff/pending) and under What is open,
 so release 1.6 is **signed off but not closed**: the change takes two of the
 base's four hclk spare flops, and the two left lie up to 29.6 um from some
-hclk registers against 25 um. Chip integration takes `ocana_cmp_irq_test`
-(release 1.6) at 850 MHz and release 1.5 at 1 GHz, which has no interrupt
-test bit. The first release of 1.6 (2a31f12) had a buried V0 on the base and
+hclk registers against 25 um. `ocana_cmp_irq_test` was the block taken at
+850 MHz until release 1.7. The first release of 1.6 (2a31f12) had a buried V0 on the base and
 a wider reach miss on the change; both layouts were made again since
 (release 1.6 record).
 
@@ -59,11 +73,43 @@ buffered tree on release 1.3's constraints, a layout of its own. It takes
 2,154 hold buffers against 4,312, and meets the filled-track reading that
 release 1.3 misses (setup with the shared clock path held, +12.5 ps against
 -46.7 ps). Sign-off passes on it (SIGNOFF PASS, record and release runs) and
-so does every own check, so release 1.5 is **signed off and closed**, and it
-is the block that chip integration takes at 1 GHz, with the same pins,
-constraints and view set as release 1.3.
+so does every own check, so release 1.5 is **signed off and closed**. It was the block taken at
+1 GHz until release 1.7, with the same pins, constraints and view set as
+release 1.3.
 
 ## Targets
+
+### Release 1.7 (word crossing repair)
+
+Each block's figures are those of its record run (cx-2, `make crossing-signoff
+SIGNOFF_OPTIONS=--record` at 1b41449, final DEF sha256 `5e3a6b91...a0db`;
+gcx-1, `make grade-crossing-signoff SIGNOFF_OPTIONS=--record` at c1bca75,
+final DEF sha256 `a93e0d4c...92fe`) with its own checks in the same run, beside
+the block that it repairs (release 1.6's change and release 1.5). The
+[run record](runs/crossing.rst) and the [release record](runs/release-1.7.rst)
+give the runs.
+
+| Target | Specification | Release 1.6 change | `ocana_cmp_crossing` (850 MHz) | Release 1.5 | `ocana_cmp_1ghz_crossing` (1 GHz) |
+|---|---|---|---|---|---|
+| Setup at SS, func and shift | no negative slack at the grade's period; shift at 10 ns | +199.1 ps, +994.3 ps | +199.1 ps, +994.3 ps | +65.4 ps, +819.3 ps | +65.7 ps, +819.3 ps |
+| Hold at FF and at SS | no negative slack | +13.8 ps, +37.2 ps | +13.8 ps, +37.4 ps | +13.8 ps, +38.5 ps | +13.8 ps, +38.5 ps |
+| Timing with reserved tracks filled, hold at FF and SS | no negative slack | +7.3 ps, +21.9 ps (+4.9 ps, +15.8 ps to a used spare flop's D) | +7.3 ps, +21.9 ps (+5.0 ps, +16.0 ps to a used spare flop's D) | +11.5 ps, +25.4 ps | +11.5 ps, +25.4 ps |
+| Timing with reserved tracks filled, setup at SS (shared clock path held) | no negative slack | +111.7 ps (+70.0 ps) | +111.6 ps (+70.0 ps) | +34.1 ps (+12.5 ps) | +34.1 ps (+12.5 ps) |
+| Power, sustained workload | at most 56.0 mW at 850 MHz, 64.9 mW at 1 GHz | 55.186 mW | 55.186 mW | 58.897 mW | 58.897 mW |
+| Hold buffers | at most 2,459 at 850 MHz, 3,000 at 1 GHz | 2,392 | 2,392 | 2,154 | 2,154 |
+| Routed standard cells | functional at most 37,726 at 850 MHz; fewer than 39,766 at 1 GHz | 37,650 and 1,070 spares | 37,650 and 1,070 spares, 14 used | 37,369 | 37,376 |
+| Change | frozen item | metal-only; cells added, removed, moved, resized 0 | metal-only; 0, 0, 0, 0; 479 nets rerouted by sign-off's count (16 touched) | n/a | placement and clock tree kept; 7 cells added, 0 removed, moved or resized (at most 14 and 0); 68 nets rerouted by sign-off's count (16 touched) |
+| Spare reach | every logic kind and a spare flop of each clock within 25 um | 22.76 um, **flops 29.56 um, open** | 22.76 um, **flops 29.56 um, open** | n/a | n/a |
+| SRAM clock lead at FF | at least 51 ps | 53.9 to 66.8 ps | 53.9 to 66.8 ps | 56.0 to 65.6 ps | 56.0 to 65.6 ps |
+| SLVT share | at most 28%, none in the clock network | 1.40% | 1.40% | 3.27% | 3.27% |
+| Synthesized cells | at most 100,000 | 32,275 | 32,274 | 32,585 | 32,704 |
+| Static IR drop, VDD | within 3% | 0.52% | 0.52% (3.64 mV) | 0.58% | 0.58% (4.09 mV); VSS 0.66% |
+| Scan | eight chains, within one flop | 1,087 and 1,088 flops | the same | 1,077 and 1,078 flops | the same |
+| V0 check | no buried V0 | pass (0 of 6,984) | pass (0 of 6,983) | pass | pass (0 of 7,020) |
+| DRC | no class beyond a stock block's | 0 (30,364 stock markers) | 0 (30,370 stock markers) | 0 (30,572 stock markers) | 0 (30,570 stock markers) |
+| Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 | 8.000 | 8.000 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% | 100% and 85%; 100% and 100% | 96.7% (survivor 13, killed since) and 85%; 100% and 100% |
+| Reset overlap test, equivalence, crossings, LVS, gate simulation, faults | pass | n/a; pass | pass | n/a; pass | pass |
 
 ### Release 1.6 (ECO-ready layout and interrupt test bit) beside release 1.4
 
@@ -251,6 +297,7 @@ The specification (Size) gives the reason.
 
 | Item | Figure | Cause |
 |---|---|---|
+| Spare flop reach on the 850 MHz crossing repair's layout (release 1.7) | after the repair, as after the interrupt test bit, a free hclk spare flop lies within 29.56 um of every hclk register (19 of 312 beyond 25 um); every logic kind stays within 22.76 um | the repair takes five logic spares and no flop, so the reach is the interrupt test bit's, whose row below gives the cause and the three attempts |
 | Spare flop reach on the interrupt test bit's layout (release 1.6) | after the change, a free hclk spare flop lies within 29.56 um of every hclk register (19 of 312 beyond 25 um); every logic kind stays within 22.76 um; the base meets 19.8 and 20.8 um | the change takes two hclk flops and the base holds four, of which no two can be taken with every hclk register left within 25 um (27.2 um at best). Three attempts: the nearest-spare pick (38.4 um), and two bases with more hclk flops (sp-t7, sp-t9), which met the reach after the change but missed the hold-buffer and cell targets (2,658 and 2,903 hold buffers against 2,459; see the [spares record](runs/spares.rst)) |
 | Hold buffers of the low-power layout (release 1.4) | 2,459 against at most 1,500 (lp-final); release 1.2 has 2,984 | the routing ECO's hold repair with the reserved tracks filled doubles the bus wires' coupling on each capture clock and drops it on each launch clock and on the ports' reference register, so the tree's filled spread lands on every input bit (765 port buffers) and on lane 1's page buffer paths (595); five trials with three kinds of fix are in the [low-power record](runs/low-power.rst) |
 | Filled-track timing of the 1 GHz grade, setup with the shared clock path held | -46.7 ps at SS in func (grade-final); every other reading passes | the coupling of the M5 and M6 clock trunks to the bus wires costs register paths 95 to 115 ps in this reading at 1 GHz; four attempts (larger repair margins, a repair on the filled parasitics, the page buffer feeds off the first-level net, a tree with shorter spans) are in the [grade record](runs/grade-1ghz.rst) |
@@ -284,7 +331,49 @@ went over both), hold at FF with the tracks filled (+7.3 ps on the base,
 a logic spare reach of 22.76 um after the change; the change's spares sit up
 to 31.4 um from their drivers and loads, because the pick keeps each kind's
 reach, and the routing ECO leaves 48 loops on 39 of the spares' tie nets as
-routed (50 on 41 after the change).
+routed (50 on 41 after the change). In release 1.7 the 850 MHz repair keeps
+release 1.6's thin figures and takes spares up to 54 um from their nets to
+keep each kind's reach; the router moved wires of untouched nets near the
+changes of both repairs, which the whole-layout checks cover; and the reset
+overlap test compares few bits of each word (FORCE_RAW, PAGES_IN and BUSY),
+leaving the other held bits to equivalence (run record).
+
+## Release 1.7
+
+Release 1.7 repairs the word crossings. The RTL
+change, [eco/crossing/rtl.patch](eco/crossing/rtl.patch), loads the held copy
+with the source's reset value on the edge at which the source returns its
+request to idle, and it is applied last to each block's copy, so the
+frozen sources and every earlier release build as before. The
+specification's Word crossings section states the mended rule, and its
+Release 1.7 section the change in gates.
+
+- `ocana_cmp_crossing` (850 MHz): `make crossing-final` runs the ECO stage on
+  the interrupt test bit's final database with
+  [eco/crossing/gates.tsv](eco/crossing/gates.tsv). Five free spares take
+  the new enable terms, and no cell is added, removed, moved or resized.
+- `ocana_cmp_1ghz_crossing` (1 GHz): `make grade-crossing-final` runs the
+  same stage on release 1.5's final database with
+  [grade/1ghz_crossing/gates.tsv](grade/1ghz_crossing/gates.tsv). That
+  layout has no spares, so the stage adds seven new cells on free sites
+  beside their nets, with every other cell locked, and puts the fill back.
+
+Both keep the limits of their grade (the locked `ocana_cmp_crossing` and
+`ocana_cmp_1ghz_crossing` limits), and their sign-off configurations add a
+frozen start, the change's own goals and a fault that removes the repair,
+which the testbench's new reset overlap test must catch. `make
+crossing-signoff` and `make grade-crossing-signoff` sign them off with the
+own checks, `make crossing-handoff` and `make grade-crossing-handoff` build
+the views (see the [integration notes](doc/integration.rst), Release 1.7),
+and the [run record](runs/crossing.rst) gives the test's results without
+the repair, the gates, the paths and the runs.
+
+The interrupt test bit's ECO stage and release 1.5's layout stay in use as
+the starts of these changes. The floorplan script's comment above the notch
+obstruction now says what the reserved-track procedure does; the floorplan
+stages of both start layouts, run again after it, wrote the same databases.
+
+<img src="runs/crossing_nets.png" alt="Crossing repair at 850 MHz on five spares" width="480">
 
 ## Release 1.5
 
@@ -542,6 +631,11 @@ and nothing there is committed.
 | `make irq-test-source`, `make irq-test-synth`, `make irq-test-bench` | the interrupt test bit's patched copy under `build/ocana_cmp_irq_test/src`, its synthesis (the reference of equivalence) and its testbench runs |
 | `make irq-test-final` | the base (made or checked), then the metal-only ECO stage on its final database into `build/ocana_cmp_irq_test/` |
 | `make irq-test-checks`, `make irq-test-signoff`, `make irq-test-STAGE` | the change's own checks (the spare-cell check with its nine used spares), its sign-off with `signoff/ocana_cmp_irq_test.toml`, or any own check or view target on its layout (such as `irq-test-handoff`) |
+| `make crossing-source`, `make grade-crossing-source` | the crossing repair's patched copies under `build/ocana_cmp_crossing/src` (the interrupt test bit's copy) and `build/ocana_cmp_1ghz_crossing/src` (release 1.4's) |
+| `make crossing-final`, `make grade-crossing-final` | the start layout (made or checked), then the ECO stage on its final database: on spares at 850 MHz, on new cells at 1 GHz |
+| `make crossing-checks`, `make crossing-signoff`, `make crossing-STAGE` | the 850 MHz repair's own checks (the spare-cell check with 14 used spares), its sign-off with `signoff/ocana_cmp_crossing.toml`, or any own check or view target on its layout (such as `crossing-bench`, `crossing-handoff`) |
+| `make grade-crossing-checks`, `make grade-crossing-signoff`, `make grade-crossing-STAGE` | the same for the 1 GHz repair, with `signoff/ocana_cmp_1ghz_crossing.toml` |
+| `make crossing-picture`, `make grade-crossing-picture` | the cells and nets of each repair, as pictures in `runs/` |
 | `make spares-picture`, `make irq-test-picture` | the spares of the base, and the spares and nets of the change, as pictures in `runs/` |
 | `make mutant-proofs`, `make low-power-mutant-proofs` | the proofs of the surviving mutants on the block's RTL, or on release 1.4's gated copy (which release 1.5 shares) |
 | `make wiring-repair-test` | cuts a routed net's wire on a copy of the final layout in memory, and sees the routing ECO's wiring check find it and route it again |
@@ -552,7 +646,7 @@ and nothing there is committed.
 `make ci` runs `signoff run signoff/ocana_cmp.toml --only lock,design,bench,coverage,mutants`
 and the lock, design and bench checks of release 1.2's, the 1 GHz
 grade's and the low-power layout's patched copies beside the flow through placement, the locked
-limits and design checks of the 1 GHz low-power layout and of the ECO-ready layout (whose function is the low-power layout's copy), the lock, design and bench checks of the interrupt test bit's copy, the layout checks and their own bad-input
+limits and design checks of the 1 GHz low-power layout and of the ECO-ready layout (whose function is the low-power layout's copy), the lock, design and bench checks of the interrupt test bit's copy and of both crossing repairs' copies, the layout checks and their own bad-input
 tests, the equivalence check of the placed netlist and `signoff run --early`
 on the placed DEF. `.ci/run` calls it.
 
@@ -567,12 +661,13 @@ on the placed DEF. `.ci/run` calls it.
 | `grade/1ghz/` | the 1 GHz grade's constraints, design file and layout settings |
 | `low_power/` | the low-power layout's clock gate patch, design file and layout settings |
 | `grade/1ghz_low_power/` | the 1 GHz low-power layout's design file and layout settings, which source the grade's and the low-power layout's |
+| `grade/1ghz_crossing/` | the 1 GHz crossing repair's design file and change file |
 | `spares/` | the ECO-ready layout's design file and layout settings, which source the low-power layout's |
 | `flow/` | the layout stages, one Tcl script each, the rule procedures and the settings that a grade overrides |
 | `scripts/` | the rule, floorplan, abstract, integration and own sign-off checks |
 | `tools/` | everything that names the design tools: make include, synthesis script, hooks, equivalence job |
-| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade, of the low-power layout, of the 1 GHz low-power layout, of the ECO-ready layout and of the interrupt test bit, the locked limits and the open items |
-| `eco/` | the raw-limit ECO (patches to the frozen sources, the design file of the patched copy, the patch logic with its bindings) and the interrupt test bit (patches, design file and the metal-only change file) |
+| `signoff/` | the sign-off configurations of release 1.1, of the raw-limit ECO, of the 1 GHz grade, of the low-power layout, of the 1 GHz low-power layout, of the ECO-ready layout, of the interrupt test bit and of both crossing repairs, the locked limits and the open items |
+| `eco/` | the raw-limit ECO (patches to the frozen sources, the design file of the patched copy, the patch logic with its bindings), the interrupt test bit (patches, design file and the metal-only change file) and the crossing repair (patches, and the 850 MHz design and change files) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs the project writes for its own checks, and the proofs of surviving mutants |
