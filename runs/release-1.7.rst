@@ -27,12 +27,24 @@ beside it so that sign-off's ``lock`` item was judged (sign-off printed
    SIGNOFF PASS, 30 passed, and ``crossing-checks: FAIL`` on the spare-cell
    check's flop reach alone, which the repair left at the interrupt test
    bit's 29.56 um.
-6. At the release commit, which adds these records, ``signoff run
+6. At cd1ef33, the release commit, which adds these records, ``signoff run
    signoff/ocana_cmp_crossing.toml --release -j 8 --out
    build/signoff_release_crossing`` and then ``signoff run
    signoff/ocana_cmp_1ghz_crossing.toml --release -j 8 --out
    build/signoff_release_1ghz_crossing`` ran on the two builds, one at a
    time.
+   Both ended SIGNOFF PASS, 31 passed, with record 17 of 17::
+
+     SIGNOFF PASS ocana_cmp_crossing: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS ocana_cmp_1ghz_crossing: 31 passed; not applicable: antenna, rebuilt, levels
+
+   Faults 5 of 5 and 3 of 3 were caught, ``return_keeps_held_word`` among
+   them. Mutants were 100% and 85% on both, survivors 95, 99 and 104; the
+   1 GHz draw's survivor 13 of the record run is killed by the reset overlap
+   test's core-reset check.
+7. A clean clone at cd1ef33 ran ``.ci/run`` with an empty HOME beside the
+   850 MHz release run: it passed in 685 s, with the benches of both
+   repaired copies (16 of 16 items each).
 
 ====================================== =================================================================
 Final DEF                              sha256

@@ -55,6 +55,7 @@ release-1.6   975267a  sign-off     +199.1   0      +13.8     0           0     
 cx-1          94e5e6f  sign-off     +194.7   0      +14.0     0           0     n/a        `Crossing repair`_
 gcx-1         c1bca75  sign-off     +65.7    0      +13.8     0           0     n/a        `Crossing repair`_
 cx-2          1b41449  sign-off     +199.1   0      +13.8     0           0     n/a        `Crossing repair`_
+release-1.7   cd1ef33  sign-off     +199.1   0      +13.8     0           0     n/a        `Release 1.7`_
 ============= ======== ============ ======== ====== ========= =========== ===== ========== ======================
 
 Synthesis slack is taken with ideal clocks and fan-out wires, before any
@@ -109,3 +110,4 @@ the others.
 .. _Interrupt test bit: irq-test.rst
 .. _Release 1.6: release-1.6.rst
 .. _Crossing repair: crossing.rst
+.. _Release 1.7: release-1.7.rst

@@ -12,7 +12,7 @@ speed grade of the same function is laid out for 1 GHz.
 
 <img src="runs/placement.png" alt="Placement by unit over the L, page buffers outlined" width="480">
 
-Release 1.7 repairs the word crossings of both
+Release 1.7 (release commit cd1ef33) repairs the word crossings of both
 blocks that chip integration takes. A crossing's destination that left reset
 while the other side was still in a long reset could capture the word from
 before the reset (specification, Release 1.7). `ocana_cmp_crossing` is the
@@ -108,7 +108,7 @@ give the runs.
 | V0 check | no buried V0 | pass (0 of 6,984) | pass (0 of 6,983) | pass | pass (0 of 7,020) |
 | DRC | no class beyond a stock block's | 0 (30,364 stock markers) | 0 (30,370 stock markers) | 0 (30,572 stock markers) | 0 (30,570 stock markers) |
 | Throughput, both lanes | at least 7.9 bytes per cycle | 8.000 | 8.000 | 8.000 | 8.000 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% | 100% and 85%; 100% and 100% | 96.7% (survivor 13, killed since) and 85%; 100% and 100% |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 100% and 85%; 100% and 100% | 100% and 85% (survivors 95, 99, 104); 100% and 100% | 100% and 85%; 100% and 100% | 100% and 85% (survivors 95, 99, 104; the record run's full-draw survivor 13 is killed by the release run); 100% and 100% |
 | Reset overlap test, equivalence, crossings, LVS, gate simulation, faults | pass | n/a; pass | pass | n/a; pass | pass |
 
 ### Release 1.6 (ECO-ready layout and interrupt test bit) beside release 1.4
@@ -340,7 +340,7 @@ leaving the other held bits to equivalence (run record).
 
 ## Release 1.7
 
-Release 1.7 repairs the word crossings. The RTL
+Release 1.7 repairs the word crossings at commit cd1ef33. The RTL
 change, [eco/crossing/rtl.patch](eco/crossing/rtl.patch), loads the held copy
 with the source's reset value on the edge at which the source returns its
 request to idle, and it is applied last to each block's copy, so the
